@@ -1,0 +1,123 @@
+Eutin-ES design review
+======================
+
+The architecture of Eutin-ES was reviewed against the Eutin-ES requirements before any design work, by working concrete cases through it.
+A second round worked five further cases through the revised design.
+Every fix below is in the Eutin-ES specification, and no requirement was eased.
+The runs named are those of the testbench, the two protocol models, the trial clock tree and the first full sign-off pass.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - After some commands both handshake toggles are 1. ``es_rst_n`` alone cleared only the ``clk_es`` half, so the next command looked acknowledged and was never executed, or the last one ran twice.
+     - serious
+     - Both halves are reset when either reset is asserted, each reset synchronized into the other clock. ``BUSY`` stays 1 through reset and the initialization sweep, and ``ABORTED`` reports a cut-off command.
+     - ``reset_es``, ``reset_p``, ``reset_both``, with a command in flight and one right after the reset
+   * - L2
+     - A tributary has one unread beat, a request comes at cycle 0 and a beat at cycle 1. The reader gave the tail page back at cycle 2 while W2 acted on the old entry and wrote the beat into the freed page, which was later reused.
+     - serious
+     - Only a disabled tributary gives its tail page back, and not when W2 accepts a beat for it in that cycle. Each side's table update is forwarded into the other side's registered entry.
+     - ``pipeline`` model, ``underflow_deprov``
+   * - L3
+     - A restart from a start link and another tributary's next-page prefetch needed two reads of ``u_link`` in one cycle on its single read port.
+     - serious
+     - Every request makes exactly one ``u_link`` read, in R2. The target row is decided in R3 and the bank is read in R4, and the latency stays six cycles.
+     - ``pipeline`` model, ``restart``
+   * - L4
+     - With 256 tributaries each written once and given back, every write allocated a page and wrote ``u_wctx``, so a quota command could wait without end for a write cycle.
+     - serious
+     - ``enable`` moved to the tributary table, and only a disabled tributary gives a page back. A run of allocations is then at most 256 cycles, and a quota command completes within 300 cycles.
+     - ``provision``
+   * - L5
+     - ``presetn`` alone in mode B cleared both clock enables, could cut a ``clk_es`` pulse short, stopped ``clk_es`` for about 44 ns and restarted it on ``clk_sys`` while the neighbouring blocks stayed on ``clk_otl``.
+     - serious
+     - The select register, the mux and its synchronizers are reset only while both resets are asserted. Either reset alone leaves ``clk_es`` running in its mode.
+     - ``reset_p`` and ``reset_es`` in mode B, with ``clk_es`` phases and ``CLK_ACTIVE`` checked
+   * - L6
+     - A tributary within its quota can hold quota plus one pages, so the pool could run dry with every tributary within its quota.
+     - minor
+     - The specification states the pool rule, now a sum of (quota + 1) of at most 508 after case 4 below.
+     - ``overflow``
+   * - B1
+     - About 140 ps from the ``clk_sys`` pin to the tree root plus 260 to 300 ps of LVT tree over 13,000 flops gave 400 to 440 ps against the 350 ps cap.
+     - serious
+     - The budget is 90 ps for driver and mux, 240 ps for the tree and 20 ps for derate. The ICG outputs and ``scan_clk`` meet in one AO222, the mux and tree cells are SLVT, and a trial tree is built before RTL freeze.
+     - trial clock tree run, insertion script on the routed and extracted database
+   * - B2
+     - About 52 mW on 0.037 mm2 fed from points 50 um apart on M9 read about 2.4 % of drop before the rails and stacks were counted.
+     - serious
+     - The bump footprints (16 um squares on a 50 um grid) are the sources, and the budget is split as 1.3 % in the mesh and 0.5 % in stacks and rails. The M9 pitch is bounded by the rail drop and by the width of the two-port macros, so every macro is crossed by both nets.
+     - IR check of the first full pass
+   * - B3
+     - The size table gave 31,000 + 10,000 = 41,000 placed cells at depth 6 and could not reach 50,000 at any depth, because it undercounted the write queues and the tributary table.
+     - minor
+     - The table is corrected to about 40,000 synthesized plus 10,000 placed cells. The depth is chosen within 4 to 7 after the first synthesis, and nothing is added to reach a size.
+     - cell count by unit at the first synthesis
+   * - B4
+     - With the macros clocked 20 ps early, the path from a write-queue head flop to a bank data pin had about -8 ps of hold slack at FF against the macros' 50 ps hold.
+     - minor
+     - The macro lead (at most 30 ps) is a setup aid only, and one hold buffer is budgeted on every macro input.
+     - hold at FF in the first full sign-off pass
+   * - O1
+     - A tributary's first beat and a request for it arrive at the same edge. W2 wrote the start link at the edge that captured R2's read of it, the macro returned the old link, and R3, seeing occupancy 1, followed it into another list. A read one beat behind its writer at a page crossing failed the same way.
+     - serious
+     - W2's link write is held for one cycle and R3 takes it in place of the macro data when R2 read the same link. A ``u_free`` entry is readable only from the cycle after its write.
+     - ``pipeline`` model, ``odu4``, ``restart``
+   * - O2
+     - At ``WQ_DEPTH`` 4, five reads in a row of pair 0 while five second beats of pages in pair 0 arrive drop the fifth beat. A random 256-tributary model dropped beats at depths 4 and 5.
+     - serious
+     - The depth is chosen within 4 to 7 among the depths with no queue-full drop in the workload. Queue-full drops are counted apart, and the specification states the run of reads that is absorbed.
+     - ``overflow`` (a run of ``WQ_DEPTH`` reads absorbed, a longer one dropping), ``workload`` (queue-full count 0)
+   * - O3
+     - A tributary holds page P with both beats written, and reads of both beats empty it while a third beat arrives. P went back to the FIFO once as a finished page and again as the tail page, while W2 allocated Q and wrote the link of P.
+     - serious
+     - Every page is freed exactly once, when the reader leaves it for the next page. An enabled tributary keeps its tail page, and only a disabled one gives it back, under the guard of L2.
+     - ``page_protocol`` and ``pipeline`` models, ``underflow_deprov``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A request reads the only beat of a disabled tributary's new page Q. It leaves the previous page P and finds the tributary empty, so it had to free P and give Q back in one cycle, two writes on the single write port of ``u_free``.
+     - serious
+     - A request frees at most one page. It frees P and leaves ``open`` set, and the next request finds the tributary empty, gives Q back and reports underflow.
+     - ``page_protocol`` and ``pipeline`` models, ``underflow_deprov``
+   * - 2
+     - A clock switch with traffic running. Each block's mux synchronizes the select on its own, so the last edges of the store, the demapper and the mapper on the old clock can differ by a cycle, and a beat or response in flight is lost or taken twice.
+     - serious
+     - No transfer is defined during a switch. Software stops traffic, waits seven cycles, writes ``CLK_SEL`` and polls ``SWITCH_DONE`` in every block before it starts again, and the store keeps its beats, contexts and alarms.
+     - ``clock_switch``
+   * - 3
+     - The demapper keeps sending beats for a tributary after ``DISABLE``. With give-back blocked by any beat for it in W1 or W2, a steady stream of dropped beats blocked it at every request, so the drained tributary kept its page.
+     - serious
+     - Only a beat that W2 accepts in the same cycle blocks the give-back. Beats dropped because ``enable`` is clear never do.
+     - ``pipeline`` model, ``underflow_deprov``
+   * - 4
+     - With the sum of (quota + 1) at 512 and every tributary at its limit, a page freed by a read reached a prefetch only some cycles later, and a first beat in those cycles was dropped for want of a page although it was within its quota.
+     - serious
+     - A freed page is in a prefetch no later than four cycles after the request that freed it was sampled. The pool rule is a sum of (quota + 1) of at most 508, which leaves four pages for the return path.
+     - ``overflow``, with the pool filled to 508 under full-rate traffic
+   * - 5
+     - ``es_rst_n`` was asserted asynchronously and reached the synchronous reset inputs of the data path at any point in a cycle. The path was untimed, so some registers could enter reset one edge before others and leave a write queue or table inconsistent.
+     - serious
+     - The synchronizer output passes two more plain ``clk_es`` registers before the data path. Assertion is timed, and every register enters reset on one edge, at most four cycles after the pin falls.
+     - ``reset_es``, ``reset_both``, and setup of the reset paths at sign-off

@@ -1,0 +1,768 @@
+Eutin-ES specification
+======================
+
+Eutin-ES is the shared tributary elastic store of one 200G high-order group of the OTN multiplexer, and the chip carries eight of them.
+The demapper writes 256-bit beats tagged with a tributary number, at most one a cycle, and cannot be stalled.
+The mapper sends paced read requests by tributary and receives each beat six cycles later.
+Up to 256 low-order ODUs (ODU0 to ODU2e and ODUflex, at mixed multiplexing levels) share one pool of 512 pages of 64 bytes, and the pages of each tributary form a linked list.
+The store sustains one 256-bit write and one 256-bit read in every cycle, for any mix of tributaries.
+
+The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at 1.0 GHz at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
+It is planned at about 50,000 placed cells and twelve SRAM macros.
+Everything seen at the ports and registers is specified in the Eutin-ES interface, which this document cites by section.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - value
+   * - tributaries
+     - 256, ``trib[7:0]``
+   * - beat
+     - 256 bits
+   * - page
+     - 2 beats, 64 bytes
+   * - bank pair
+     - two ``fakeram_256x128``, bits 127:0 in bank A and 255:128 in bank B, 128 pages
+   * - pool
+     - 4 pairs x 128 pages = 512 pages, 32 KiB
+   * - page number
+     - ``{pair[1:0], slot[6:0]}``
+   * - bank row
+     - ``{slot[6:0], beat}``
+   * - write queue
+     - ``WQ_DEPTH`` entries of ``{row[7:0], data[255:0]}`` per pair, planned 6, accepted 4 to 7
+   * - read latency
+     - 6 cycles in both functional modes
+   * - occupancy
+     - 11 bits a tributary, at most 2 x 511 = 1,022 beats
+   * - quota
+     - 9 bits a tributary, 0 to 511 pages
+
+Memories
+--------
+
+Each macro sits behind a wrapper, ``es_sram_1p`` for the banks and ``es_sram_2p`` for the two-port macros.
+The two-port macros run both ports on ``clk_es`` and write one lane at a time through the bit mask.
+A read and a write of one address at one edge return the old word, and every bypass below exists because of that.
+The project keeps its own simulation model of each macro type, because the kit's two-port model has the wrong ports and its single-port model ORs the data of a write into the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 17 33 15 15
+
+   * - instance
+     - macro
+     - contents
+     - written by
+     - read by
+   * - ``u_bank_a[0..3]``, ``u_bank_b[0..3]``
+     - ``fakeram_256x128``
+     - beat data
+     - write-queue drain
+     - read grant
+   * - ``u_wctx``
+     - ``fakeregfile_128x64``
+     - write contexts, two tributaries a word
+     - ``u_wce`` at a page allocation, commands
+     - ``u_wce`` for every beat
+   * - ``u_rctx``
+     - ``fakeregfile_128x64``
+     - read contexts, two tributaries a word
+     - ``u_rce`` for every request
+     - ``u_rce`` for every request
+   * - ``u_link``
+     - ``fakeregfile_128x64``
+     - 512 page links and 256 start links, six 10-bit lanes a word
+     - ``u_wce`` at a page allocation
+     - ``u_rce``, one read a request
+   * - ``u_free``
+     - ``fakeregfile_128x64``
+     - four free-page FIFOs of 128 entries, one 16-bit lane a pair
+     - ``u_rce`` at a page free
+     - ``u_alloc`` for the prefetch
+
+The word layouts of the two-port macros are below.
+The tributary with ``trib[0]`` = 0 uses the low lane of its word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - macro
+     - address
+     - lane contents
+   * - ``u_wctx``
+     - ``trib[7:1]``
+     - lane ``trib[0]`` of 32 bits, with the tail page in bits 8:0 and the quota in bits 17:9
+   * - ``u_rctx``
+     - ``trib[7:1]``
+     - lane ``trib[0]`` of 32 bits, with the head page in bits 8:0, the head beat in bit 9, the next page in bits 18:10, its valid bit in bit 19 and bit 20 set while the context is at its start link
+   * - ``u_link``
+     - ``slot`` or ``trib[7:1]``
+     - lane ``pair`` (0 to 3) at address ``slot`` holds the link of page ``{pair, slot}``, and lane ``4 + trib[0]`` at address ``trib[7:1]`` holds the start link of ``trib``. Each 10-bit lane has the next page in bits 8:0, and bit 9 is unused.
+   * - ``u_free``
+     - FIFO pointer
+     - lane ``pair`` of 16 bits, with the free slot in bits 6:0
+
+Only ``u_wctx`` and ``u_rctx`` are cleared after reset.
+``u_link`` needs no clearing, because a link is read only after it was written.
+``u_free`` needs none either, because each pair hands out its 128 pages from a fresh-page counter before it pops its FIFO.
+
+Tributary table
+~~~~~~~~~~~~~~~
+
+The beat counts change on both sides in every cycle, so they live in flops rather than in a macro.
+``u_trib`` holds 256 entries of ``{occupancy[10:0], open, tail_beat, enable}``, 3,584 flops, with one read port for W1 and one for R1.
+Occupancy counts the beats accepted and not yet returned, and it decides both underflow and the quota.
+``open`` says that the tributary holds a tail page, and ``tail_beat`` is the beat of the last accepted write, so a write context changes only at a page allocation.
+``enable`` is here, and not in ``u_wctx``, because both sides read it and a change must take effect at once.
+
+The write side updates an entry at the end of W2 and the read side at the end of R3.
+Both updates of one cycle are applied together, and each is forwarded into the other side's registered entries for the same tributary, so W2, R2 and R3 never act on a stale entry.
+
+Units
+-----
+
+One module per file, in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - instance
+     - module
+     - function
+   * - ``u_clk``
+     - ``es_clock_mux``
+     - glitch-free mux of ``clk_sys`` and ``clk_otl``, test mux to ``scan_clk``, select synchronizers
+   * - ``u_rst``
+     - ``es_reset_sync``
+     - reset synchronizers for ``clk_es`` and the APB clock
+   * - ``u_ingress``
+     - ``es_ingress``
+     - west-edge input registers and the data pipeline to the write queues
+   * - ``u_wce``
+     - ``es_write_context``
+     - write context read-modify-write with bypass, quota and enable check, link write, accept or drop
+   * - ``u_alloc``
+     - ``es_page_alloc``
+     - free-page FIFOs, fresh-page counters, prefetch of three free pages per pair, pair choice
+   * - ``u_trib``
+     - ``es_trib_table``
+     - tributary table
+   * - ``u_alarm``
+     - ``es_alarm_table``
+     - sticky overflow and underflow bit per tributary, the four drop and underflow counters, summary level
+   * - ``u_wq[0..3]``
+     - ``es_write_queue``
+     - write queue of one pair, with read forwarding
+   * - ``u_sched``
+     - ``es_bank_sched``
+     - read grant, drains of the other three pairs, bank pins
+   * - ``u_rce``
+     - ``es_read_context``
+     - read context read-modify-write with bypass, next-page prefetch, underflow, page free
+   * - ``u_egress``
+     - ``es_egress``
+     - pair select, forwarding select, east-edge output registers
+   * - ``u_regs``
+     - ``es_apb_regs``
+     - APB registers, command start, interrupt
+   * - ``u_cdc``
+     - ``es_cmd_cdc``
+     - toggle request and acknowledge between the APB clock and ``clk_es``, status synchronizers
+
+Clock gates (``es_clock_gate``), synchronizers (``es_sync``) and the final clock select cells (``es_clock_sel``, one AO222 for ``clk_es`` and one for the APB clock) are wrappers around kit cells.
+Shared sizes live in the package ``es_pkg``.
+
+Write path
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - cycle
+     - stage
+     - work
+   * - n
+     - port
+     - ``wr_valid``, ``wr_trib`` and ``wr_data`` captured at the west edge
+   * - n+1
+     - W1
+     - ``u_wctx`` read of the tributary's word, tributary table entry read and registered
+   * - n+2
+     - W2
+     - tail page and quota from the macro or the bypass, accept or drop, pair choice, free-page hand-off, write-queue push, link write, tributary table update, context write if a page was allocated
+   * - n+3
+     - queue
+     - the beat drains to its banks in the first cycle in which its pair is not read and it is at the head
+
+W2 decides every beat in one cycle by the first rule that applies, as listed in the Eutin-ES interface, section Write port.
+A beat is dropped when its tributary is not enabled, when its occupancy would exceed twice the quota, when it starts a page and no pair has a prefetched free page, or when its target queue is full after this cycle's drain.
+A dropped beat changes no context and takes no page.
+Disabled, overflow and queue-full drops are counted apart.
+
+A beat that starts a page takes the head of the prefetch of the pair with the shortest write queue.
+Ties go round-robin from the pair chosen last, and a pair whose prefetch is empty is skipped.
+The second beat of a page goes to the pair of its page, with no choice.
+The first page of a list is linked from the tributary's start link and every later page from the tail page.
+
+The write context is read in W1 and written at the end of W2 only when a page is allocated.
+A beat of the same tributary one cycle behind takes the new context from W2 in place of the macro data.
+Because an enabled tributary that allocates a page cannot allocate again before its next accepted beat fills that page, a run of consecutive allocations is at most 256 cycles long.
+A quota command therefore always finds a free ``u_wctx`` write cycle within 260 cycles.
+
+Read path
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - cycle
+     - stage
+     - work
+   * - n
+     - port
+     - ``rq_valid`` and ``rq_trib`` captured at the east edge
+   * - n+1
+     - R1
+     - ``u_rctx`` read, tributary table entry read and registered
+   * - n+2
+     - R2
+     - head page, head beat and next page from the macro or the bypass, one ``u_link`` read (the start link when the context is at its start, the head page's link otherwise)
+   * - n+3
+     - R3
+     - link data, availability from occupancy, target row, read grant registered, context write-back, tributary table update, page free
+   * - n+4
+     - R4
+     - bank read in the target pair, forwarding lookup in that pair's write queue
+   * - n+5
+     - R5
+     - bank or forwarded data, pair select, east-edge output register
+   * - n+6
+     - port
+     - ``rd_valid``, ``rd_trib`` and ``rd_data``, or ``rd_underflow``, driven for one cycle
+
+The read context is written back in R3, two cycles after its read.
+A request therefore takes its context, in place of the macro data, from an older request for the same tributary that is one or two cycles ahead of it.
+Each request makes exactly one ``u_link`` read, so the single read port of ``u_link`` is never contended.
+A list that restarts at its start link gets its next-page prefetch from the following request, which is in time because a page holds two beats.
+
+W2's link write is held in a register for one cycle, and R3 takes it in place of the ``u_link`` data when R2 read the same link.
+Without it, a request that meets a tributary's first beat, or trails its writer by one beat at a page crossing, would follow a stale link.
+For the same reason an entry of ``u_free`` is counted readable only from the cycle after its write.
+
+A request that finds its tributary empty returns ``rd_underflow`` and sets the underflow alarm.
+A request for a beat still in a write queue gets it from the queue, the youngest entry for the row if there are two.
+
+Write queues and bank scheduler
+-------------------------------
+
+In each cycle ``u_sched`` reads the pair named by the registered read grant and lets each of the other three pairs drain the head of its queue into both of its banks.
+A pair is therefore either read or written in a cycle, never both, and the single-port banks need no arbitration beyond this.
+First beats go to the shortest queue, so a queue fills mainly with second beats, which have no choice of pair.
+While at most one beat a cycle goes to a pair, a run of ``WQ_DEPTH`` consecutive reads of that pair is absorbed, and a longer run can drop a beat as described in the Eutin-ES interface, section Write port.
+
+Pages and the pool
+------------------
+
+A page is freed exactly once, into the FIFO of its pair, when the reader leaves it for the next page.
+That happens at the read of its second beat when the next page is already linked, and otherwise at the first read of the next page.
+An enabled tributary therefore keeps its tail page even when every beat has been read, and it can hold up to its quota plus one pages.
+
+The following rules decide the cases where page ownership is contested.
+
+#. A request frees at most one page. When a request reads the only beat of a disabled tributary's new page, it frees the previous page and leaves ``open`` set, and the next request, which finds the tributary empty, gives the tail page back and reports underflow.
+#. A disabled tributary gives its tail page back when a request finds it empty. Only a beat that W2 accepts for it in the same cycle blocks the give-back, and beats dropped because ``enable`` is clear never do. After the give-back ``open`` is clear and the read context points at the start link.
+#. A page freed by a read is in a pair's prefetch, available to the writer, no later than four cycles after the request that freed it was sampled at the port.
+#. The pool never runs dry while the sum of (quota + 1) over the enabled tributaries is at most 508. One request is sampled a cycle, so at most four freed pages are on their way back at any time, and 512 - 4 = 508.
+
+Note that the pages of a disabled tributary that has not yet been drained, and of a tributary whose quota was lowered below its occupancy, are still held, so they count in that sum until they are read out.
+To deprovision a tributary, software sends ``DISABLE`` and the mapper reads it until it reports underflow.
+
+Commands
+--------
+
+Provisioning, alarm reads, alarm clears and counter reads are commands written over APB, and their encoding, results and timing are in the Eutin-ES interface, sections Registers and Meeting requests.
+``u_regs`` holds the command word stable and toggles a request, ``u_cdc`` carries it into ``clk_es`` as a one-cycle ``cmd_valid``, and the data path answers with ``cmd_done`` and a 32-bit result that returns over the acknowledge toggle.
+``ENABLE`` and ``DISABLE`` change ``enable`` in the tributary table at once, and ``ENABLE`` and ``QUOTA`` write the quota into ``u_wctx`` in the first cycle in which W2 writes no context.
+From the 260-cycle bound above, a quota command completes within 300 ``clk_es`` cycles plus the handshake.
+The OR of all alarm bits is synchronized into the APB clock and drives ``irq`` through ``IRQ_EN``.
+
+Loops that set the clock
+------------------------
+
+The write side cannot stall, so the following paths must close in one cycle.
+The SRAM figures rest on the kit's typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - loop
+     - path
+   * - bank scheduler
+     - registered read grant, four queue counts and four head pointers to the drains and the bank pins
+   * - page hand-off
+     - pair choice from four queue counts and four prefetch heads, pop, push, count update
+   * - write context
+     - ``u_wctx`` clock-to-output of 218 ps plus the 10 % derate for a typical-only view (240 ps, estimate), bypass mux, decision, write data
+   * - read context
+     - ``u_rctx`` clock-to-output, two-deep bypass and link address in R2, then ``u_link`` clock-to-output, target row and grant in R3
+
+Long paths found at the trial placement are cut in the RTL while that is cheap.
+The macro clock pins may be clocked up to 30 ps ahead of the register tree, inside the skew limit, as a setup aid for the macro read paths.
+That lead does not meet the macros' 50 ps hold at FF (estimate), so one hold buffer is budgeted on every macro input, about 1,700 cells for 138 inputs a bank and 144 a two-port macro.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 18 22
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk_sys``
+     - port, core PLL
+     - 1.000 ns
+     - all
+   * - ``clk_otl``
+     - port, OTU4 transmit PLL (OTU4 rate / 160), asynchronous to ``clk_sys``
+     - 1.431 ns
+     - all
+   * - ``clk_es``
+     - mux output, master ``clk_sys``, ``clk_otl`` or ``scan_clk``
+     - 1.000, 1.431, 10.0 ns
+     - ``func_a``, ``func_b``, ``shift``
+   * - ``pclk``
+     - port, APB
+     - 10.0 ns
+     - all
+   * - ``scan_clk``
+     - port
+     - 10.0 ns
+     - all
+
+``clk_es`` clocks every data path flop and every macro.
+The APB clock is ``pclk`` in functional use and ``scan_clk`` when ``test_mode`` is 1.
+In ``func_a`` (``CLK_SEL`` 0) and ``func_b`` (``CLK_SEL`` 1) ``test_mode`` and ``scan_en`` are 0, and in ``shift`` both are 1.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode.
+Setup is met at SS and hold at SS and FF, with 5 % OCV on cells and nets and 10 % on the macros, which have only typical views.
+
+Every crossing goes through a synchronizer or through the command handshake, whose word is held stable from the request toggle until the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - crossing
+     - signals
+   * - APB clock to ``clk_es``
+     - request toggle, command word
+   * - ``clk_es`` to APB clock
+     - acknowledge toggle, command result, ``dp_ready``, ``alarm_any``
+   * - reset pins
+     - ``es_rst_n`` and ``presetn`` into each clock that they reset
+   * - APB clock to ``clk_sys`` and ``clk_otl``
+     - ``CLK_SEL``
+   * - ``clk_sys`` and ``clk_otl``
+     - each side's enable into the other side
+   * - mux to APB clock
+     - ``CLK_ACTIVE`` and the switching state for ``STATUS``
+
+Each crossing keeps a maximum delay of one ``clk_sys`` period (1.0 ns), without clock latency and with no hold check, and each has its reason written in the constraints.
+
+Clock mux
+~~~~~~~~~
+
+Every block on this clock has its own mux on the same select, and the top balances the clocks at the mux inputs, so the insertion delay below the mux is capped and must match between modes.
+``CLK_SEL`` is synchronized into each input clock on its falling edge.
+Each side sets its ICG enable only after it has seen the other side's enable low through its own synchronizer, so the enables never overlap and neither input is cut short.
+The enables change while the clock they gate is low, so ``clk_es`` carries only whole high phases and shows no phase shorter than 500 ps, the high phase of ``clk_sys``.
+While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
+The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
+The select register, the mux and its synchronizers are reset only while both ``es_rst_n`` and ``presetn`` are asserted, and either reset alone leaves ``clk_es`` running in its mode.
+
+Clock switch
+~~~~~~~~~~~~
+
+The muxes of the neighbouring blocks synchronize the select on their own, so their last edges on the old clock can differ by a cycle.
+No transfer is therefore defined during a switch, and software switches every block on the select with the procedure in the Eutin-ES interface, section Clock switch.
+
+#. Stop ``wr_valid`` and ``rq_valid`` and wait seven cycles for the last responses.
+#. Write ``CTRL.CLK_SEL``.
+#. Poll ``STATUS.SWITCH_DONE`` in every block on the select until each reads 1.
+#. Start traffic again.
+
+Stored beats, contexts, alarms and counters are kept through a switch.
+
+Resets
+------
+
+``u_rst`` derives four synchronized resets and the power-on reset from the two reset pins.
+Each synchronized reset is asserted asynchronously at its synchronizer, released on its clock and used as a synchronous reset, so every data path flop can be a scan flop.
+Only the synchronizer and clock-mux flops have an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - reset
+     - clock
+     - resets
+   * - ``es_reset``
+     - ``clk_es``
+     - the data path, from ``es_rst_n``
+   * - ``es_hs_reset``
+     - ``clk_es``
+     - the ``clk_es`` half of the command handshake, from either pin
+   * - ``p_reset``
+     - APB clock
+     - the APB registers except ``CLK_SEL``, from ``presetn``
+   * - ``p_hs_reset``
+     - APB clock
+     - the APB half of the command handshake, from either pin
+   * - ``por_n``
+     - none
+     - the clock mux and ``CLK_SEL``, while both pins are asserted
+
+The output of the ``es_reset`` synchronizer passes two more plain ``clk_es`` flops before it reaches the data path.
+Its assertion is therefore timed like any other path, and every data path register enters reset on the same edge, at most four cycles after the pin falls.
+The pipelines, write queues and tables are all cleared at that edge and need no extra length.
+Both halves of the handshake are reset whenever either pin is asserted, and ``BUSY`` stays 1 while the data path is in reset or in its initialization sweep, so a command is never lost or repeated.
+
+Each reset, alone, does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - pin
+     - minimum
+     - what it does
+   * - ``es_rst_n`` alone
+     - 50 ns
+     - Clears the data path and both halves of the command handshake, so every stored beat, page, context, alarm and counter is lost. A command in flight is cut off and ``STATUS.ABORTED`` is set. ``clk_es`` keeps running in its mode.
+   * - ``presetn`` alone
+     - 50 ns
+     - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
+   * - both (power-on)
+     - 50 ns
+     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running. ``clk_es`` is stopped while both are asserted and restarts on ``clk_sys``.
+
+The minimum length is counted as if each pin were only sampled by the slowest clock that it must reach, with no credit taken for the asynchronous assertion.
+The slowest is the APB half of the handshake.
+The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synchronizer edges (20 ns) and one edge at which the registers take the reset (10 ns), which is 40 ns.
+The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.2 ns in mode B.
+The 50 ns minimum leaves one ``pclk`` period spare, and since each half then stays in reset until two edges of its own clock after the pin rises, the two halves are in reset together for at least one edge of each clock.
+At power-on the mux also restarts, which takes about three ``clk_sys`` cycles after the first pin rises and is well inside the same 50 ns.
+
+The first transfer after each reset is as follows, and the Eutin-ES interface, section Resets, is binding for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - first accepted transfer
+   * - ``es_rst_n``
+     - Let edge 1 be the first ``clk_es`` edge at which the pin is sampled high. The data path leaves reset at edge 4 and clears ``u_wctx`` and ``u_rctx`` in 128 cycles, so beats and requests are accepted from edge 4 + 128 + 1 = 133. Those sampled earlier are ignored. ``rd_valid`` and ``rd_underflow`` are 0 from the edge that enters reset until the first response. A ``CMD`` write is accepted once ``STATUS.READY`` has been synchronized into ``pclk``.
+   * - ``presetn``
+     - The first APB access may start at the second ``pclk`` edge at which the pin is sampled high. The data ports are not interrupted, and the ``clk_es`` half of the handshake is out of reset by then.
+   * - both
+     - As for ``es_rst_n`` on the data ports, with edges counted once ``clk_es`` runs on ``clk_sys``, and as for ``presetn`` on APB.
+
+Scan
+----
+
+In ``shift`` mode, ``scan_clk`` clocks both ``clk_es`` and the APB clock, so every scanned flop shifts on one clock.
+Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by placement after global placement and balanced within one flop.
+With about 13,500 flops (estimate from the size table) a chain holds about 1,690 flops, and one load takes 1,690 x 10 ns = 16.9 us.
+The clock-mux flops are not scanned, no chain ends on the first stage of a synchronizer, and ``scan_en`` has its own buffer tree.
+A shift simulation passes patterns through every chain of the final netlist.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle sized for 54 % utilization, counting the standard cells of the netlist that enters floorplan plus the macros over the core.
+
+.. math::
+
+   W = \sqrt{1.5 \, (A_{cells} + A_{macros}) / 0.54}, \qquad H = W / 1.5
+
+The macro area from the kit LEFs is 8 x 16.72 x 84.00 = 11,235.8 um2 for the banks and 4 x 8.36 x 33.60 = 1,123.6 um2 for the two-port macros, 12,359.4 um2 in all.
+With the planned 7,500 um2 of cells the core needs 19,859 / 0.54 = 36,777 um2, so W = 234.9 um and H = 156.6 um.
+Snapped to the placement grid this is 4,350 sites of 0.054 um by 580 rows of 0.27 um, 36,785 um2 at 54.0 %.
+These are the planned figures, and the outline is set from the cell area of the first synthesis by the same formula and fixed at RTL freeze.
+The die adds 3.24 um on the west and east and 2.16 um on the north and south, 241.4 by 160.9 um as planned.
+
+Macros
+~~~~~~
+
+The eight banks stand upright along the north edge of the core, in pair order 0 to 3 from west to east, with the outer banks on the core edges and 1.08 um between pairs.
+The kit places all bank pins on one long side, with clock, enables and address at one end.
+Bank A (west in its pair) is rotated by 180 degrees and bank B is mirrored about the x axis, so both have their pins on the channel between them and their clock, enable and address pins at the south end, next to the logic.
+The channels share the rest of the width, (234.9 - 3 x 1.08 - 8 x 16.72) / 4 = 24.5 um each.
+They hold the hold buffers of the bank inputs and the 534 pin routes of each pair, so cells may fill them only to 60 %.
+Note that the flip puts the read data pins in the north half of the channel, up to 84 um from the logic, and R5 has the whole cycle for that distance.
+Each pair's write queue and bank input muxes sit directly south of its channel.
+
+The write side fills the south-west of the core, with the ingress registers on the west edge, ``u_wce``, ``u_alloc``, ``u_wctx`` and ``u_free``.
+The read side fills the south-east, with the request and output registers on the east edge, ``u_rce``, ``u_egress``, ``u_rctx`` and ``u_link``.
+The two-port macros stand on the south edge of the core with their control pins to the north, at 0.14 (``u_wctx``), 0.33 (``u_free``), 0.67 (``u_link``) and 0.86 (``u_rctx``) of the core width.
+The write side's two are mirrored to face east and the read side's face west, toward the engines that use them.
+The tributary table and the bank scheduler sit in the middle, under pairs 1 and 2, and the clock mux, reset synchronizers and APB block sit at the middle of the south edge.
+Every macro keeps a 2.0 um halo.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - edge
+     - pins
+     - ports
+   * - west
+     - 265
+     - ``wr_valid``, ``wr_trib[7:0]``, ``wr_data[255:0]``
+   * - east
+     - 275
+     - ``rq_valid``, ``rq_trib[7:0]``, ``rd_valid``, ``rd_underflow``, ``rd_trib[7:0]``, ``rd_data[255:0]``
+   * - south
+     - 106
+     - ``clk_sys``, ``clk_otl``, ``pclk``, ``scan_clk``, ``es_rst_n``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+West and east pins are spread on M4 over the part of their edges below the banks and their halo, about 70 um, which is one pin every 0.26 um.
+South pins are on M5 within 72 um of the middle of the edge, with ``clk_sys`` and ``clk_otl`` on adjacent tracks at the middle and equal routes to the mux.
+Signals use M1 to M7, and power uses M8 and M9 only.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, and the port registers are kept within 30 ps of that mean.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF.
+The outside share is 45 % of the ``clk_es`` period for the write bus, 40 % for read requests and 55 % for read data, and 4.0 ns against the APB clock for the south edge.
+The inside figure is the period less the outside share and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - ports
+     - ``func_a`` outside
+     - ``func_a`` inside
+     - ``func_b`` outside
+     - ``func_b`` inside
+     - ``shift`` outside
+     - ``shift`` inside
+   * - ``wr_*`` in
+     - 450 ps
+     - 520 ps
+     - 644 ps
+     - 757 ps
+     - 4,500 ps
+     - 5,470 ps
+   * - ``rq_*`` in
+     - 400 ps
+     - 570 ps
+     - 572 ps
+     - 829 ps
+     - 4,000 ps
+     - 5,970 ps
+   * - ``rd_*`` out
+     - 550 ps
+     - 420 ps
+     - 787 ps
+     - 614 ps
+     - 5,500 ps
+     - 4,470 ps
+   * - south in and out
+     - 4,000 ps
+     - 5,970 ps
+     - 4,000 ps
+     - 5,970 ps
+     - 4,000 ps
+     - 5,970 ps
+
+The outside minimum is 0 ps, so each input path must itself cover the hold time of its register, the 10 ps hold uncertainty and the register's lead on the mean arrival.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_es`` reaches every flop and macro clock pin through one tree rooted at the AO222, with a trunk from the south edge to the centre of the sinks.
+The limits at SS are an insertion delay of at most 350 ps at every sink in both functional modes, counted from the ``clk_sys`` or ``clk_otl`` pin, the two modes within 25 ps of each other at each sink, and a skew of at most 80 ps over all sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - budget
+     - note
+   * - port driver, route, ICG and AO222
+     - 90 ps
+     - one branch per mode
+   * - tree
+     - 240 ps
+     - common to both modes
+   * - derate
+     - 20 ps
+     - 5 % of 330 ps is 16.5 ps
+   * - insertion delay
+     - 350 ps
+     - limit
+
+Everything below the AO222 is shared between the modes, so the mode difference at each sink is the difference of the two 90 ps branches.
+The branches use the same cells and equal routes from adjacent pins, which holds them within 25 ps.
+The 80 ps skew is split as at most 50 ps of spread over the register sinks, with the macro clock pins up to 30 ps earlier.
+The mux and tree cells are SLVT and routed on M5 to M7 with double spacing.
+SLVT cells are at most 25 % of all cells, and LVT is used otherwise.
+A trial tree is built on the first placement, before RTL freeze, to prove the budget.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is a static drop of 2 % of 0.63 V, 12.6 mV, on each rail, at the workload's power of about 52 mW (estimate).
+Of that, 30 mW is in the macros at 3.0 mW a bank and 1.5 mW a two-port macro, the figures given for 1.0 GHz, and 22 mW is in logic and clock.
+The budget is at most 1.3 % (8.2 mV) in the M8 and M9 mesh and at most 0.5 % (3.15 mV) in the via stacks and rails, which leaves 0.2 % spare.
+Eutin-ES is one flat level, so the whole 2 % is its own, counted from the bump footprints.
+Were a part of it hardened as a separate level, the drops of the two levels would add and the 2 % would be shared between them.
+
+Each rail is fed from bumps on a 50 um grid, each a 16 um square on the M9 straps, and sign-off takes these footprints as its sources.
+The straps are 0.8 um wide on both M8 (horizontal) and M9 (vertical), and each net repeats every 5.4 um with VDD and VSS 2.7 um apart.
+Stacks from M9 reach the M1 cell rails, which are doubled by M2 follow-pins, under every strap, with at most two columns of cuts to keep most tracks of M3 to M7 free.
+Macros are reached by stacks from M9 to their M4 pins wherever a strap crosses them.
+The kit gives no resistance for M8 and M9, so M7's 0.40 ohm per square is used.
+
+The M9 pitch is bounded by the rail drop.
+Logic and clock give 22 mW over 7,500 um2 of cells, and at a local placement density of 70 % that is 2.05 uW/um2, or 3.26 uA/um2.
+A VDD rail carries the cells of 0.54 um of height, so it draws i = 1.76 uA per um.
+The doubled rail has R' = 27.9 ohm/um (70.4 ohm/um on M1 and 46.2 ohm/um on M2 in parallel).
+A stack from M2 to M9 with two cuts a level is R_s = 80.7 / 2 = 40.4 ohm.
+A rail fed by stacks at pitch P drops at most
+
+.. math::
+
+   V = i P \left( R_s + R' P / 8 \right) \le 3.15 \; \mathrm{mV}
+
+which gives P <= 17.6 um.
+The macros set a tighter bound, because every two-port macro must be crossed by a whole strap of each net wherever it stands, so P <= 8.36 - 0.8 = 7.56 um.
+The grid uses 5.4 um (20 rows), which gives 0.38 mV in the stacks and 0.18 mV along the rail, 0.56 mV or 0.09 %.
+
+The strap width follows from the mesh share.
+A bump feeds its 50 um cell, taken as a disc of radius 28.2 um fed from a disc of radius 9.0 um, the size of its footprint.
+The worst cell is taken at 1.5 times the average current density, 3.37 uA/um2, which is about the density over the banks.
+The mesh is a sheet of R_m = 0.40 x 5.4 / 0.8 = 2.7 ohm per square in each direction, and its drop is
+
+.. math::
+
+   V = \frac{j R_m}{2} \left[ R^2 \ln \frac{R}{r_0} - \frac{R^2 - r_0^2}{2} \right] = 2.5 \; \mathrm{mV}
+
+or 0.40 % against the 1.3 % share, which would allow straps as narrow as 0.25 um.
+
+A stack from M4 to M9 is 46.3 ohm with one cut a level, and under a 0.8 um strap it has five cuts a level at the 0.16 um cut pitch, 9.3 ohm.
+A two-port macro crossed by one strap a net has 45 such stacks in parallel, 0.21 ohm at 2.38 mA, which is 0.5 mV (estimate).
+A bank is 16.72 um wide, so at least two straps a net cross it, and its 110 M4 stripes a net give 0.2 mV at 4.76 mA (estimate).
+The drop along the macros' own M4 pins is left to the IR check.
+
+Size and write-queue depth
+--------------------------
+
+``WQ_DEPTH`` moves the size most, about 2,500 cells a step, and changes no throughput.
+It is set once after the first synthesis, within 4 to 7, to the depth whose placed cell count is nearest 50,000 among the depths at which the mixed-rate workload shows no queue-full drop.
+The planned depth is 6, and the chosen figure is pending the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - unit
+     - flops
+     - cells, synthesized (estimate)
+   * - write queues, depth 6
+     - 6,340
+     - 16,000
+   * - tributary table
+     - 3,590
+     - 12,000
+   * - alarm table
+     - 520
+     - 1,500
+   * - ingress and egress
+     - 1,600
+     - 3,000
+   * - context engines, allocator, scheduler
+     - 1,200
+     - 6,000
+   * - APB registers, handshake, clock and reset
+     - 250
+     - 1,500
+   * - total
+     - 13,500
+     - 40,000
+
+Hold buffers at the macro inputs (about 1,700), the clock tree and timing repair add about 10,000 placed cells.
+The first synthesis replaces this table with counts by unit, and nothing is added to reach a size.
+
+Verification
+------------
+
+This specification and a SystemVerilog reference model come before the RTL.
+The reference model applies the rules of the Eutin-ES interface beat by beat and predicts every response, drop, alarm and counter.
+The self-checking testbench is written from this specification by an author other than the RTL's, compares the design with the reference model on every cycle, and runs on the RTL and on the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it drives and checks
+   * - ``workload``
+     - One write and one read every cycle with mixed tributary rates, every beat checked. It prints ``FIGURE write_beats_per_cycle``, ``FIGURE read_beats_per_cycle``, ``FIGURE read_latency_cycles`` (the largest seen) and the queue-full drop count, which must be 0, and gives the activity for power.
+   * - ``odu4``
+     - one tributary at full rate, read one beat behind its writer across page crossings
+   * - ``overflow``
+     - quota overflow, the pool filled to a quota sum of 508 with no pool drop and then beyond it, a run of ``WQ_DEPTH`` reads of one pair absorbed and a longer one dropping with an alarm
+   * - ``underflow_deprov``
+     - underflow, disable and drain under traffic on other tributaries, a disabled tributary read empty while beats for it arrive, re-enable
+   * - ``provision``
+     - ``ENABLE``, ``QUOTA`` and ``DISABLE`` under one write every cycle, with the command latency checked against 300 cycles
+   * - ``restart``
+     - many tributaries restarted at their start links back to back at full rate, each first beat met by a request
+   * - ``reset_es``
+     - ``es_rst_n`` alone at its minimum length in mid-traffic, in modes A and B, with a command in flight, and a beat, a request and a command at the first accepted cycle
+   * - ``reset_p``
+     - ``presetn`` alone at its minimum length in the same way, with ``clk_es`` phases and ``CLK_ACTIVE`` checked in mode B
+   * - ``reset_both``
+     - both resets together and alone from a random start state, in each cycle of a command transfer between the clocks
+   * - ``clock_switch``
+     - a switch from ``clk_sys`` to ``clk_otl`` and back with tributaries provisioned and beats buffered
+
+The page protocol is model-checked in Murphi before the context engines are written, in two models at the smallest size at which requests collide.
+``page_protocol`` checks the messages between writer, reader and allocator for ownership, data, order and deadlock, and ``pipeline`` checks W1 to W2 and R1 to R3 cycle by cycle with the tributary table, the bypasses and the held link write.
+Both check that no page is at once in a free FIFO and in a list, or in a free FIFO twice.
+``make model`` runs them outside CI, and their results, what each leaves out and every counterexample turned into a test are recorded here when they have run.
+
+The Eutin-ES requirements ask for two results.
+The ``clock_switch`` run must show no high or low phase of ``clk_es`` shorter than 500 ps and every buffered beat read back intact.
+The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
+A short four-state simulation checks that no control output is unknown after reset.
+
+Sign-off is the installed ``signoff`` command, configured for the level ``eutin_es`` in ``signoff/`` with the limits of this specification.
+It checks the testbench on RTL and netlists, coverage and mutants, equivalence checking, the crossings, timing in all three modes at the slow and fast corners with extracted parasitics, port budgets, placement, routing, the grid, static IR drop, DRC and LVS.
+Figures that rest on the typical-only SRAM views are estimates, as marked.
