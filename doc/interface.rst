@@ -194,7 +194,7 @@ The pool never runs dry while the sum of (quota + 1) over the enabled tributarie
 A tributary that was disabled, or whose quota was lowered, counts with its old quota until it has been read down.
 
 An enabled tributary keeps its last page even when every beat has been read.
-A disabled tributary returns its last page when a request finds it empty, unless a beat for it is accepted in the same cycle, which can happen only while the ``DISABLE`` command is in flight.
+A disabled tributary returns its last page when a request finds it empty, unless a beat for it is accepted in the same cycle, which can happen only while an ``ENABLE`` or ``DISABLE`` command for it is in flight.
 A request frees at most one page, so a request that reads the only beat of a disabled tributary's new page frees the previous page and leaves the new one for the next request.
 To deprovision a tributary, software sends ``DISABLE`` and the mapper reads the tributary until it reports underflow.
 The tributary then holds no page.
