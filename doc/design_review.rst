@@ -52,7 +52,7 @@ First round
      - About 140 ps from the ``clk_sys`` pin to the tree root plus 260 to 300 ps of LVT tree over 13,000 flops gave 400 to 440 ps against the 350 ps cap.
      - serious
      - The budget is 90 ps for driver and mux, 240 ps for the tree and 20 ps for derate. The ICG outputs and ``scan_clk`` meet in one AO222, the mux and tree cells are SLVT, and a trial tree is built before RTL freeze.
-     - trial clock tree run, insertion script on the routed and extracted database
+     - trial tree on the first placement, at SS with derates and ideal or global-route wires (estimate, before routing): insertion 251.5 to 266.1 ps in ``func_a`` and 250.6 to 265.3 ps in ``func_b``, skew 14.7 ps, mode difference 0.8 ps, setup slack +64.6 ps in ``func_a``; insertion script on the routed and extracted database
    * - B2
      - About 52 mW on 0.037 mm2 fed from points 50 um apart on M9 read about 2.4 % of drop before the rails and stacks were counted.
      - serious
@@ -89,35 +89,41 @@ Second round
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 31 22
+   :widths: 5 28 8 27 17 15
 
    * - 
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - 1
      - A request reads the only beat of a disabled tributary's new page Q. It leaves the previous page P and finds the tributary empty, so it had to free P and give Q back in one cycle, two writes on the single write port of ``u_free``.
      - serious
      - A request frees at most one page. It frees P and leaves ``open`` set, and the next request finds the tributary empty, gives Q back and reports underflow.
      - ``page_protocol`` and ``pipeline`` models, ``underflow_deprov``
+     - fixed: a request frees at most one page
    * - 2
      - A clock switch with traffic running. Each block's mux synchronizes the select on its own, so the last edges of the store, the demapper and the mapper on the old clock can differ by a cycle, and a beat or response in flight is lost or taken twice.
      - serious
      - No transfer is defined during a switch. Software stops traffic, waits seven cycles, writes ``CLK_SEL`` and polls ``SWITCH_DONE`` in every block before it starts again, and the store keeps its beats, contexts and alarms.
      - ``clock_switch``
+     - fixed by the switch procedure and ``SWITCH_DONE``
    * - 3
      - The demapper keeps sending beats for a tributary after ``DISABLE``. With give-back blocked by any beat for it in W1 or W2, a steady stream of dropped beats blocked it at every request, so the drained tributary kept its page.
      - serious
      - Only a beat that W2 accepts in the same cycle blocks the give-back. Beats dropped because ``enable`` is clear never do.
      - ``pipeline`` model, ``underflow_deprov``
+     - fixed: only a beat that W2 accepts blocks the give-back
    * - 4
      - With the sum of (quota + 1) at 512 and every tributary at its limit, a page freed by a read reached a prefetch only some cycles later, and a first beat in those cycles was dropped for want of a page although it was within its quota.
      - serious
-     - A freed page is in a prefetch no later than four cycles after the request that freed it was sampled. The pool rule is a sum of (quota + 1) of at most 508, which leaves four pages for the return path.
+     - A freed page goes straight into its pair's prefetch when that has room, so a page freed by a request sampled at edge k can start a page for a beat sampled at k + 3 or later. The pool rule is a sum of (quota + 1) of at most 508, which leaves four pages for the return path.
      - ``overflow``, with the pool filled to 508 under full-rate traffic
+     - fixed: pool rule 508 with the return path, freed page usable at k + 3
    * - 5
      - ``es_rst_n`` was asserted asynchronously and reached the synchronous reset inputs of the data path at any point in a cycle. The path was untimed, so some registers could enter reset one edge before others and leave a write queue or table inconsistent.
      - serious
      - The synchronizer output passes two more plain ``clk_es`` registers before the data path. Assertion is timed, and every register enters reset on one edge, at most four cycles after the pin falls.
      - ``reset_es``, ``reset_both``, and setup of the reset paths at sign-off
+     - fixed: two plain flops after the synchronizer

@@ -8,7 +8,7 @@ Up to 256 low-order ODUs (ODU0 to ODU2e and ODUflex, at mixed multiplexing level
 The store sustains one 256-bit write and one 256-bit read in every cycle, for any mix of tributaries.
 
 The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at 1.0 GHz at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
-It is planned at about 50,000 placed cells and twelve SRAM macros.
+It is sized for about 50,000 placed cells and twelve SRAM macros, and its write-queue depth is the one that comes nearest that size.
 Everything seen at the ports and registers is specified in the Eutin-ES interface, which this document cites by section.
 
 Sizes
@@ -35,7 +35,7 @@ Sizes
    * - bank row
      - ``{slot[6:0], beat}``
    * - write queue
-     - ``WQ_DEPTH`` entries of ``{row[7:0], data[255:0]}`` per pair, planned 6, accepted 4 to 7
+     - ``WQ_DEPTH`` = 4 entries of ``{row[7:0], data[255:0]}`` per pair, chosen within 4 to 7 after the first synthesis
    * - read latency
      - 6 cycles in both functional modes
    * - occupancy
@@ -47,7 +47,7 @@ Memories
 --------
 
 Each macro sits behind a wrapper, ``es_sram_1p`` for the banks and ``es_sram_2p`` for the two-port macros.
-The two-port macros run both ports on ``clk_es`` and write one lane at a time through the bit mask.
+The two-port macros run both ports on ``clk_es`` and are written through the bit mask, so no field is written by a read-modify-write.
 A read and a write of one address at one edge return the old word, and every bypass below exists because of that.
 The project keeps its own simulation model of each macro type, because the kit's two-port model has the wrong ports and its single-port model ORs the data of a write into the word.
 
@@ -83,11 +83,11 @@ The project keeps its own simulation model of each macro type, because the kit's
    * - ``u_free``
      - ``fakeregfile_128x64``
      - four free-page FIFOs of 128 entries, one 16-bit lane a pair
-     - ``u_rce`` at a page free
-     - ``u_alloc`` for the prefetch
+     - ``u_alloc``, for a freed page that finds its pair's prefetch full
+     - ``u_alloc`` for the prefetch refill
 
 The word layouts of the two-port macros are below.
-The tributary with ``trib[0]`` = 0 uses the low lane of its word.
+In ``u_wctx`` and ``u_rctx``, ``trib[0]`` picks the 32-bit half of the word, and the tributary with ``trib[0]`` = 0 uses the low half.
 
 .. list-table::
    :header-rows: 1
@@ -98,32 +98,34 @@ The tributary with ``trib[0]`` = 0 uses the low lane of its word.
      - lane contents
    * - ``u_wctx``
      - ``trib[7:1]``
-     - lane ``trib[0]`` of 32 bits, with the tail page in bits 8:0 and the quota in bits 17:9
+     - lane ``trib[0]`` of 32 bits, with the tail page in bits 8:0 and the quota in bits 24:16. A page allocation writes only the tail bits and a quota command only the quota bits, each through the bit mask.
    * - ``u_rctx``
      - ``trib[7:1]``
-     - lane ``trib[0]`` of 32 bits, with the head page in bits 8:0, the head beat in bit 9, the next page in bits 18:10, its valid bit in bit 19 and bit 20 set while the context is at its start link
+     - lane ``trib[0]`` of 32 bits, with the head page in bits 8:0 and the state in bits 10:9: 0 at the start link, 1 beat 0 of the head page next, 2 beat 1 next, 3 head page fully read. There is no prefetched next page.
    * - ``u_link``
-     - ``slot`` or ``trib[7:1]``
-     - lane ``pair`` (0 to 3) at address ``slot`` holds the link of page ``{pair, slot}``, and lane ``4 + trib[0]`` at address ``trib[7:1]`` holds the start link of ``trib``. Each 10-bit lane has the next page in bits 8:0, and bit 9 is unused.
+     - ``page[8:2]`` or ``trib[7:1]``
+     - lane ``page[1:0]`` (0 to 3) at address ``page[8:2]`` holds the link of ``page``, and lane ``4 + trib[0]`` at address ``trib[7:1]`` holds the start link of ``trib``. Each 10-bit lane has the next page in bits 8:0, and bit 9 is unused.
    * - ``u_free``
-     - FIFO pointer
+     - FIFO position
      - lane ``pair`` of 16 bits, with the free slot in bits 6:0
 
 Only ``u_wctx`` and ``u_rctx`` are cleared after reset.
 ``u_link`` needs no clearing, because a link is read only after it was written.
-``u_free`` needs none either, because each pair hands out its 128 pages from a fresh-page counter before it pops its FIFO.
+``u_free`` needs none either, because each pair fills its prefetch from a fresh-page counter (slots 0 to 127) before it reads its FIFO, and reads only entries that were written.
 
 Tributary table
 ~~~~~~~~~~~~~~~
 
 The beat counts change on both sides in every cycle, so they live in flops rather than in a macro.
-``u_trib`` holds 256 entries of ``{occupancy[10:0], open, tail_beat, enable}``, 3,584 flops, with one read port for W1 and one for R1.
+``u_trib`` holds 256 entries of ``{enable, tail_beat, open, occupancy[10:0]}``, 3,584 flops, with one read port for W1, one for R1 and a third for the ``STATUS`` and ``CLEAR`` commands, so that these complete under full load (about 3,600 cells).
 Occupancy counts the beats accepted and not yet returned, and it decides both underflow and the quota.
 ``open`` says that the tributary holds a tail page, and ``tail_beat`` is the beat of the last accepted write, so a write context changes only at a page allocation.
 ``enable`` is here, and not in ``u_wctx``, because both sides read it and a change must take effect at once.
 
 The write side updates an entry at the end of W2 and the read side at the end of R3.
-Both updates of one cycle are applied together, and each is forwarded into the other side's registered entries for the same tributary, so W2, R2 and R3 never act on a stale entry.
+Both updates of one cycle, and a command's change of ``enable``, are applied together to the table and forwarded into every registered entry of the same tributary: the entry registered in W1 for W2, and the entry registered in R1 and carried through R2 to R3.
+Each registered entry therefore gets the same side's updates as well as the other side's, and equals the table at every edge.
+R3 decides from the entry registered in R1 with every update of the R1 and R2 cycles forwarded.
 
 Units
 -----
@@ -148,31 +150,31 @@ One module per file, in ``rtl/``.
      - west-edge input registers and the data pipeline to the write queues
    * - ``u_wce``
      - ``es_write_context``
-     - write context read-modify-write with bypass, quota and enable check, link write, accept or drop
+     - write context read with bypass, masked writes of tail page and quota, quota and enable check, link write, accept or drop, command sequencer (it owns the ``u_wctx`` write port)
    * - ``u_alloc``
      - ``es_page_alloc``
-     - free-page FIFOs, fresh-page counters, prefetch of three free pages per pair, pair choice
+     - free-page FIFO pointers, fresh-page counters, prefetch of up to three free pages per pair with FIFO refill and direct return of freed pages, pair choice
    * - ``u_trib``
      - ``es_trib_table``
-     - tributary table
+     - tributary table, with read ports for W1, R1 and commands
    * - ``u_alarm``
      - ``es_alarm_table``
      - sticky overflow and underflow bit per tributary, the four drop and underflow counters, summary level
    * - ``u_wq[0..3]``
      - ``es_write_queue``
-     - write queue of one pair, with read forwarding
+     - write queue of one pair, with read forwarding (instances ``g_pair[0..3].u_wq``)
    * - ``u_sched``
      - ``es_bank_sched``
-     - read grant, drains of the other three pairs, bank pins
+     - read grant, drains and direct writes of the other pairs, every bank pin driven from a register, forwarding lookup
    * - ``u_rce``
      - ``es_read_context``
-     - read context read-modify-write with bypass, next-page prefetch, underflow, page free
+     - read context read and write-back with bypass, one link read a request, underflow, page free and give-back
    * - ``u_egress``
      - ``es_egress``
-     - pair select, forwarding select, east-edge output registers
+     - bank access and data stages, pair select, forwarding select, east-edge output registers
    * - ``u_regs``
      - ``es_apb_regs``
-     - APB registers, command start, interrupt
+     - APB registers, passing ``CLK_SEL`` to the mux, command start, interrupt
    * - ``u_cdc``
      - ``es_cmd_cdc``
      - toggle request and acknowledge between the APB clock and ``clk_es``, status synchronizers
@@ -198,23 +200,25 @@ Write path
      - ``u_wctx`` read of the tributary's word, tributary table entry read and registered
    * - n+2
      - W2
-     - tail page and quota from the macro or the bypass, accept or drop, pair choice, free-page hand-off, write-queue push, link write, tributary table update, context write if a page was allocated
+     - tail page and quota from the macro or the bypass, accept or drop, pair choice, free-page hand-off, write-queue push or direct write to the bank pin registers, link write, tributary table update, context write if a page was allocated
    * - n+3
-     - queue
-     - the beat drains to its banks in the first cycle in which its pair is not read and it is at the head
+     - bank
+     - a direct write is written into both banks of its pair; a queued beat leaves its queue at the first bank-pin edge at which its pair is not read and it is at the head, and is written one edge later
 
 W2 decides every beat in one cycle by the first rule that applies, as listed in the Eutin-ES interface, section Write port.
 A beat is dropped when its tributary is not enabled, when its occupancy would exceed twice the quota, when it starts a page and no pair has a prefetched free page, or when its target queue is full after this cycle's drain.
 A dropped beat changes no context and takes no page.
 Disabled, overflow and queue-full drops are counted apart.
+A beat's data is loaded into its target pair's queue slot, or into the bank pin registers, before the quota check settles, and only the accept commits it.
 
-A beat that starts a page takes the head of the prefetch of the pair with the shortest write queue.
-Ties go round-robin from the pair chosen last, and a pair whose prefetch is empty is skipped.
+A beat that starts a page takes the head of the prefetch of the pair whose write queue is shortest after this cycle's drain.
+Ties go round-robin from the pair chosen last, which is pair 0 after reset, so the first tie goes to pair 1, and a pair whose prefetch is empty is skipped.
 The second beat of a page goes to the pair of its page, with no choice.
 The first page of a list is linked from the tributary's start link and every later page from the tail page.
 
-The write context is read in W1 and written at the end of W2 only when a page is allocated.
-A beat of the same tributary one cycle behind takes the new context from W2 in place of the macro data.
+The write context is read in W1 for every beat.
+It is written at the end of W2 only when a page is allocated, and then only the tail page, or when a quota command writes only the quota.
+A beat of the same tributary one cycle behind takes the written field from a holding register in place of the macro data.
 Because an enabled tributary that allocates a page cannot allocate again before its next accepted beat fills that page, a run of consecutive allocations is at most 256 cycles long.
 A quota command therefore always finds a free ``u_wctx`` write cycle within 260 cycles.
 
@@ -236,52 +240,77 @@ Read path
      - ``u_rctx`` read, tributary table entry read and registered
    * - n+2
      - R2
-     - head page, head beat and next page from the macro or the bypass, one ``u_link`` read (the start link when the context is at its start, the head page's link otherwise)
+     - head page and state from the macro or the bypass, one ``u_link`` read (the start link when the context is at its start link, the head page's link otherwise)
    * - n+3
      - R3
-     - link data, availability from occupancy, target row, read grant registered, context write-back, tributary table update, page free
+     - link data or the held link write, availability from occupancy, target row, read grant registered, context write-back, tributary table update, page free or give-back
    * - n+4
      - R4
-     - bank read in the target pair, forwarding lookup in that pair's write queue
+     - ``u_sched`` registers every bank pin of the target pair for the read, while the other pairs drain or take a direct write
    * - n+5
      - R5
-     - bank or forwarded data, pair select, east-edge output register
+     - bank read in the target pair, forwarding lookup in that pair's write queue, hit registered
    * - n+6
-     - port
-     - ``rd_valid``, ``rd_trib`` and ``rd_data``, or ``rd_underflow``, driven for one cycle
+     - R6
+     - bank or forwarded data, pair select, east-edge output register; ``rd_valid``, ``rd_trib`` and ``rd_data``, or ``rd_underflow``, are driven from this edge for one cycle
+
+The plan left one of the six cycles spare, and R4 uses it: every bank pin is driven from a register in ``u_sched`` (about 1,064 flops), which removed a failing path from the write-queue head into the bank data pins.
 
 The read context is written back in R3, two cycles after its read.
 A request therefore takes its context, in place of the macro data, from an older request for the same tributary that is one or two cycles ahead of it.
-Each request makes exactly one ``u_link`` read, so the single read port of ``u_link`` is never contended.
-A list that restarts at its start link gets its next-page prefetch from the following request, which is in time because a page holds two beats.
+Each request makes exactly one ``u_link`` read in R2, of the start link when its context is at the start link and of its head page's link otherwise, so the single read port of ``u_link`` is never contended.
+There is no prefetched next page: R3 uses the link it read when the request moves to the next page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - state in R3, tributary not empty
+     - what the request does
+   * - at start link
+     - returns beat 0 of the linked page, which becomes the head page; next state beat 1
+   * - beat 0 next
+     - returns beat 0 of the head page; next state beat 1
+   * - beat 1 next
+     - returns beat 1 of the head page. With occupancy 2 or more it frees the head page and moves to the linked page, state beat 0; otherwise the state becomes page fully read
+   * - page fully read
+     - returns beat 0 of the linked page and frees the old head page; next state beat 1
 
 W2's link write is held in a register for one cycle, and R3 takes it in place of the ``u_link`` data when R2 read the same link.
 Without it, a request that meets a tributary's first beat, or trails its writer by one beat at a page crossing, would follow a stale link.
 For the same reason an entry of ``u_free`` is counted readable only from the cycle after its write.
 
-A request that finds its tributary empty returns ``rd_underflow`` and sets the underflow alarm.
+A request that finds its tributary empty returns ``rd_underflow`` and sets the underflow alarm, and gives the head page back under the rule in Pages and the pool.
 A request for a beat still in a write queue gets it from the queue, the youngest entry for the row if there are two.
 
 Write queues and bank scheduler
 -------------------------------
 
-In each cycle ``u_sched`` reads the pair named by the registered read grant and lets each of the other three pairs drain the head of its queue into both of its banks.
-A pair is therefore either read or written in a cycle, never both, and the single-port banks need no arbitration beyond this.
+The read grant is registered at the end of R3, a cycle before the bank pins, so in each cycle ``u_sched`` registers the bank pins of every pair for the coming bank edge.
+The pair named by the registered read grant is read, every other pair drains the head of its queue into both of its banks, and a beat from W2 for an empty queue whose pair is not read goes straight to the bank pin registers.
+A drained beat leaves its queue one edge before it is written, and a queue holds only what a run of reads has held back.
+A pair is therefore either read or written at a bank edge, never both, and the single-port banks need no arbitration beyond this.
 First beats go to the shortest queue, so a queue fills mainly with second beats, which have no choice of pair.
 While at most one beat a cycle goes to a pair, a run of ``WQ_DEPTH`` consecutive reads of that pair is absorbed, and a longer run can drop a beat as described in the Eutin-ES interface, section Write port.
 
 Pages and the pool
 ------------------
 
-A page is freed exactly once, into the FIFO of its pair, when the reader leaves it for the next page.
-That happens at the read of its second beat when the next page is already linked, and otherwise at the first read of the next page.
+A page is freed exactly once, when the reader leaves it for the next page.
+That happens at the read of its second beat when R3 finds an occupancy of 2 or more, because the next page is then linked.
+Otherwise the page stays as the read head with its state at page fully read, and the next request reads its link, returns the first beat of the next page and frees the old page.
 An enabled tributary therefore keeps its tail page even when every beat has been read, and it can hold up to its quota plus one pages.
+
+Each pair keeps up to three free pages in its prefetch in ``u_alloc``.
+After reset they come from the pair's fresh-page counter, slots 0 to 127.
+After that ``u_alloc`` makes one ``u_free`` read a cycle, for the next pair in round-robin order that has room and a non-empty FIFO.
+A freed page goes straight into its pair's prefetch when that has room, and otherwise into the pair's FIFO.
 
 The following rules decide the cases where page ownership is contested.
 
 #. A request frees at most one page. When a request reads the only beat of a disabled tributary's new page, it frees the previous page and leaves ``open`` set, and the next request, which finds the tributary empty, gives the tail page back and reports underflow.
-#. A disabled tributary gives its tail page back when a request finds it empty. Only a beat that W2 accepts for it in the same cycle blocks the give-back, and beats dropped because ``enable`` is clear never do. After the give-back ``open`` is clear and the read context points at the start link.
-#. A page freed by a read is in a pair's prefetch, available to the writer, no later than four cycles after the request that freed it was sampled at the port.
+#. A give-back returns the read head page, which is the tail page of the write context, and happens only on a request that finds a disabled tributary empty. It is never made in a cycle in which W2 accepts a beat for the tributary, and beats dropped because ``enable`` is clear never block it. The entries of W2 and R3 take a command's change of ``enable`` at the same edge, so a beat accepted with ``enable`` set and a give-back with ``enable`` clear never fall in one cycle, also while an ``ENABLE`` or ``DISABLE`` is in flight. After the give-back ``open`` is clear and the read context is at the start link.
+#. A page freed by a request sampled at edge k can start a page for a beat sampled at edge k + 3 or later. R3 registers the free at edge k + 3 and ``u_alloc`` places the page in its pair's prefetch at edge k + 4, in time for the W2 of that beat. When the pair already holds three prefetched pages, the page goes through the FIFO and comes back later, but the pair then has pages to give.
 #. The pool never runs dry while the sum of (quota + 1) over the enabled tributaries is at most 508. One request is sampled a cycle, so at most four freed pages are on their way back at any time, and 512 - 4 = 508.
 
 Note that the pages of a disabled tributary that has not yet been drained, and of a tributary whose quota was lowered below its occupancy, are still held, so they count in that sum until they are read out.
@@ -292,8 +321,14 @@ Commands
 
 Provisioning, alarm reads, alarm clears and counter reads are commands written over APB, and their encoding, results and timing are in the Eutin-ES interface, sections Registers and Meeting requests.
 ``u_regs`` holds the command word stable and toggles a request, ``u_cdc`` carries it into ``clk_es`` as a one-cycle ``cmd_valid``, and the data path answers with ``cmd_done`` and a 32-bit result that returns over the acknowledge toggle.
-``ENABLE`` and ``DISABLE`` change ``enable`` in the tributary table at once, and ``ENABLE`` and ``QUOTA`` write the quota into ``u_wctx`` in the first cycle in which W2 writes no context.
+The command sequencer sits in ``es_write_context``, because it owns the ``u_wctx`` write port.
+``ENABLE`` and ``QUOTA`` write the quota into ``u_wctx`` in the first cycle in which neither the initialization sweep nor a page allocation writes it.
+``ENABLE`` writes the quota first and sets ``enable`` in the tributary table one edge later, and ``DISABLE`` clears ``enable`` at once.
 From the 260-cycle bound above, a quota command completes within 300 ``clk_es`` cycles plus the handshake.
+``STATUS`` and ``CLEAR`` read the tributary table through its third read port, and ``CLEAR`` returns the status from before the clear.
+
+Alarm set events are registered one cycle before they reach the sticky bits, and a set wins over a ``CLEAR`` of the same bit in the same cycle.
+Counter events are registered in the same way, and ``CLEAR_COUNTERS`` wins over an increment in the same cycle.
 The OR of all alarm bits is synchronized into the APB clock and drives ``irq`` through ``IRQ_EN``.
 
 Loops that set the clock
@@ -309,7 +344,7 @@ The SRAM figures rest on the kit's typical-only views and are estimates.
    * - loop
      - path
    * - bank scheduler
-     - registered read grant, four queue counts and four head pointers to the drains and the bank pins
+     - registered read grant and four queue counts to the drain and direct-write decisions, the queue pointers and the bank pin registers
    * - page hand-off
      - pair choice from four queue counts and four prefetch heads, pop, push, count update
    * - write context
@@ -318,6 +353,7 @@ The SRAM figures rest on the kit's typical-only views and are estimates.
      - ``u_rctx`` clock-to-output, two-deep bypass and link address in R2, then ``u_link`` clock-to-output, target row and grant in R3
 
 Long paths found at the trial placement are cut in the RTL while that is cheap.
+A path from a write-queue head into the bank data pins failed, and it was cut by driving every bank pin from a register, as described in Read path.
 The macro clock pins may be clocked up to 30 ps ahead of the register tree, inside the skew limit, as a setup aid for the macro read paths.
 That lead does not meet the macros' 50 ps hold at FF (estimate), so one hold buffer is budgeted on every macro input, about 1,700 cells for 138 inputs a bank and 144 a two-port macro.
 
@@ -386,12 +422,16 @@ Clock mux
 ~~~~~~~~~
 
 Every block on this clock has its own mux on the same select, and the top balances the clocks at the mux inputs, so the insertion delay below the mux is capped and must match between modes.
-``CLK_SEL`` is synchronized into each input clock on its falling edge.
-Each side sets its ICG enable only after it has seen the other side's enable low through its own synchronizer, so the enables never overlap and neither input is cut short.
-The enables change while the clock they gate is low, so ``clk_es`` carries only whole high phases and shows no phase shorter than 500 ps, the high phase of ``clk_sys``.
+``CTRL.CLK_SEL`` reaches the mux only once the mux, seen from the APB clock through the synchronized enables, has settled on the old select, with one enable on and matching it, or with neither on.
+A select written while the enables hand over waits in ``CTRL`` until they have settled.
+The select is synchronized into each input clock by two flops on its rising edge.
+Each side's enable is a flop on its own clock, and it rises only after that side has seen the other side's enable low through its own synchronizer, so the enables never overlap and neither input is cut short.
+Each enable gates its clock through an ICG, which takes a new enable only while the clock is low, so ``clk_es`` carries only whole high phases and shows no phase shorter than 500 ps, the high phase of ``clk_sys``.
 While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
 The select register, the mux and its synchronizers are reset only while both ``es_rst_n`` and ``presetn`` are asserted, and either reset alone leaves ``clk_es`` running in its mode.
+The ``clk_sys`` enable is 1 in that reset, so ``clk_es`` runs on ``clk_sys`` during a power-on reset.
+A power-on reset asserted in mode B sets the ``clk_sys`` enable and clears the ``clk_otl`` enable at once, which can cut one ``clk_otl`` phase short; this happens during the reset only and is accepted.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -411,7 +451,7 @@ Resets
 
 ``u_rst`` derives four synchronized resets and the power-on reset from the two reset pins.
 Each synchronized reset is asserted asynchronously at its synchronizer, released on its clock and used as a synchronous reset, so every data path flop can be a scan flop.
-Only the synchronizer and clock-mux flops have an asynchronous reset.
+Only the synchronizer flops, the clock-mux flops and the two select registers (``CTRL.CLK_SEL`` and the select passed to the mux) have an asynchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +476,7 @@ Only the synchronizer and clock-mux flops have an asynchronous reset.
      - none
      - the clock mux and ``CLK_SEL``, while both pins are asserted
 
-The output of the ``es_reset`` synchronizer passes two more plain ``clk_es`` flops before it reaches the data path.
+The output of the ``es_reset`` synchronizer (two flops) passes two more plain ``clk_es`` flops before it reaches the data path, so on release ``es_reset`` falls at edge 4.
 Its assertion is therefore timed like any other path, and every data path register enters reset on the same edge, at most four cycles after the pin falls.
 The pipelines, write queues and tables are all cleared at that edge and need no extra length.
 Both halves of the handshake are reset whenever either pin is asserted, and ``BUSY`` stays 1 while the data path is in reset or in its initialization sweep, so a command is never lost or repeated.
@@ -458,14 +498,14 @@ Each reset, alone, does the following.
      - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
    * - both (power-on)
      - 50 ns
-     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running. ``clk_es`` is stopped while both are asserted and restarts on ``clk_sys``.
+     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running. ``clk_es`` runs on ``clk_sys`` while both are asserted and after.
 
 The minimum length is counted as if each pin were only sampled by the slowest clock that it must reach, with no credit taken for the asynchronous assertion.
 The slowest is the APB half of the handshake.
 The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synchronizer edges (20 ns) and one edge at which the registers take the reset (10 ns), which is 40 ns.
 The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.2 ns in mode B.
 The 50 ns minimum leaves one ``pclk`` period spare, and since each half then stays in reset until two edges of its own clock after the pin rises, the two halves are in reset together for at least one edge of each clock.
-At power-on the mux also restarts, which takes about three ``clk_sys`` cycles after the first pin rises and is well inside the same 50 ns.
+At power-on the mux needs no restart, because its ``clk_sys`` enable is 1 throughout the reset.
 
 The first transfer after each reset is as follows, and the Eutin-ES interface, section Resets, is binding for it.
 
@@ -480,14 +520,15 @@ The first transfer after each reset is as follows, and the Eutin-ES interface, s
    * - ``presetn``
      - The first APB access may start at the second ``pclk`` edge at which the pin is sampled high. The data ports are not interrupted, and the ``clk_es`` half of the handshake is out of reset by then.
    * - both
-     - As for ``es_rst_n`` on the data ports, with edges counted once ``clk_es`` runs on ``clk_sys``, and as for ``presetn`` on APB.
+     - As for ``es_rst_n`` on the data ports, with edges of ``clk_es`` on ``clk_sys``, and as for ``presetn`` on APB.
 
 Scan
 ----
 
 In ``shift`` mode, ``scan_clk`` clocks both ``clk_es`` and the APB clock, so every scanned flop shifts on one clock.
 Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by placement after global placement and balanced within one flop.
-With about 13,500 flops (estimate from the size table) a chain holds about 1,690 flops, and one load takes 1,690 x 10 ns = 16.9 us.
+The first synthesis gave 13,129 registers at depth 6, and depth 4 removes eight write-queue entries, about 2,100 flops, which leaves about 11,000 flops (estimate).
+A chain then holds about 1,380 flops, and one load takes 1,380 x 10 ns = 13.8 us.
 The clock-mux flops are not scanned, no chain ends on the first stage of a synchronizer, and ``scan_en`` has its own buffer tree.
 A shift simulation passes patterns through every chain of the final netlist.
 
@@ -517,7 +558,7 @@ The kit places all bank pins on one long side, with clock, enables and address a
 Bank A (west in its pair) is rotated by 180 degrees and bank B is mirrored about the x axis, so both have their pins on the channel between them and their clock, enable and address pins at the south end, next to the logic.
 The channels share the rest of the width, (234.9 - 3 x 1.08 - 8 x 16.72) / 4 = 24.5 um each.
 They hold the hold buffers of the bank inputs and the 534 pin routes of each pair, so cells may fill them only to 60 %.
-Note that the flip puts the read data pins in the north half of the channel, up to 84 um from the logic, and R5 has the whole cycle for that distance.
+Note that the flip puts the read data pins in the north half of the channel, up to 84 um from the logic, and R6 has the whole cycle for that distance.
 Each pair's write queue and bank input muxes sit directly south of its channel.
 
 The write side fills the south-west of the core, with the ingress registers on the west edge, ``u_wce``, ``u_alloc``, ``u_wctx`` and ``u_free``.
@@ -634,6 +675,32 @@ The mux and tree cells are SLVT and routed on M5 to M7 with double spacing.
 SLVT cells are at most 25 % of all cells, and LVT is used otherwise.
 A trial tree is built on the first placement, before RTL freeze, to prove the budget.
 
+The trial tree on the first placement gave the figures below, at SS with the derates and with ideal or global-route wires.
+They are estimates before routing, and the insertion script on the routed and extracted database replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - trial tree on the first placement
+     - result (estimate, before routing)
+     - limit
+   * - insertion delay, ``func_a``
+     - 251.5 to 266.1 ps
+     - 350 ps
+   * - insertion delay, ``func_b``
+     - 250.6 to 265.3 ps
+     - 350 ps
+   * - skew
+     - 14.7 ps
+     - 80 ps
+   * - difference between the modes
+     - 0.8 ps
+     - 25 ps
+   * - setup slack after the tree, ``func_a`` at SS
+     - +64.6 ps
+     - 0 ps
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -683,41 +750,61 @@ The drop along the macros' own M4 pins is left to the IR check.
 Size and write-queue depth
 --------------------------
 
-``WQ_DEPTH`` moves the size most, about 2,500 cells a step, and changes no throughput.
-It is set once after the first synthesis, within 4 to 7, to the depth whose placed cell count is nearest 50,000 among the depths at which the mixed-rate workload shows no queue-full drop.
-The planned depth is 6, and the chosen figure is pending the first synthesis.
+``WQ_DEPTH`` moves the size most and changes no throughput.
+It was set after the first synthesis, within 4 to 7, to the depth whose placed cell count is nearest 50,000 among the depths at which the mixed-rate workload shows no queue-full drop.
+The first synthesis at the planned depth 6 gave 58,184 cells and 13,129 registers, against the plan's estimate of 40,000 cells, and one step of depth moves 4,000 to 9,000 cells rather than the 2,500 planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 32
+   :widths: 30 35 35
+
+   * - ``WQ_DEPTH``
+     - cells, synthesized
+     - step
+   * - 4
+     - 42,141
+     - 
+   * - 5
+     - 50,996
+     - +8,855
+   * - 6
+     - 54,999
+     - +4,003
+   * - 7
+     - 60,437
+     - +5,438
+
+Depth 4 is the one nearest 50,000 placed cells, and the ``workload`` run showed no queue-full drop at depth 4 over 15 seeds, so ``WQ_DEPTH`` is 4 (``es_pkg``).
+The first placement at depth 4 had 59,379 cells, including 5,090 taps and the 12 macros.
+Nothing is added to reach a size.
+
+The cells of the first synthesis at depth 6 by unit are below.
+Every ASAP7 flop has only an inverted output, so about 13,000 of the cells are inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
 
    * - unit
-     - flops
-     - cells, synthesized (estimate)
-   * - write queues, depth 6
-     - 6,340
-     - 16,000
-   * - tributary table
-     - 3,590
-     - 12,000
+     - cells, synthesized at depth 6
+   * - write queues with their banks, ``g_pair[0..3]``
+     - 26,444
+   * - tributary table ``u_trib``
+     - 17,514
    * - alarm table
-     - 520
-     - 1,500
+     - 5,276
    * - ingress and egress
-     - 1,600
-     - 3,000
-   * - context engines, allocator, scheduler
-     - 1,200
-     - 6,000
+     - 1,911
+   * - context engines, allocator, scheduler: ``u_wce`` 96, ``u_rce`` 154, ``u_alloc`` 1,052, ``u_sched`` 2,145
+     - 3,447
    * - APB registers, handshake, clock and reset
-     - 250
-     - 1,500
+     - 455
+   * - two-port macro wrappers
+     - 97
+   * - top-level inverters
+     - 3,040
    * - total
-     - 13,500
-     - 40,000
-
-Hold buffers at the macro inputs (about 1,700), the clock tree and timing repair add about 10,000 placed cells.
-The first synthesis replaces this table with counts by unit, and nothing is added to reach a size.
+     - 58,184
 
 Verification
 ------------
@@ -756,7 +843,51 @@ The self-checking testbench is written from this specification by an author othe
 The page protocol is model-checked in Murphi before the context engines are written, in two models at the smallest size at which requests collide.
 ``page_protocol`` checks the messages between writer, reader and allocator for ownership, data, order and deadlock, and ``pipeline`` checks W1 to W2 and R1 to R3 cycle by cycle with the tributary table, the bypasses and the held link write.
 Both check that no page is at once in a free FIFO and in a list, or in a free FIFO twice.
-``make model`` runs them outside CI, and their results, what each leaves out and every counterexample turned into a test are recorded here when they have run.
+``make model`` runs them outside CI.
+Their sizes, the rules they needed and what they leave out are in Page protocol models, sections Decisions and Left out; the rules are those of Tributary table, Read path and Pages and the pool above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 10 54
+
+   * - model
+     - states
+     - time
+     - result
+   * - ``page_protocol``
+     - 2,033,280
+     - 42 s
+     - no error, liveness proved
+   * - ``pipeline``
+     - 2,957,472
+     - 152 s
+     - no error, deadlock check only (no liveness)
+
+Neither model has the write queues, the banks, the bank scheduler, alarms and counters, reset or the fresh-page counters, both hold one prefetched page a pair, and neither checks the pool rule or the return time of a freed page, which rest on the testbench.
+Each rule was removed in a copy of a model to confirm that the model fails without it, and each counterexample became a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - testbench case
+     - counterexample
+     - runs
+   * - O3 double free
+     - a tributary holding one page with both beats written is read twice, and the page was freed while it was still the tail
+     - ``underflow_deprov``, ``odu4``
+   * - held link write
+     - a beat and a request for an empty tributary sampled at one edge, with W2 writing the start link in the cycle in which R2 reads it
+     - ``restart``, ``odu4``
+   * - missing W-side forwarding
+     - two beats of an empty tributary on consecutive edges, the second of which saw no page and allocated again
+     - ``odu4``, ``restart``
+   * - missing R-side forwarding
+     - requests on consecutive edges for a tributary holding one unread beat, the second of which missed the first one's decrement
+     - ``odu4``, ``underflow_deprov``
+   * - give-back guard
+     - a disabled tributary read empty and enabled again, with a give-back in the cycle in which W2 accepts its next beat
+     - ``underflow_deprov``, ``provision``
 
 The Eutin-ES requirements ask for two results.
 The ``clock_switch`` run must show no high or low phase of ``clk_es`` shorter than 500 ps and every buffered beat read back intact.
