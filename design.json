@@ -55,7 +55,7 @@
   "model": "tb/es_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func_a.sdc"]},
+  "flow": {"config": "flow/settings/common.tcl", "sdc": ["constraints/func_a.sdc"]},
   "goal": {"figure": "placed_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -19,7 +19,7 @@ package es_pkg;
   localparam int QUOTA_W = 9;
 
   // write queue, accepted depths 4 to 7, so three bits hold both pointer and count
-  localparam int WQ_DEPTH = 6;
+  localparam int WQ_DEPTH = 4;
   localparam int WQ_PTR_W = 3;
 
   // two-port macros
