@@ -31,6 +31,8 @@ module es_egress
   logic [TRIB_W-1:0]   data_trib;
   logic [PAIR_W-1:0]   data_pair;
   logic [BEAT_W-1:0]   forwarded;
+  logic                forward_valid;
+  logic [BEAT_W-1:0]   forward_beat;
   logic [BEAT_W-1:0]   beat;
 
   // bank access stage, then bank data stage
@@ -63,7 +65,20 @@ module es_egress
     end
   end
 
-  assign beat = |forward_hit ? forwarded : bank_rdata[data_pair];
+  // forwarded beat, registered beside the bank read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_valid <= 1'b0;
+    end else begin
+      forward_valid <= |forward_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_beat <= forwarded;
+  end
+
+  assign beat = forward_valid ? forward_beat : bank_rdata[data_pair];
 
   // east-edge output registers
   always_ff @(posedge clk) begin

@@ -81,14 +81,12 @@ module es_write_queue
   assign head_row = rows[head];
   assign head_data = beats[head];
 
-  // forwarding lookup, then the data select in the next cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hit <= '0;
-    end else begin
-      for (int i = 0; i < WQ_DEPTH; i++) begin
-        hit[i] <= lookup && valid[i] && newest[i] && rows[i] == lookup_row;
-      end
+  // forwarding lookup and data select in the cycle of the lookup
+  // The data is taken here, not a cycle later, because a full queue that drains its head in
+  // the next cycle also loads the new tail beat into that slot.
+  always_comb begin
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      hit[i] = lookup && valid[i] && newest[i] && rows[i] == lookup_row;
     end
   end
 
