@@ -1,0 +1,107 @@
+DESIGN ?= eutin_es
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+-include tools/tools.mk
+-include tools/pnr.mk
+-include model/model.mk
+
+NETLIST = build/synth/$(DESIGN).v
+SDC = constraints/func_a.sdc
+export NETLIST SDC
+
+OPENROAD = openroad
+SIGNOFF = signoff
+
+.PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad \
+  model cts route gds ci clean-layout FORCE
+
+# stage inputs
+# A stage runs again when the content of one of its inputs or of the stage
+# before it changes. The stamps hold checksums and are rewritten only then.
+FLOORPLAN_INPUTS = $(NETLIST) $(wildcard constraints/*.sdc) tools/pnr.mk flow/common.tcl \
+  flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
+  flow/floorplan.tcl flow/scan_swap.tcl
+PDN_INPUTS = flow/common.tcl flow/settings/common.tcl flow/settings/pdn.tcl flow/pdn.tcl
+PLACE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+  flow/settings/scan.tcl flow/settings/place.tcl flow/place.tcl flow/scan_stitch.tcl \
+  flow/report_layout.tcl
+
+stamp = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
+  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+build/floorplan/floorplan.md5: $(NETLIST) FORCE
+	@$(call stamp,$@,$(FLOORPLAN_INPUTS))
+
+build/floorplan/pdn.md5: build/floorplan/floorplan.md5 FORCE
+	@$(call stamp,$@,$< $(PDN_INPUTS))
+
+build/place/place.md5: build/floorplan/pdn.md5 FORCE
+	@$(call stamp,$@,$< $(PLACE_INPUTS))
+
+# stages
+synth: $(NETLIST)
+
+build/floorplan/$(DESIGN).odb: build/floorplan/floorplan.md5
+	$(call pnr_stage,flow/floorplan.tcl,build/floorplan/floorplan.log)
+
+build/floorplan/$(DESIGN).pdn.odb: build/floorplan/pdn.md5 build/floorplan/$(DESIGN).odb
+	$(call pnr_stage,flow/pdn.tcl,build/floorplan/pdn.log)
+
+build/place/$(DESIGN).odb: build/place/place.md5 build/floorplan/$(DESIGN).pdn.odb
+	$(call pnr_stage,flow/place.tcl,build/place/place.log)
+	cat build/place/$(DESIGN).slack.rpt
+
+build/place/$(DESIGN).def: build/place/$(DESIGN).odb
+
+floorplan: build/floorplan/$(DESIGN).pdn.odb
+
+pdn: build/floorplan/$(DESIGN).pdn.odb
+
+place: build/place/$(DESIGN).odb
+
+# pictures of the placed layout, drawn by OpenROAD from the DEF
+build/place/$(DESIGN).png: build/place/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< $(OPENROAD) -exit flow/picture.tcl > build/place/picture.log 2>&1 \
+	  || { tail -20 build/place/picture.log; exit 1; }
+
+picture: build/place/$(DESIGN).png
+
+# checks
+check-floorplan: build/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --settings flow/settings \
+	  --outline build/floorplan/$(DESIGN).outline.rpt --layout build/place/$(DESIGN).layout.rpt
+
+# The bank of pair 1 is turned away from its channel here, and the check must say so.
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --settings flow/settings \
+	  --outline tests/cases/flipped_bank.outline.rpt --layout tests/cases/flipped_bank.layout.rpt; then \
+	  echo "check_floorplan.py passed a layout with a flipped bank"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed on the flipped bank, as it must"; \
+	fi
+
+flow-ci: synth place check-floorplan check-floorplan-bad
+
+early: build/place/$(DESIGN).def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def
+
+ci: flow-ci early
+
+# model checking, from its own include
+model: model/model.mk
+
+# later stages
+ifneq ($(wildcard flow/backend.mk),)
+include flow/backend.mk
+else
+cts route gds:
+	@echo "$@: this stage is not built yet"
+	@exit 1
+endif
+
+clean-layout:
+	rm -rf build/floorplan build/place
+
+FORCE:

@@ -1,0 +1,109 @@
+# Stages after placement. Each runs in one session of the router, held to
+# eight cores, and is stamped like the stages before it.
+BACKEND_CPUS ?= 0-7
+KLAYOUT ?= klayout
+GDS_ALLOW_EMPTY ?= fake.*
+export GDS_ALLOW_EMPTY
+
+backend_stage = taskset -c $(BACKEND_CPUS) $(PNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+.PHONY: cts route eco final gds views insertion insertion-cts check-insertion-bad clean-backend
+
+# stage inputs
+CTS_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+  flow/settings/cts.tcl flow/cts.tcl
+ROUTE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+  flow/settings/cts.tcl flow/settings/route.tcl flow/route.tcl
+ECO_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+  flow/settings/cts.tcl flow/settings/route.tcl flow/eco.tcl
+FINAL_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl flow/final.tcl
+
+build/cts/cts.md5: build/place/place.md5 FORCE
+	@$(call stamp,$@,$< $(CTS_INPUTS))
+
+build/route/route.md5: build/cts/cts.md5 FORCE
+	@$(call stamp,$@,$< $(ROUTE_INPUTS))
+
+build/route/eco.md5: build/route/route.md5 FORCE
+	@$(call stamp,$@,$< $(ECO_INPUTS))
+
+build/final/final.md5: build/route/eco.md5 FORCE
+	@$(call stamp,$@,$< $(FINAL_INPUTS))
+
+# stages
+build/cts/$(DESIGN).odb: build/cts/cts.md5 build/place/$(DESIGN).odb
+	$(call backend_stage,flow/cts.tcl,build/cts/cts.log)
+	cat build/cts/$(DESIGN).slack.rpt
+
+build/route/$(DESIGN).odb: build/route/route.md5 build/cts/$(DESIGN).odb
+	$(call backend_stage,flow/route.tcl,build/route/route.log)
+	grep -h "overflow\|took\|violations are left" build/route/route.log || true
+
+build/route/$(DESIGN).eco.odb: build/route/eco.md5 build/route/$(DESIGN).odb
+	$(call backend_stage,flow/eco.tcl,build/route/eco.log)
+	cat build/route/$(DESIGN).eco_slack.rpt
+
+build/final/$(DESIGN).odb: build/final/final.md5 build/route/$(DESIGN).eco.odb
+	$(call backend_stage,flow/final.tcl,build/final/final.log)
+	cat build/final/$(DESIGN).slack.rpt
+
+build/final/$(DESIGN).def build/final/$(DESIGN).v build/final/$(DESIGN).spef: build/final/$(DESIGN).odb
+
+build/final/$(DESIGN).gds: build/final/$(DESIGN).def flow/gds.py
+	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd def=$< -rd gds=$@ -r flow/gds.py > build/final/gds.log 2>&1 \
+	  || { tail -20 build/final/gds.log; exit 1; }
+
+cts: build/cts/$(DESIGN).odb
+
+route: build/route/$(DESIGN).odb
+
+eco: build/route/$(DESIGN).eco.odb
+
+final: build/final/$(DESIGN).odb
+
+gds: build/final/$(DESIGN).gds
+
+# hand-off views, one session a corner
+VIEW_CORNERS = slow typical fast
+
+build/views/$(DESIGN).lef: build/final/$(DESIGN).odb flow/views.tcl $(wildcard constraints/*.sdc)
+	mkdir -p build/views
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/views.tcl > build/views/$$corner.log 2>&1 \
+	    || { tail -20 build/views/$$corner.log; exit 1; }; \
+	done
+
+views: build/views/$(DESIGN).lef
+
+# clock insertion at every clk_es sink, in both functional modes
+# The reports are removed first, so a mode that fails to measure leaves none
+# and the check stops on it.
+insertion_check = rm -f $(1)/insertion_func_a.rpt $(1)/insertion_func_b.rpt; \
+  for mode in func_a func_b; do \
+    INSERTION_MODE=$$mode LAYOUT=$(1)/$(DESIGN).odb SPEF=$(2) REPORT=$(1)/insertion_$$mode.rpt \
+      taskset -c $(BACKEND_CPUS) $(PNR) -exit scripts/clock_insertion.tcl > $(1)/insertion_$$mode.log 2>&1; \
+  done; \
+  tclsh scripts/clock_insertion.tcl $(1)/insertion_func_a.rpt $(1)/insertion_func_b.rpt $(1)/insertion.txt
+
+build/final/insertion.txt: build/final/$(DESIGN).odb build/final/$(DESIGN).spef scripts/clock_insertion.tcl
+	$(call insertion_check,build/final,build/final/$(DESIGN).spef)
+
+insertion: build/final/insertion.txt
+
+# the trial on the tree before routing, with placement estimates
+insertion-cts: build/cts/$(DESIGN).odb scripts/clock_insertion.tcl
+	$(call insertion_check,build/cts,)
+
+# Both cases must fail: one misses the limits, the other is cut short.
+check-insertion-bad:
+	@mkdir -p build/cts
+	@tclsh scripts/clock_insertion.tcl tests/cases/insertion_late_func_a.rpt tests/cases/insertion_late_func_b.rpt \
+	  build/cts/insertion_late.txt; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "clock_insertion.tcl gave $$status on sinks over the limits"; exit 1; fi
+	@tclsh scripts/clock_insertion.tcl tests/cases/insertion_late_func_a.rpt tests/cases/insertion_cut_func_b.rpt \
+	  build/cts/insertion_cut.txt; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "clock_insertion.tcl gave $$status on a report cut short"; exit 1; fi
+	@echo "clock_insertion.tcl failed on both bad cases, as it must"
+
+clean-backend:
+	rm -rf build/cts build/route build/final build/views

@@ -1,0 +1,82 @@
+source flow/common.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+
+# fast corner for hold
+# The macros have one view for every corner, so both scenes share it.
+set slow_libraries [lmap library [get_libs *] {get_name $library}]
+foreach vt $vt_flavors {
+  set flavor [dict get {L LVT SL SLVT R RVT} $vt]
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${family}_${flavor}_FF_nldm_*.lib*]] 0]
+  }
+}
+set fast_libraries [lrange [lmap library [get_libs *] {get_name $library}] [llength $slow_libraries] end]
+define_scene slow -liberty $slow_libraries
+define_scene fast -liberty [concat $fast_libraries $bank_master $regfile_master]
+
+read_db build/route/$design.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef build/route/$design.spef
+
+proc report_stage {file} {
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  foreach scene {slow fast} {
+    report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 1 >> $file
+    report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 1 >> $file
+  }
+}
+report_stage build/route/$design.eco_before.rpt
+
+# A layout that meets timing at both corners and has no routing violation
+# passes through unchanged.
+detailed_route -check_only -output_drc build/route/$design.eco_drc_before.rpt
+set markers [regexp -all {violation type:} [read [set channel [open build/route/$design.eco_drc_before.rpt]]]]
+close $channel
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $markers == 0} {
+  puts "eco: nothing to repair"
+  write_db build/route/$design.eco.odb
+  file copy -force build/route/$design.eco_before.rpt build/route/$design.eco_slack.rpt
+  exit
+}
+
+# repair on the routed layout
+# Only new and resized cells may move, so the cells that stay are locked
+# around legalization and freed again after it.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0
+set_dont_use $hold_cells
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file build/route/$design.eco_congestion.rpt
+detailed_route -output_drc build/route/$design.eco_drc.rpt -droute_end_iter $route_iterations \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+filler_placement $fill_cells
+global_connect
+
+write_db build/route/$design.eco.odb
+write_def build/route/$design.eco.def
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef build/route/$design.eco.spef
+read_spef build/route/$design.eco.spef
+report_stage build/route/$design.eco_slack.rpt

@@ -1,0 +1,36 @@
+source flow/common.tcl
+source flow/settings/route.tcl
+
+read_db build/route/$design.eco.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# checks
+check_placement -verbose -report_file_name build/final/$design.check_placement.rpt
+set faults [supply_faults]
+if {[llength $faults]} {
+  error "[llength $faults] supply pins are not on their net, first [lindex $faults 0]"
+}
+check_antennas -report_file build/final/$design.antenna.rpt
+detailed_route -check_only -output_drc build/final/$design.drc.rpt
+
+# database, layout and netlist
+write_db build/final/$design.odb
+write_def build/final/$design.def
+write_verilog -remove_cells $fill_cells build/final/$design.v
+
+# extracted timing at the slow corner
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef build/final/$design.spef
+read_spef build/final/$design.spef
+report_worst_slack -max -digits 1 > build/final/$design.slack.rpt
+report_tns -max -digits 1 >> build/final/$design.slack.rpt
+report_worst_slack -min -digits 1 >> build/final/$design.slack.rpt
+report_tns -min -digits 1 >> build/final/$design.slack.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 1 > build/final/$design.setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 1 > build/final/$design.hold.rpt
+report_clock_latency -digits 1 > build/final/$design.latency.rpt
+report_cell_usage -verbose > build/final/$design.cells.rpt
+report_design_area

@@ -1,0 +1,19 @@
+# tree cells
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_ndr full
+
+# balance
+set clock_max_skew 40
+set clock_sink_slew 60
+
+# macro clock pins
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+
+# repair
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set report_paths 20

@@ -1,0 +1,22 @@
+# outline
+set core_utilization 54.0
+set aspect_ratio 1.5
+set utilization_tolerance 0.5
+set margin_y 2.16
+set margin_x 3.24
+
+# macros
+set macro_halo 2.0
+set pin_edge_halo 3.0
+set bank_edge 0.0
+set bank_gap 1.08
+set regfile_slots {u_wctx 0.14 u_free 0.33 u_link 0.67 u_rctx 0.86}
+
+# taps
+set tap_distance 25
+
+# pins
+set pin_layers_h M4
+set pin_layers_v M5
+set clock_pin_step 0.096
+
