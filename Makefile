@@ -14,7 +14,7 @@ export NETLIST SDC
 OPENROAD = openroad
 SIGNOFF = signoff
 
-.PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad bench eqcheck-placed \
   model cts route gds ci clean-layout FORCE
 
 # stage inputs
@@ -87,7 +87,15 @@ flow-ci: synth place check-floorplan check-floorplan-bad
 early: build/place/$(DESIGN).def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def
 
-ci: flow-ci early
+# checks of the sources: lock, design description, bench, coverage and mutants
+bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# the placed netlist, scan chains held off, against the RTL
+eqcheck-placed: build/place/$(DESIGN).odb
+	$(MAKE) eqcheck EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
+
+ci: bench flow-ci eqcheck-placed early
 
 # model checking, from its own include
 model: model/model.mk
