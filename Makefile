@@ -6,6 +6,7 @@ export PLATFORM_DIR
 -include tools/tools.mk
 -include tools/pnr.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 NETLIST = build/synth/$(DESIGN).v
 SDC = constraints/func_a.sdc

@@ -1,0 +1,68 @@
+# These checks read what the placement stage wrote last and start no stage, so
+# they never rerun a placement that is in use.
+CHECKS_DIR = build/checks
+CHECK_NETLIST ?= build/place/$(DESIGN).v
+CHECK_DEF ?= build/place/$(DESIGN).def
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+CHECK_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLVT_LIMIT_PCT = 25
+
+# SIM_CHECK comes from the make include under tools/
+check_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)"
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad
+
+# scan shift through every chain
+scan-shift:
+	$(check_sim) sh tests/scan/run.sh $(CHECK_NETLIST) $(CHECKS_DIR)/scan
+
+scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(check_sim) sh tests/scan/run.sh $(CHECK_NETLIST) $(CHECKS_DIR)/scan_bad \
+	  tests/cases/scan_cut_link.txt > $(CHECKS_DIR)/scan_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/scan_bad.log; echo "the scan shift check passed a netlist with a cut chain"; exit 1; \
+	fi
+	@grep -q "^SCAN SHIFT FAIL" $(CHECKS_DIR)/scan_bad/sim.log || { cat $(CHECKS_DIR)/scan_bad.log; \
+	  echo "the scan shift check failed before the simulation had judged the cut chain"; exit 1; }
+	@grep -E "^cut|^FAIL|^SCAN SHIFT|ERROR" $(CHECKS_DIR)/scan_bad.log
+	@echo "the scan shift check failed on the cut chain, as it must"
+
+# four-state reset, on the RTL and on the placed netlist
+reset-x:
+	$(check_sim) sh tests/reset_x/run.sh rtl $(CHECKS_DIR)/reset_x_rtl
+	$(check_sim) sh tests/reset_x/run.sh netlist $(CHECKS_DIR)/reset_x_netlist $(CHECK_NETLIST)
+
+reset-x-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(check_sim) sh tests/reset_x/run.sh rtl $(CHECKS_DIR)/reset_x_bad \
+	  tests/cases/reset_x_rd_valid.sed > $(CHECKS_DIR)/reset_x_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/reset_x_bad.log; echo "the reset check passed RTL without the rd_valid reset"; exit 1; \
+	fi
+	@grep -q "^RESET X FAIL" $(CHECKS_DIR)/reset_x_bad/sim.log || { cat $(CHECKS_DIR)/reset_x_bad.log; \
+	  echo "the reset check failed before the simulation had judged the edited RTL"; exit 1; }
+	@grep -E "^reset X|^RESET X|ERROR" $(CHECKS_DIR)/reset_x_bad.log
+	@echo "the reset check failed on the missing rd_valid reset, as it must"
+
+# SLVT share and utilization
+# The DEF is copied first, because the placement stage can rewrite it at any time.
+vt-share:
+	@mkdir -p $(CHECKS_DIR)/vt_share
+	cp $(CHECK_DEF) $(CHECKS_DIR)/vt_share/$(DESIGN).def
+	python3 scripts/vt_share.py $(CHECKS_DIR)/vt_share/$(DESIGN).def --lef $(CHECK_LEFS) \
+	  --limit $(SLVT_LIMIT_PCT) --floorplan flow/settings/floorplan.tcl
+
+vt-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/vt_share.py tests/cases/vt_share_slvt.def --lef $(CHECK_LEFS) \
+	  --limit $(SLVT_LIMIT_PCT) --floorplan flow/settings/floorplan.tcl > $(CHECKS_DIR)/vt_share_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/vt_share_bad.log; echo "vt_share.py passed a DEF with 3 SLVT cells of 8"; exit 1; \
+	fi
+	@cat $(CHECKS_DIR)/vt_share_bad.log
+	@grep -q "^FAIL SLVT share" $(CHECKS_DIR)/vt_share_bad.log || { \
+	  echo "vt_share.py failed on the SLVT case for another reason"; exit 1; }
+	@echo "vt_share.py failed on the SLVT case, as it must"
+
+checks: scan-shift reset-x vt-share
+
+checks-bad: scan-shift-bad reset-x-bad vt-share-bad
