@@ -1,6 +1,7 @@
 # programs
 SYNTH = gatesyn
 SIM = poppy sim
+SIM_CHECK = poppy sim --threads 3 --build-threads 3
 VERILATE = poppy verilate
 EQCHECK = eqcheck
 
