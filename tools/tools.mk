@@ -19,7 +19,7 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))))
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck eqcheck-step
 
 # synthesis
 SYNTH_DIR = build/synth
@@ -54,3 +54,18 @@ eqcheck: $(SYNTH_DIR)/$(DESIGN).v $(EQ_NETLIST)
 	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	$(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}" >> $(EQ_DIR)/job.yaml)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+
+# Equivalence of a later netlist with the synthesized one, register by register. With the
+# RTL against the synthesized netlist above, this carries the proof to the placed and routed
+# netlists in seconds, where a direct comparison with the RTL takes most of an hour.
+EQ_GOLDEN ?= $(SYNTH_DIR)/$(DESIGN).v
+EQ_STEP_DIR = build/eq_step
+
+eqcheck-step: $(EQ_GOLDEN) $(EQ_NETLIST)
+	rm -rf $(EQ_STEP_DIR)
+	mkdir -p $(EQ_STEP_DIR)/in
+	$(if $(filter 1,$(EQ_SCAN)),tclsh tools/eqcheck/drop_port.tcl scan_out $(EQ_GOLDEN) $(EQ_STEP_DIR)/in/golden.v,cp $(EQ_GOLDEN) $(EQ_STEP_DIR)/in/golden.v)
+	$(if $(filter 1,$(EQ_SCAN)),tclsh tools/eqcheck/drop_port.tcl scan_out $(EQ_NETLIST) $(EQ_STEP_DIR)/in/net.v,cp $(EQ_NETLIST) $(EQ_STEP_DIR)/in/net.v)
+	sed "s|@LIBS@|$(EQ_LIBS)|" tools/eqcheck/netlists.yaml > $(EQ_STEP_DIR)/job.yaml
+	$(if $(filter 1,$(EQ_SCAN)),echo "constants: {scan_en: 0}" >> $(EQ_STEP_DIR)/job.yaml)
+	cd $$(realpath $(EQ_STEP_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log || tail -3 run.log; exit $$status
