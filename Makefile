@@ -92,9 +92,11 @@ early: build/place/$(DESIGN).def
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# the placed netlist, scan chains held off, against the RTL
+# the synthesized netlist against the RTL, then the placed one, scan held off,
+# against the synthesized one
 eqcheck-placed: build/place/$(DESIGN).odb
-	$(MAKE) eqcheck EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
+	$(MAKE) eqcheck
+	$(MAKE) eqcheck-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
 ci: bench flow-ci eqcheck-placed early
 

@@ -89,6 +89,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$extra} {
     lappend order {*}[dict get $tail $chain]
   }
+
+  # A chain ends on a register with a synchronous reset (named *SDFF* by
+  # synthesis), so that scan_out is known after reset in functional mode.
+  set index [expr {[llength $order] - 1}]
+  while {$index >= 0 && ![string match {*SDFF*} [[lindex $order $index 0] getName]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "scan stitch: chain $chain has no register with a reset to end on"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   lappend chains $order
 }
 
