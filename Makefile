@@ -66,6 +66,7 @@ place: build/place/$(DESIGN).odb
 build/place/$(DESIGN).png: build/place/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT=$< $(OPENROAD) -exit flow/picture.tcl > build/place/picture.log 2>&1 \
 	  || { tail -20 build/place/picture.log; exit 1; }
+	magick build/place/$(DESIGN).png -resize 640x -colors 32 build/place/$(DESIGN)_small.png
 
 picture: build/place/$(DESIGN).png
 

@@ -13,7 +13,6 @@ read_def $::env(LAYOUT)
 set image [file rootname $::env(LAYOUT)]
 set no_grid [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
 save_image -width 1600 {*}$no_grid $image.png
-save_image -width 480 {*}$no_grid ${image}_small.png
 
 # power grid and placement density
 save_image -width 1600 ${image}_grid.png

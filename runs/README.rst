@@ -1,0 +1,63 @@
+Runs
+====
+
+Each run that decided something has a record beside this table.
+Slacks are in ps, in func_a at SS unless stated, and are estimates before extraction where the stage is before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - decided
+   * - r01_first_synthesis
+     - synthesis, depths 4 to 7
+     - by estimate only
+     - 
+     - 
+     - 
+     - 
+     - 20,529 (cells, depth 6)
+     - ``WQ_DEPTH`` = 4
+   * - r02_queue_regions
+     - global route estimate
+     - +73.9 to +75.7
+     - 0
+     - not run
+     - 2.0 to 22.1 % of the die above capacity
+     - 
+     - 
+     - no regions for the write queues
+   * - r03_trial_tree
+     - clock tree on the first placement
+     - +64.6
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - the mux and tree structure stays
+   * - r04_forwarding
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - forwarded data taken in the lookup cycle
+   * - r05_placement
+     - placement, commit 201510d
+     - +126.1
+     - 0
+     - not run
+     - 1.8 % of the die above capacity
+     - 
+     - 21,027 (cells and macros)
+     - placement meets 1.0 GHz with no RTL change
