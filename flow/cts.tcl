@@ -1,8 +1,9 @@
 source flow/common.tcl
 source flow/settings/cts.tcl
 
-# fast corner for hold
-# The macros have one view for every corner, so both scenes share it.
+# modes and corners
+# Hold is repaired in every mode, at the fast corner too. The macros have one
+# view for every corner.
 set slow_libraries [lmap library [get_libs *] {get_name $library}]
 foreach vt $vt_flavors {
   set flavor [dict get {L LVT SL SLVT R RVT} $vt]
@@ -10,12 +11,22 @@ foreach vt $vt_flavors {
     read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${family}_${flavor}_FF_nldm_*.lib*]] 0]
   }
 }
-set fast_libraries [lrange [lmap library [get_libs *] {get_name $library}] [llength $slow_libraries] end]
-define_scene slow -liberty $slow_libraries
-define_scene fast -liberty [concat $fast_libraries $bank_master $regfile_master]
-
+set fast_libraries [concat [lrange [lmap library [get_libs *] {get_name $library}] [llength $slow_libraries] end] \
+  $bank_master $regfile_master]
 read_db build/place/$design.odb
-read_constraints $::env(SDC)
+
+proc read_modes {} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    read_constraints constraints/$mode.sdc
+  }
+  set_mode [lindex $::timing_modes 0]
+}
+read_modes
+foreach mode $timing_modes {
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
@@ -32,14 +43,16 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
-      lappend macro_pins $iterm [$iterm getNet]
+      lappend macro_pins $iterm
       $iterm disconnect
     }
   }
 }
-puts "[expr {[llength $macro_pins] / 2}] macro clock pins taken off their nets"
+puts "[llength $macro_pins] macro clock pins taken off their nets"
 
 # tree
+# Only the two mux outputs get a tree. The port branches up to the AO222s stay
+# as they are, so the two modes differ by nothing but their own cells.
 set es_root [get_net -of_objects [get_pins u_clk.u_es_sel.u_cell/Y]]
 set apb_root [get_net -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]]
 clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $apb_root]] \
@@ -48,9 +61,9 @@ clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $ap
 report_cts -out_file build/cts/$design.cts.rpt
 
 # macro clock pins onto the register tree
-# Each pin gets a buffer of its own beside the leaf buffer nearest to it, fed
-# from that leaf's input, so the macro sits one level above nothing else and
-# the wire to it loads no register branch.
+# Each pin gets a buffer of its own, placed beside the leaf buffer nearest to
+# it and fed from that leaf's input. The macro is then as deep as the
+# registers, and its long wire and 25 fF pin load no register branch.
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -68,7 +81,7 @@ foreach inst [$block getInsts] {
   }
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach {iterm old_net} $macro_pins {
+foreach iterm $macro_pins {
   lassign [center [$iterm getBBox]] pin_x pin_y
   set best ""
   foreach {leaf x y} $leaves {
@@ -86,11 +99,37 @@ foreach {iterm old_net} $macro_pins {
 }
 detailed_placement
 
+# APB tree delayed to clk_es
+# In shift both trees hang on scan_clk, and APB registers hand data to clk_es
+# registers (the command word, and chains that change domain). The APB root
+# is delayed until both trees are equally deep below their AO222, so those
+# paths need no hold cells. In the functional modes the two are asynchronous.
+proc tree_depth {clock root} {
+  set pins [all_registers -clock $clock -clock_pins]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins] - [get_property [get_pins $root] arrival_max_rise]}
+}
+lassign [center [[sta::sta_to_db_inst [get_cells u_clk.u_apb_sel.u_cell]] getBBox]] x y
+for {set count 0} {$count < $apb_delay_limit} {incr count} {
+  estimate_parasitics -placement
+  set gap [expr {[tree_depth clk_es u_clk.u_es_sel.u_cell/Y] - [tree_depth apb_clk u_clk.u_apb_sel.u_cell/Y]}]
+  if {$gap < $apb_delay_tolerance} {
+    break
+  }
+  insert_buffer -buffer_cell $apb_delay_cell -net [get_net -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name apb_delay -net_name apb_delay
+}
+puts [format "APB tree delayed by %d cells, %.1f ps less deep than clk_es" $count $gap]
+detailed_placement
+
 # timing after the tree
 # Port budgets count from the mean arrival at the port registers, which only
 # exists once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_modes
 estimate_parasitics -placement
 report_clock_latency -digits 1 > build/cts/$design.latency.rpt
 report_worst_slack -max -digits 1 > build/cts/$design.slack_tree.rpt
@@ -113,14 +152,17 @@ if {[llength $faults]} {
   error "[llength $faults] supply pins are not on their net, first [lindex $faults 0]"
 }
 
-# timing at the slow corner
+# timing
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > build/cts/$design.slack.rpt
 report_tns -max -digits 1 >> build/cts/$design.slack.rpt
 report_worst_slack -min -digits 1 >> build/cts/$design.slack.rpt
 report_tns -min -digits 1 >> build/cts/$design.slack.rpt
-foreach scene {slow fast} {
-  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 1 >> build/cts/$design.slack.rpt
+foreach mode $timing_modes {
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes ${mode}_$corner -group_path_count 1 -format end -digits 1 \
+      >> build/cts/$design.slack.rpt
+  }
 }
 report_checks -path_delay max -group_path_count $report_paths -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 1 > build/cts/$design.setup.rpt

@@ -2,8 +2,9 @@ source flow/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 
-# fast corner for hold
-# The macros have one view for every corner, so both scenes share it.
+# modes and corners
+# Hold is repaired in every mode, at the fast corner too. The macros have one
+# view for every corner.
 set slow_libraries [lmap library [get_libs *] {get_name $library}]
 foreach vt $vt_flavors {
   set flavor [dict get {L LVT SL SLVT R RVT} $vt]
@@ -11,13 +12,17 @@ foreach vt $vt_flavors {
     read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${family}_${flavor}_FF_nldm_*.lib*]] 0]
   }
 }
-set fast_libraries [lrange [lmap library [get_libs *] {get_name $library}] [llength $slow_libraries] end]
-define_scene slow -liberty $slow_libraries
-define_scene fast -liberty [concat $fast_libraries $bank_master $regfile_master]
-
+set fast_libraries [concat [lrange [lmap library [get_libs *] {get_name $library}] [llength $slow_libraries] end] \
+  $bank_master $regfile_master]
 read_db build/route/$design.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+foreach mode $timing_modes {
+  set_mode $mode
+  read_constraints constraints/$mode.sdc
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+}
+set_mode [lindex $timing_modes 0]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef build/route/$design.spef
@@ -27,15 +32,17 @@ proc report_stage {file} {
   report_tns -max -digits 1 >> $file
   report_worst_slack -min -digits 1 >> $file
   report_tns -min -digits 1 >> $file
-  foreach scene {slow fast} {
-    report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 1 >> $file
-    report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 1 >> $file
+  foreach mode $::timing_modes {
+    foreach corner {slow fast} {
+      report_checks -path_delay max -scenes ${mode}_$corner -group_path_count 1 -format end -digits 1 >> $file
+      report_checks -path_delay min -scenes ${mode}_$corner -group_path_count 1 -format end -digits 1 >> $file
+    }
   }
 }
 report_stage build/route/$design.eco_before.rpt
 
-# A layout that meets timing at both corners and has no routing violation
-# passes through unchanged.
+# A layout that meets timing in every mode and corner and has no routing
+# violation passes through unchanged.
 detailed_route -check_only -output_drc build/route/$design.eco_drc_before.rpt
 set markers [regexp -all {violation type:} [read [set channel [open build/route/$design.eco_drc_before.rpt]]]]
 close $channel
@@ -47,18 +54,24 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $markers == 0} {
 }
 
 # repair on the routed layout
-# Only new and resized cells may move, so the cells that stay are locked
-# around legalization and freed again after it.
+# Only new and resized cells may move, so the cells that stay as they were
+# are locked around legalization and freed again after it.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0
 set_dont_use $hold_cells
-set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold* [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

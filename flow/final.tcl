@@ -13,6 +13,17 @@ if {[llength $faults]} {
 }
 check_antennas -report_file build/final/$design.antenna.rpt
 detailed_route -check_only -output_drc build/final/$design.drc.rpt
+set channel [open build/final/$design.drc.rpt]
+set markers [regexp -all {violation type:} [read $channel]]
+close $channel
+
+# The pin column obstructions only guided the router and are not part of the
+# layout handed on.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $pin_column_layer} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 
 # database, layout and netlist
 write_db build/final/$design.odb
@@ -27,6 +38,9 @@ report_worst_slack -max -digits 1 > build/final/$design.slack.rpt
 report_tns -max -digits 1 >> build/final/$design.slack.rpt
 report_worst_slack -min -digits 1 >> build/final/$design.slack.rpt
 report_tns -min -digits 1 >> build/final/$design.slack.rpt
+set channel [open build/final/$design.slack.rpt a]
+puts $channel "routing violations $markers"
+close $channel
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 1 > build/final/$design.setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \

@@ -2,8 +2,9 @@ source flow/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 
-# fast corner for hold
-# The macros have one view for every corner, so both scenes share it.
+# modes and corners
+# Hold is repaired in every mode, at the fast corner too. The macros have one
+# view for every corner.
 set slow_libraries [lmap library [get_libs *] {get_name $library}]
 foreach vt $vt_flavors {
   set flavor [dict get {L LVT SL SLVT R RVT} $vt]
@@ -11,13 +12,30 @@ foreach vt $vt_flavors {
     read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${family}_${flavor}_FF_nldm_*.lib*]] 0]
   }
 }
-set fast_libraries [lrange [lmap library [get_libs *] {get_name $library}] [llength $slow_libraries] end]
-define_scene slow -liberty $slow_libraries
-define_scene fast -liberty [concat $fast_libraries $bank_master $regfile_master]
-
+set fast_libraries [concat [lrange [lmap library [get_libs *] {get_name $library}] [llength $slow_libraries] end] \
+  $bank_master $regfile_master]
 read_db build/cts/$design.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+foreach mode $timing_modes {
+  set_mode $mode
+  read_constraints constraints/$mode.sdc
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+  define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+}
+set_mode [lindex $timing_modes 0]
+
+proc report_stage {file} {
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  foreach mode $::timing_modes {
+    foreach corner {slow fast} {
+      report_checks -path_delay max -scenes ${mode}_$corner -group_path_count 1 -format end -digits 1 >> $file
+      report_checks -path_delay min -scenes ${mode}_$corner -group_path_count 1 -format end -digits 1 >> $file
+    }
+  }
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -61,10 +79,7 @@ if {[catch {global_route -congestion_report_file build/route/$design.congestion.
 puts "global routing took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > build/route/$design.slack_grt.rpt
-report_tns -max -digits 1 >> build/route/$design.slack_grt.rpt
-report_worst_slack -min -digits 1 >> build/route/$design.slack_grt.rpt
-report_tns -min -digits 1 >> build/route/$design.slack_grt.rpt
+report_stage build/route/$design.slack_grt.rpt
 
 # repair on global routes
 repair_design
@@ -78,14 +93,7 @@ global_route -end_incremental -congestion_report_file build/route/$design.conges
 global_connect
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > build/route/$design.slack_repair.rpt
-report_tns -max -digits 1 >> build/route/$design.slack_repair.rpt
-report_worst_slack -min -digits 1 >> build/route/$design.slack_repair.rpt
-report_tns -min -digits 1 >> build/route/$design.slack_repair.rpt
-foreach scene {slow fast} {
-  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 1 >> build/route/$design.slack_repair.rpt
-  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 1 >> build/route/$design.slack_repair.rpt
-}
+report_stage build/route/$design.slack_repair.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 1 > build/route/$design.setup_grt.rpt
 write_db build/route/$design.grt.odb
@@ -122,14 +130,7 @@ write_def build/route/$design.def
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules -allow_connection_faults
 write_spef build/route/$design.spef
 read_spef build/route/$design.spef
-report_worst_slack -max -digits 1 > build/route/$design.slack.rpt
-report_tns -max -digits 1 >> build/route/$design.slack.rpt
-report_worst_slack -min -digits 1 >> build/route/$design.slack.rpt
-report_tns -min -digits 1 >> build/route/$design.slack.rpt
-foreach scene {slow fast} {
-  report_checks -path_delay max -scenes $scene -group_path_count 1 -format end -digits 1 >> build/route/$design.slack.rpt
-  report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 1 >> build/route/$design.slack.rpt
-}
+report_stage build/route/$design.slack.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 1 > build/route/$design.setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \

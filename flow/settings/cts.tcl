@@ -1,3 +1,6 @@
+# modes
+set timing_modes {func_a func_b shift}
+
 # tree cells
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -11,6 +14,11 @@ set clock_sink_slew 60
 # macro clock pins
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+
+# APB tree
+set apb_delay_cell BUFx2_ASAP7_75t_SL
+set apb_delay_limit 16
+set apb_delay_tolerance 10
 
 # repair
 set setup_margin 10

@@ -1,6 +1,5 @@
 # global routing
 set layer_adjustment 0.25
-set clock_adjustment_layers M5-M7
 
 # macro pin columns
 set pin_column_masters {fakeregfile_128x64}

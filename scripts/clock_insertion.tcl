@@ -1,0 +1,214 @@
+# Run in the router with INSERTION_MODE set, it writes that mode's arrivals at
+# every clk_es sink. Run in tclsh on the reports of both modes, it writes the
+# table and exits with 1 on a missed limit, 2 on a report it can't read.
+
+set limit_insertion 350.0
+set limit_difference 25.0
+set limit_skew 80.0
+
+set modes {func_a clk_sys func_b clk_otl}
+
+# measure one mode
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# read one report
+proc read_report {file mode} {
+  if {![file readable $file]} {
+    error "no report $file"
+  }
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {![regexp {^mode (\S+) source (\S+) clock clk_es} [lindex $lines 0] -> found source]} {
+    error "$file: no header line"
+  }
+  if {$found ne $mode || $source ne [dict get $::modes $mode]} {
+    error "$file: mode $found from $source where $mode from [dict get $::modes $mode] is wanted"
+  }
+  if {![regexp {^sinks (\d+)$} [lindex $lines end] -> count]} {
+    error "$file: no closing count, the report was cut short"
+  }
+  set rows {}
+  foreach line [lrange $lines 1 end-1] {
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]]
+        || ![string is double -strict [lindex $line 4]] || [lindex $line 1] ni {register macro}} {
+      error "$file: can't read the line '$line'"
+    }
+    lassign $line pin kind master late early
+    if {[dict exists $rows $pin]} {
+      error "$file: $pin is listed twice"
+    }
+    dict set rows $pin [list $kind $master $late $early]
+  }
+  if {[dict size $rows] != $count || $count == 0} {
+    error "$file: [dict size $rows] sinks where the count says $count"
+  }
+  return $rows
+}
+
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# judge both modes
+proc check {file_a file_b table} {
+  global limit_insertion limit_difference limit_skew
+  set rows_a [read_report $file_a func_a]
+  set rows_b [read_report $file_b func_b]
+  set missing {}
+  foreach pin [dict keys $rows_a] {
+    if {![dict exists $rows_b $pin]} {
+      lappend missing $pin
+    }
+  }
+  foreach pin [dict keys $rows_b] {
+    if {![dict exists $rows_a $pin]} {
+      lappend missing $pin
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] sinks are in one mode only, first [lindex $missing 0]"
+  }
+
+  set rows {}
+  foreach pin [dict keys $rows_a] {
+    lassign [dict get $rows_a $pin] kind master late_a early_a
+    set late_b [lindex [dict get $rows_b $pin] 2]
+    lappend rows [list $pin $kind $late_a $late_b [expr {$late_b - $late_a}]]
+  }
+
+  set failures {}
+  set summary {}
+  foreach {mode column} {func_a 2 func_b 3} {
+    set all [lmap row $rows {lindex $row $column}]
+    set registers [lmap row $rows {if {[lindex $row 1] ne "register"} continue; lindex $row $column}]
+    set macros [lmap row $rows {if {[lindex $row 1] ne "macro"} continue; lindex $row $column}]
+    set worst [tcl::mathfunc::max {*}$all]
+    set skew [spread $all]
+    lappend summary [format "%-7s insertion %6.1f to %6.1f ps, skew %5.1f ps (registers %5.1f ps)" \
+      $mode [tcl::mathfunc::min {*}$all] $worst $skew [spread $registers]]
+    if {[llength $macros]} {
+      lappend summary [format "%-7s macro clock pins %5.1f ps ahead of the mean register (%5.1f to %5.1f ps)" \
+        $mode [expr {[mean $registers] - [mean $macros]}] [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    }
+    if {$worst > $limit_insertion} {
+      lappend failures [format "%s insertion %.1f ps over %.1f ps" $mode $worst $limit_insertion]
+    }
+    if {$skew > $limit_skew} {
+      lappend failures [format "%s skew %.1f ps over %.1f ps" $mode $skew $limit_skew]
+    }
+  }
+  set differences [lmap row $rows {expr {abs([lindex $row 4])}}]
+  set largest [tcl::mathfunc::max {*}$differences]
+  lappend summary [format "modes   differ by %.1f to %.1f ps at a sink (func_b less func_a, mean %.1f ps)" \
+    [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 4}]] [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 4}]] \
+    [mean [lmap row $rows {lindex $row 4}]]]
+  if {$largest > $limit_difference} {
+    lappend failures [format "mode difference %.1f ps over %.1f ps" $largest $limit_difference]
+  }
+  lappend summary [format "limits  insertion %.0f ps, mode difference %.0f ps, skew %.0f ps" \
+    $limit_insertion $limit_difference $limit_skew]
+
+  set header [format "%-60s %-8s %9s %9s %9s" sink kind func_a func_b difference]
+  set channel [open $table w]
+  puts $channel "clk_es sinks: [llength $rows], late arrival at SS with derates, ps"
+  puts $channel [join $summary \n]
+  puts $channel ""
+  puts $channel $header
+  foreach row [lsort -real -decreasing -index 2 $rows] {
+    puts $channel [format "%-60s %-8s %9.1f %9.1f %9.1f" {*}$row]
+  }
+  close $channel
+
+  puts "clk_es sinks: [llength $rows], late arrival at SS with derates, ps"
+  puts [join $summary \n]
+  puts "\nlatest sinks"
+  puts $header
+  foreach row [lrange [lsort -real -decreasing -index 3 [lsort -real -decreasing -index 2 $rows]] 0 4] {
+    puts [format "%-60s %-8s %9.1f %9.1f %9.1f" {*}$row]
+  }
+  puts "\nlargest mode differences"
+  puts $header
+  foreach row [lrange [lsort -real -decreasing -command {apply {{a b} {
+      expr {abs([lindex $a 4]) < abs([lindex $b 4]) ? -1 : abs([lindex $a 4]) > abs([lindex $b 4])}}}} $rows] 0 4] {
+    puts [format "%-60s %-8s %9.1f %9.1f %9.1f" {*}$row]
+  }
+  puts "\nearliest sinks"
+  puts $header
+  foreach row [lrange [lsort -real -increasing -index 2 $rows] 0 4] {
+    puts [format "%-60s %-8s %9.1f %9.1f %9.1f" {*}$row]
+  }
+  return $failures
+}
+
+if {[info exists ::env(INSERTION_MODE)]} {
+  set mode $::env(INSERTION_MODE)
+  source flow/common.tcl
+  read_db $::env(LAYOUT)
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics "extracted"
+  } else {
+    source flow/settings/cts.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    set parasitics "placement"
+  }
+
+  set source [dict get $modes $mode]
+  set root [[sta::sta_to_db_pin [get_pins u_clk.u_es_sel.u_cell/Y]] getNet]
+  set report [open $::env(REPORT) w]
+  puts $report "mode $mode source $source clock clk_es parasitics $parasitics"
+  set count 0
+  foreach iterm [tree_sinks $root] {
+    set inst [$iterm getInst]
+    set pin [sta::db_to_sta_pin $iterm]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    puts $report [format "%s %s %s %.2f %.2f" [get_full_name $pin] $kind [[$inst getMaster] getName] $late $early]
+    incr count
+  }
+  puts $report "sinks $count"
+  close $report
+  puts "$mode: $count sinks of clk_es from $source written to $::env(REPORT)"
+} else {
+  if {[llength $argv] != 3} {
+    puts stderr "usage: tclsh scripts/clock_insertion.tcl FUNC_A.rpt FUNC_B.rpt TABLE.txt"
+    exit 2
+  }
+  if {[catch {check {*}$argv} failures]} {
+    puts stderr "clock insertion: $failures"
+    exit 2
+  }
+  if {[llength $failures]} {
+    puts "\nFAIL [join $failures {; }]"
+    exit 1
+  }
+  puts "\nPASS insertion, mode difference and skew"
+}
