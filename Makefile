@@ -7,6 +7,7 @@ export PLATFORM_DIR
 -include tools/pnr.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include tests/clock_switch/clock_switch.mk
 
 NETLIST = build/synth/$(DESIGN).v
 SDC = constraints/func_a.sdc

@@ -1320,6 +1320,92 @@ module eutin_es_tb;
     drain(pool);
     check_counters();
     check_alarm_summary();
+
+    es_reset_pulse();
+    wait_ready();
+    queue_forward();
+  endtask
+
+  // each lane's pages lie in one pair, and with the pool dry a page freed in that pair is the
+  // only one to give, so a run of reads of the pair holds its queue while a beat is written,
+  // read from the queue, its page freed and given to another tributary, whose beats of the
+  // same rows are read while the old beat still waits
+  task automatic queue_forward();
+    int reader[4];
+    int older[4];
+    int spacer[4];
+    int newer[4];
+    int filler;
+    int room;
+    int everyone[$];
+    for (int l = 0; l < 4; l++) begin
+      reader[l] = pick_trib();
+      older[l] = pick_trib();
+      spacer[l] = pick_trib();
+      newer[l] = pick_trib();
+      command(OP_ENABLE, reader[l], 2);
+      command(OP_ENABLE, older[l], 2);
+      command(OP_ENABLE, spacer[l], 1);
+      command(OP_ENABLE, newer[l], 1);
+    end
+    filler = pick_trib();
+    command(OP_ENABLE, filler, 511);
+
+    // pages taken one at a time in rounds of four, so each lane stays in one pair
+    for (int round = 0; round < 4; round++)
+      for (int l = 0; l < 4; l++) begin
+        case (round)
+          0, 1: begin
+            put(reader[l], -1);
+            put(reader[l], -1);
+          end
+          2: put(older[l], -1);
+          default: begin
+            put(spacer[l], -1);
+            put(spacer[l], -1);
+          end
+        endcase
+        idle(4);
+      end
+    settle();
+
+    room = PAGES - model.pages_held();
+    for (int i = 0; i < 2 * room + 2; i++)
+      put(filler, -1);
+    settle();
+    if (model.occupancy(filler) != 2 * room || last_outcome[filler] != OUT_POOL)
+      fail("bench: the queue case did not empty the pool");
+
+    for (int l = 0; l < 4; l++) begin
+      put(-1, reader[l]);
+      put(-1, reader[l]);
+      put(older[l], reader[l]);
+      put(-1, older[l]);
+      put(-1, older[l]);
+      put(older[l], reader[l]);
+      put(-1, older[l]);
+      put(-1, spacer[l]);
+      put(-1, spacer[l]);
+      put(newer[l], newer[l]);
+      put(newer[l], newer[l]);
+      idle(12);
+      settle();
+      if (last_outcome[older[l]] != OUT_ACCEPTED || last_outcome[newer[l]] != OUT_ACCEPTED)
+        fail("bench: the queue case did not reuse the page");
+    end
+    $display("queue forwarding case done at edge %0d", edge_count);
+
+    for (int l = 0; l < 4; l++) begin
+      everyone.push_back(reader[l]);
+      everyone.push_back(older[l]);
+      everyone.push_back(spacer[l]);
+      everyone.push_back(newer[l]);
+    end
+    everyone.push_back(filler);
+    drain(everyone);
+    check_counters();
+    clear_all_alarms();
+    check_alarm_summary();
   endtask
 
   // brings a tributary to one full page of unread beats and no other page

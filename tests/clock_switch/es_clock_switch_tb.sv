@@ -104,8 +104,19 @@ module es_clock_switch_tb;
     $display("ERROR %s (%0.3f ns)", message, $realtime);
   endtask
 
-  // every high and low phase of clk_es once the power-on reset is over
+  // every high and low phase of clk_es once the power-on reset is over; on a netlist at the mux output pin
+`ifdef NETLIST
+  wire clk_es = dut.\u_clk.u_es_sel.u_cell .Y;
+  localparam string PROBE = "mux output u_clk.u_es_sel.u_cell/Y";
+`else
   wire clk_es = dut.u_clk.clk_es;
+  localparam string PROBE = "u_clk.clk_es";
+`endif
+  real shortest_ns = SHORTEST_NS;
+  int limit_ps;
+  initial
+    if ($value$plusargs("min_phase_ps=%d", limit_ps))
+      shortest_ns = real'(limit_ps) / 1000.0;
   bit measuring = 0;
   realtime last_change = 0.0;
   real shortest_high = 1.0e9;
@@ -302,8 +313,9 @@ module es_clock_switch_tb;
       if (read_seq[t] != next_seq[t])
         fail($sformatf("tributary %0d: %0d beats written, %0d read", t, next_seq[t], read_seq[t]));
 
-    if (shortest_high < SHORTEST_NS - 0.0005 || shortest_low < SHORTEST_NS - 0.0005)
-      fail("clk_es phase shorter than 500 ps");
+    if (shortest_high < shortest_ns - 0.0005 || shortest_low < shortest_ns - 0.0005)
+      fail($sformatf("clk_es phase shorter than %0d ps", int'(shortest_ns * 1000.0)));
+    $display("probe %s, phase limit %0d ps", PROBE, int'(shortest_ns * 1000.0));
     $display("shortest clk_es high phase %0d ps, ending at %0.3f ns", int'(shortest_high * 1000.0), shortest_high_at);
     $display("shortest clk_es low phase %0d ps, ending at %0.3f ns", int'(shortest_low * 1000.0), shortest_low_at);
     $display("%0d clk_es phases measured over %0d switches, %0d beats read back", phases, SWITCHES + 1, beats_checked);
