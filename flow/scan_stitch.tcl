@@ -90,17 +90,55 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend order {*}[dict get $tail $chain]
   }
 
-  # A chain ends on a register with a synchronous reset (named *SDFF* by
-  # synthesis), so that scan_out is known after reset in functional mode.
+  lappend chains $order
+}
+
+# A chain ends on a register with a synchronous reset (named *SDFF* by
+# synthesis), so that scan_out is known after reset in functional mode. A
+# chain of data registers alone trades its last register for the nearest
+# reset register of another chain, which keeps the lengths equal.
+proc resettable {flop} {
+  string match {*SDFF*} [[lindex $flop 0] getName]
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $chains $chain]
   set index [expr {[llength $order] - 1}]
-  while {$index >= 0 && ![string match {*SDFF*} [[lindex $order $index 0] getName]]} {
+  while {$index >= 0 && ![resettable [lindex $order $index]]} {
     incr index -1
   }
   if {$index < 0} {
-    error "scan stitch: chain $chain has no register with a reset to end on"
+    set last [lindex $order end]
+    set best ""
+    for {set donor 0} {$donor < $scan_chains} {incr donor} {
+      if {$donor == $chain} {
+        continue
+      }
+      set donor_order [lindex $chains $donor]
+      set main_length [expr {[llength $donor_order] - ([dict exists $tail $donor] ? [llength [dict get $tail $donor]] : 0)}]
+      for {set position 0} {$position < $main_length - 1} {incr position} {
+        set flop [lindex $donor_order $position]
+        if {![resettable $flop]} {
+          continue
+        }
+        set distance [expr {abs([lindex $flop 1] - [lindex $last 1]) + abs([lindex $flop 2] - [lindex $last 2])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $donor $position]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "scan stitch: no register with a reset to end chain $chain on"
+    }
+    lassign $best distance donor position
+    set donor_order [lindex $chains $donor]
+    set flop [lindex $donor_order $position]
+    lset chains $donor [lreplace $donor_order $position $position $last]
+    set order [lreplace $order end end $flop]
+    set index [expr {[llength $order] - 1}]
+    puts "scan stitch: chain $chain takes [[lindex $flop 0] getName] from chain $donor to end on"
   }
-  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-  lappend chains $order
+  lset chains $chain [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 }
 
 # connect
