@@ -5,6 +5,11 @@ set utilization_tolerance 0.5
 set margin_y 2.16
 set margin_x 3.24
 
+# core in rows and sites, fixed at RTL freeze: the netlist of that freeze at
+# 54 % and 3:2 gave 577 rows of 4,328 sites (233.712 x 155.790 um)
+set core_rows 577
+set core_sites 4328
+
 # macros
 set macro_halo 2.0
 set pin_edge_halo 3.0
