@@ -17,7 +17,7 @@ OPENROAD = openroad
 SIGNOFF = signoff
 
 .PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad bench eqcheck-placed \
-  model cts route gds ci clean-layout FORCE
+  model cts route gds ci handoff signoff clean-layout FORCE
 
 # stage inputs
 # A stage runs again when the content of one of its inputs or of the stage
@@ -113,6 +113,35 @@ cts route gds:
 	@echo "$@: this stage is not built yet"
 	@exit 1
 endif
+
+# hand-off views: GDS, LEF, Liberty by corner, scan-inserted netlist, SPEF,
+# the three modes' constraints as read on the final layout, and the insertion figures
+HANDOFF_MODES = func_a func_b shift
+
+handoff: gds views insertion
+	rm -rf build/handoff
+	mkdir -p build/handoff
+	cp build/final/$(DESIGN).gds build/final/$(DESIGN).v build/final/$(DESIGN).spef build/handoff/
+	cp build/views/$(DESIGN).lef build/views/$(DESIGN)_slow.lib build/views/$(DESIGN)_typical.lib \
+	  build/views/$(DESIGN)_fast.lib build/handoff/
+	cp build/final/insertion.txt build/handoff/$(DESIGN)_insertion.txt
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode $(PNR) -exit flow/handoff_sdc.tcl > build/handoff/sdc_$$mode.log 2>&1 \
+	    || { tail -20 build/handoff/sdc_$$mode.log; exit 1; }; \
+	done
+	ls -l build/handoff
+
+# Every stage from an empty build folder, the whole sign-off run, and the
+# project's own checks of what sign-off does not measure.
+OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad checks checks-bad \
+  clock-switch clock-switch-netlist clock-switch-bad model
+FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
+
+signoff:
+	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff
+	$(MAKE) handoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(MAKE) $(OWN_CHECKS) $(FINAL_CHECK_FILES)
 
 clean-layout:
 	rm -rf build/floorplan build/place

@@ -127,3 +127,37 @@ Second round
      - The synchronizer output passes two more plain ``clk_es`` registers before the data path. Assertion is timed, and every register enters reset on one edge, at most four cycles after the pin falls.
      - ``reset_es``, ``reset_both``, and setup of the reset paths at sign-off
      - fixed: two plain flops after the synchronizer
+
+Changes after the plan
+----------------------
+
+Changes of the architecture made during implementation were worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 17 15
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The plan places each pair's write queue south of its bank channel. Every read looks up the queue of its pair, and the forwarded beat goes to the east-edge output registers, so each queue's cells are pulled across the whole width. Held in bands below the pairs, placement left 22.1 % of the die above detailed-route capacity with 1,416 mm of wire.
+     - minor
+     - The queues are placed without regions. The tributary table still sits in the middle and the write and read sides in the south-west and south-east, and the bank pins are driven from registers in the spare read cycle.
+     - placement runs with and without regions (the runs record on the write queues under their pairs)
+     - changed: 2.0 % above capacity and 882 mm without regions, setup slack unchanged
+   * - C2
+     - A full write queue that drains its head in the cycle after a forwarding lookup loads the new tail beat into that slot, and the forwarded data, read a cycle after the lookup, was the new beat of another tributary.
+     - serious
+     - The forwarded data is selected in the lookup cycle and registered in the egress beside the bank read.
+     - ``overflow``, the queue-run and slot-forwarding cases
+     - fixed
+   * - C3
+     - A scan chain that ends on a register without reset leaves its ``scan_out`` unknown after reset in functional mode.
+     - minor
+     - Every chain ends on a register with a synchronous reset, taken from another chain where a chain has none.
+     - the four-state reset check on the final netlist
+     - fixed

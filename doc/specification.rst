@@ -527,8 +527,8 @@ Scan
 
 In ``shift`` mode, ``scan_clk`` clocks both ``clk_es`` and the APB clock, so every scanned flop shifts on one clock.
 Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by placement after global placement and balanced within one flop.
-The first synthesis gave 13,129 registers at depth 6, and depth 4 removes eight write-queue entries, about 2,100 flops, which leaves about 11,000 flops (estimate).
-A chain then holds about 1,380 flops, and one load takes 1,380 x 10 ns = 13.8 us.
+The frozen netlist has 11,197 scan flops, so a chain holds 1,399 or 1,400 flops, and one load takes 1,400 x 10 ns = 14.0 us.
+Each chain ends on a register with a synchronous reset, so ``scan_out`` is known after reset in functional mode.
 The clock-mux flops are not scanned, no chain ends on the first stage of a synchronizer, and ``scan_en`` has its own buffer tree.
 A shift simulation passes patterns through every chain of the final netlist.
 
@@ -547,8 +547,25 @@ The core is a 3:2 rectangle sized for 54 % utilization, counting the standard ce
 The macro area from the kit LEFs is 8 x 16.72 x 84.00 = 11,235.8 um2 for the banks and 4 x 8.36 x 33.60 = 1,123.6 um2 for the two-port macros, 12,359.4 um2 in all.
 With the planned 7,500 um2 of cells the core needs 19,859 / 0.54 = 36,777 um2, so W = 234.9 um and H = 156.6 um.
 Snapped to the placement grid this is 4,350 sites of 0.054 um by 580 rows of 0.27 um, 36,785 um2 at 54.0 %.
-These are the planned figures, and the outline is set from the cell area of the first synthesis by the same formula and fixed at RTL freeze.
-The die adds 3.24 um on the west and east and 2.16 um on the north and south, 241.4 by 160.9 um as planned.
+These are the planned figures.
+The die adds 3.24 um on the west and east and 2.16 um on the north and south.
+
+The RTL was frozen with ``WQ_DEPTH`` = 4, once the placed design met 1.0 GHz and the bench, coverage and mutant checks passed.
+The netlist of the freeze has 7,272.6 um2 of standard cells, so the formula gives 577 rows of 4,328 sites, and the outline is fixed at that size from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - core
+     - 233.712 x 155.790 um, 577 rows of 4,328 sites
+   * - die
+     - 240.192 x 160.110 um
+   * - utilization at the floorplan
+     - 53.92 %
+
+An RTL change after the freeze needs a reason from a report, a review or a failing test.
 
 Macros
 ~~~~~~

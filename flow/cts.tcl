@@ -125,6 +125,27 @@ for {set count 0} {$count < $apb_delay_limit} {incr count} {
 puts [format "APB tree delayed by %d cells, %.1f ps less deep than clk_es" $count $gap]
 detailed_placement
 
+# mux register branches
+# The flops of the clock mux are clocked by clk_sys and clk_otl ahead of the
+# AO222s, seven on each port, and get a buffer of their own so that each lies
+# behind a tree, while the ICGs stay on the direct branch of the port.
+set mux_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_clk.* [$inst getName]] && [[$inst getMaster] isSequential]
+      && ![string match ICG* [[$inst getMaster] getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend mux_registers [$clock_net getName] [sta::db_to_sta_pin [$inst findITerm CLK]]
+  }
+}
+set branch 0
+dict for {net_name loads} $mux_registers {
+  insert_buffer -buffer_cell $mux_register_buffer -load_pins $loads \
+    -buffer_name mux_registers_$branch -net_name mux_registers_$branch
+  puts "[llength $loads] clock-mux registers on $net_name behind a buffer of their own"
+  incr branch
+}
+detailed_placement
+
 # timing after the tree
 # Port budgets count from the mean arrival at the port registers, which only
 # exists once the tree is built, so the constraints are read again.

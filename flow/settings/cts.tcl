@@ -15,6 +15,9 @@ set clock_sink_slew 60
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
 
+# clock-mux register branches
+set mux_register_buffer BUFx2_ASAP7_75t_SL
+
 # APB tree
 set apb_delay_cell BUFx2_ASAP7_75t_SL
 set apb_delay_limit 16

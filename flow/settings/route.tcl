@@ -27,3 +27,6 @@ foreach vt $vt_flavors {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# ECO electrical repair, in percent of the limit
+set eco_electrical_margin 20
