@@ -16,6 +16,32 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
 read_constraints $::env(SDC)
 
+# port buffers
+# Every port that meets logic gets a buffer of its own. The resizer leaves
+# out inputs under case analysis, which get theirs here; clock ports keep
+# their direct branch to the mux.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+set port_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer -net [sta::db_to_sta_net $net] \
+      -buffer_name port_buffer_$port_count -net_name port_net_$port_count
+    incr port_count
+  }
+}
+puts "port buffers: $port_count inputs under case analysis buffered apart"
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design -case_ports
