@@ -18,8 +18,8 @@ read_constraints $::env(SDC)
 
 # port buffers
 # Every port that meets logic gets a buffer of its own. The resizer leaves
-# out inputs under case analysis, which get theirs here; clock ports keep
-# their direct branch to the mux.
+# out clocks and inputs under case analysis, which get theirs here, but for
+# the three functional clocks, whose branches to the mux stay direct.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set block [ord::get_db_block]
 set port_count 0
