@@ -728,13 +728,28 @@ Eutin-ES is one flat level, so the whole 2 % is its own, counted from the bump f
 Were a part of it hardened as a separate level, the drops of the two levels would add and the 2 % would be shared between them.
 
 Each rail is fed from bumps on a 50 um grid, each a 16 um square on the M9 straps, and sign-off takes these footprints as its sources.
-The straps are 0.8 um wide on both M8 (horizontal) and M9 (vertical), and each net repeats every 5.4 um with VDD and VSS 2.7 um apart.
-Stacks from M9 reach the M1 cell rails, which are doubled by M2 follow-pins, under every strap, with at most two columns of cuts to keep most tracks of M3 to M7 free.
-Macros are reached by stacks from M9 to their M4 pins wherever a strap crosses them.
-The kit gives no resistance for M8 and M9, so M7's 0.40 ohm per square is used.
+VDD bumps stand at x = 20.1 + 50 i um (i = 0 to 4) and y = 17.55, 67.55 and 117.55 um, and VSS bumps at the same x and y = 42.55, 92.55 and 142.55 um, so both patterns are centred on the die, and each footprint is given as nine points on the straps under it.
+
+The grid as built is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+   * - M1, M2
+     - cell rails, 0.018 um, M2 following M1
+   * - M8 (horizontal)
+     - 0.18 um strap on every rail of its own net, across the macros too, broken where a stack of the other net lands
+   * - M9 (vertical)
+     - 1.6 um straps, each net every 5.4 um, VDD and VSS 2.7 um apart
+   * - stacks to the rails
+     - from M2 to M9 under every M9 strap, one cut a level on M3 to M8, at most two columns
+   * - stacks to the macros
+     - from M4 to M9 wherever an M9 strap crosses a macro pin, at most four columns at 0.2 um cut pitch, so that the M7 pad stays under the 0.64 um maximum width of M7
 
 The M9 pitch is bounded by the rail drop.
-Logic and clock give 22 mW over 7,500 um2 of cells, and at a local placement density of 70 % that is 2.05 uW/um2, or 3.26 uA/um2.
+Logic and clock give 22 mW over 7,500 um2 of cells (the planned figures), and at a local placement density of 70 % that is 2.05 uW/um2, or 3.26 uA/um2.
 A VDD rail carries the cells of 0.54 um of height, so it draws i = 1.76 uA per um.
 The doubled rail has R' = 27.9 ohm/um (70.4 ohm/um on M1 and 46.2 ohm/um on M2 in parallel).
 A stack from M2 to M9 with two cuts a level is R_s = 80.7 / 2 = 40.4 ohm.
@@ -745,24 +760,12 @@ A rail fed by stacks at pitch P drops at most
    V = i P \left( R_s + R' P / 8 \right) \le 3.15 \; \mathrm{mV}
 
 which gives P <= 17.6 um.
-The macros set a tighter bound, because every two-port macro must be crossed by a whole strap of each net wherever it stands, so P <= 8.36 - 0.8 = 7.56 um.
-The grid uses 5.4 um (20 rows), which gives 0.38 mV in the stacks and 0.18 mV along the rail, 0.56 mV or 0.09 %.
+The macros set a tighter bound, because every two-port macro must be crossed by a whole strap of each net wherever it stands, so P <= 8.36 - 1.6 = 6.76 um, and the grid uses 5.4 um (20 rows).
 
-The strap width follows from the mesh share.
-A bump feeds its 50 um cell, taken as a disc of radius 28.2 um fed from a disc of radius 9.0 um, the size of its footprint.
-The worst cell is taken at 1.5 times the average current density, 3.37 uA/um2, which is about the density over the banks.
-The mesh is a sheet of R_m = 0.40 x 5.4 / 0.8 = 2.7 ohm per square in each direction, and its drop is
-
-.. math::
-
-   V = \frac{j R_m}{2} \left[ R^2 \ln \frac{R}{r_0} - \frac{R^2 - r_0^2}{2} \right] = 2.5 \; \mathrm{mV}
-
-or 0.40 % against the 1.3 % share, which would allow straps as narrow as 0.25 um.
-
-A stack from M4 to M9 is 46.3 ohm with one cut a level, and under a 0.8 um strap it has five cuts a level at the 0.16 um cut pitch, 9.3 ohm.
-A two-port macro crossed by one strap a net has 45 such stacks in parallel, 0.21 ohm at 2.38 mA, which is 0.5 mV (estimate).
-A bank is 16.72 um wide, so at least two straps a net cross it, and its 110 M4 stripes a net give 0.2 mV at 4.76 mA (estimate).
-The drop along the macros' own M4 pins is left to the IR check.
+The first whole sign-off run measured 104 mW at the workload, twice the planned 52 mW, because the sign-off command adds the specification's 3.0 mW a bank and 1.5 mW a two-port macro to each macro's own Liberty power (2.7 mW a bank and 5.4 mW a two-port macro at this workload), so the macros count 75.5 mW.
+With the first grid (0.8 um M9 straps, M8 straps that stopped short of the macros) the drop reached 6.4 % on VDD and 9.3 % on VSS at the two-port macros, whose current came down one or two M9 straps from one end.
+The M8 straps across the macros and the wider M9 straps brought it to 1.51 % and 1.71 % (the power grid run record).
+The split between mesh and stacks was not measured against the 1.3 % and 0.5 % shares.
 
 Size and write-queue depth
 --------------------------
