@@ -17,7 +17,7 @@ OPENROAD = openroad
 SIGNOFF = signoff
 
 .PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad bench eqcheck-placed \
-  model cts route gds ci handoff signoff clean-layout FORCE
+  model cts route gds ci handoff signoff picture-final clean-layout FORCE
 
 # stage inputs
 # A stage runs again when the content of one of its inputs or of the stage
@@ -70,6 +70,14 @@ build/place/$(DESIGN).png: build/place/$(DESIGN).def flow/picture.tcl
 	magick build/place/$(DESIGN).png -resize 640x -colors 32 build/place/$(DESIGN)_small.png
 
 picture: build/place/$(DESIGN).png
+
+# the routed layout
+build/final/$(DESIGN).png: build/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT=$< $(OPENROAD) -exit flow/picture.tcl > build/final/picture.log 2>&1 \
+	  || { tail -20 build/final/picture.log; exit 1; }
+	magick build/final/$(DESIGN).png -resize 640x -colors 32 build/final/$(DESIGN)_small.png
+
+picture-final: build/final/$(DESIGN).png
 
 # checks
 check-floorplan: build/place/$(DESIGN).odb

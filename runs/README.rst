@@ -61,3 +61,30 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 
      - 21,027 (cells and macros)
      - placement meets 1.0 GHz with no RTL change
+   * - r06_first_signoff
+     - whole sign-off, commit f847bb5
+     - +123.9
+     - 0
+     - +8.2 (FF)
+     - 0 (routed)
+     - 488
+     - 38,457 (die)
+     - buffer the mux registers and every port, repair slew in the ECO
+   * - r07_power_grid
+     - grid, power, ir, drc on a copy
+     - +116
+     - 0
+     - +7 (FF)
+     - 0 (routed)
+     - 390 in the checked windows
+     - 38,457 (die)
+     - M8 across the macros, 1.6 um M9 straps
+   * - r08_signoff
+     - whole sign-off, commit 4aad822, SIGNOFF OPEN
+     - +108.1
+     - 0
+     - +7.6 (FF)
+     - 0 (routed)
+     - 350 in the checked windows
+     - 38,457 (die)
+     - only the M8 grid markers stay open

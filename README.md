@@ -5,37 +5,47 @@ The demapper writes 256-bit beats of up to 256 tributaries on the west edge, one
 The beats are kept as linked lists of two-beat pages in a pool of 512 pages in four bank pairs (eight 256x128 SRAMs), with four 128x64 two-port macros for the contexts, the page links and the free-page FIFOs.
 The block runs at 1.0 GHz from `clk_sys` (mode A) or at 698.81 MHz from `clk_otl` (mode B) through its own glitch-free clock mux, is configured over APB, and is laid out flat in ASAP7.
 
-![placed layout](runs/r05_place.png)
+![routed layout](runs/r08_routed.png)
 
 The specification is in `doc/specification.rst`, everything seen at the ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-**The design is not signed off.** It has been placed and its constraints checked; routing and the full sign-off run are open (see Status).
+**The design is not signed off.** The last whole sign-off run (r08_signoff, commit 4aad822) gave SIGNOFF OPEN: every check passed but DRC, which finds 350 markers of two M8 rules (M8.L.1, M8.S.1) in the power grid's M8 straps, in the 85 of 425 windows its deck checks.
 
 ## Targets and results
 
+Figures from the sign-off command are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates; the own scripts are named.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| write and read throughput | 1 beat a cycle each | 1.0 and 1.0 | bench workload, 201510d |
-| read latency | at most 6 cycles | 6 | bench, every run, 201510d |
-| queue-full drops in the workload | 0 | 0 | bench workload, 201510d |
-| setup slack, func_a, SS, placed | 0 or better (closure target -50 ps at placement) | +126.1 ps | r05_placement, 201510d |
-| clk_es insertion delay, both modes | at most 350 ps | 251 to 266 ps (estimate before routing) | r03_trial_tree |
-| insertion difference between modes | at most 25 ps | 0.8 ps (estimate before routing) | r03_trial_tree |
-| clk_es skew | at most 80 ps | 14.7 ps (estimate before routing) | r03_trial_tree |
-| utilization at the floorplan | 54 %, 3:2 outline | 53.92 %, 240.2 x 160.1 um die | r05_placement, 201510d |
-| SLVT share of cells | at most 25 % | 2.0 % synthesized, 1.0 % placed | r05_placement, 201510d |
-| placed cells | about 50,000 | 54,317 (taps and macros aside, before the clock tree) | r05_placement, 201510d |
-| line and branch coverage | at least 90 % | 99.4 % and 99.2 % | make ci, 201510d |
-| mutants caught | 85 % of 30, 70 % of 20 in control | 86.7 % and 100 % | make ci, 201510d |
-| shortest clk_es phase in a clock switch | at least 500 ps | 500 ps, 432 beats read back | tests/clock_switch on the RTL, ba95095 |
-| hold at FF, static IR drop, DRC, LVS | sign-off | not run yet | |
+| setup slack, all modes, SS | 0 or better | +108.1 ps (func_a), +339.1 ps (func_b), +740.6 ps (shift) | r08_signoff, 4aad822 |
+| hold slack, all modes, SS and FF | 0 or better | +7.6 ps (FF) | r08_signoff, 4aad822 |
+| write and read throughput | 1 beat a cycle each | 1.0 and 1.0 | r08_signoff (bench workload), 4aad822 |
+| read latency | at most 6 cycles | 6 | r08_signoff (bench, every run), 4aad822 |
+| queue-full drops in the workload | 0 | 0 | r08_signoff (bench workload), 4aad822 |
+| clk_es insertion delay, both modes (own script, routed and extracted) | at most 350 ps | 237.1 to 250.7 ps | make insertion, 4aad822 |
+| insertion difference between modes at a sink (own script) | at most 25 ps | 1.1 ps | make insertion, 4aad822 |
+| clk_es skew (own script) | at most 80 ps | 12.5 ps | make insertion, 4aad822 |
+| static IR drop per rail | at most 2 % | 1.51 % VDD, 1.71 % VSS | r07_power_grid; 1.71 % worst in r08_signoff, 4aad822 |
+| signal and supply layers | M1 to M7, M8 and M9 | met, 0 router violations | r08_signoff, 4aad822 |
+| DRC | no marker | 350 M8 markers in 85 of 425 windows | r08_signoff, 4aad822 |
+| LVS | clean | clean (metal traced to the cells' pins; the kit has no device deck) | r08_signoff, 4aad822 |
+| outline | 3:2, 54 % at the floorplan | 240.192 x 160.110 um die, 53.92 % | r05_placement, fixed at RTL freeze |
+| SLVT share of cells (own script) | at most 25 % | 1.8 % | make vt-share, routed |
+| placed cells | about 50,000 | 57,865 (taps and fill aside) | r08_signoff, 4aad822 |
+| line and branch coverage | at least 90 % | 99.4 % and 99.2 % | r08_signoff, 4aad822 |
+| mutants caught | 85 % of 30, 70 % of 20 in control | 93.3 % and 100 % | r08_signoff, 4aad822 |
+| shortest clk_es phase in a clock switch (own script) | at least 500 ps | 500 ps on the RTL and on the routed netlist (zero delay), 432 beats read back | make clock-switch and clock-switch-netlist |
+| scan shift through every chain (own script) | 8 chains | 8 chains of 1,399 or 1,400 flops pass | make scan-shift, routed |
+| no control output unknown after reset (own script) | none | none, RTL and routed netlist | make reset-x |
+
+Power at the workload is 104.5 mW, 75.5 mW of it in the macros, because the sign-off command adds the specification's macro power to each macro's own Liberty power; the IR figure holds at that power.
 
 ## Status
 
-Closed: the specification and interface, the protocol models (`make model`), the full-size RTL with its testbench, coverage and mutants, the constraints of the three modes, synthesis, floorplan, power grid, scan insertion and placement at 1.0 GHz, equivalence of the placed netlist with the RTL, and a trial clock tree.
+Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench, coverage and mutants, the constraints of the three modes, synthesis, floorplan, power grid, scan insertion, clock tree, routing, GDS and the hand-off views (`make handoff`), timing in every mode at SS and FF, IR drop, equivalence, and both results of the requirements (the clock-switch simulation and the insertion figures from the routed, extracted database).
 
-Open: routing, GDS and the hand-off views, the full sign-off run in every mode at both corners, the insertion figures from the routed and extracted database, static IR drop, and the clock-switch simulation on the final netlist.
-Every open item of the sign-off command stands in `signoff/pending` with its figure.
+Open: DRC markers of the M8 straps of the power grid, and a clock-switch simulation with cell delays.
+Every open item stands in `signoff/pending` with its figure, and `runs/` has the records.
 
 ## Using it
 
@@ -45,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command on the lock, design description, testbench, coverage and mutants, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
 
-Other targets: `make place`, `make picture`, `make model` (needs the Debian package rumur), `make checks` (scan shift, four-state reset, Vt share), and the later stages `cts`, `route`, `gds`.
+Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, Liberty for the slow, typical and fast corners, scan-inserted netlist, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make clock-switch`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks.
 
 Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
