@@ -30,7 +30,7 @@ Figures from the sign-off command are at SS for setup and at FF for hold, in all
 | DRC | no marker | 350 M8 markers in 85 of 425 windows | r08_signoff, 4aad822 |
 | LVS | clean | clean (metal traced to the cells' pins; the kit has no device deck) | r08_signoff, 4aad822 |
 | outline | 3:2, 54 % at the floorplan | 240.192 x 160.110 um die, 53.92 % | r05_placement, fixed at RTL freeze |
-| SLVT share of cells (own script) | at most 25 % | 1.8 % | make vt-share, routed |
+| SLVT share of cells (own script) | at most 25 % | 2.66 % | make vt-share on the routed layout of 4aad822 |
 | placed cells | about 50,000 | 57,865 (taps and fill aside) | r08_signoff, 4aad822 |
 | line and branch coverage | at least 90 % | 99.4 % and 99.2 % | r08_signoff, 4aad822 |
 | mutants caught | 85 % of 30, 70 % of 20 in control | 93.3 % and 100 % | r08_signoff, 4aad822 |
