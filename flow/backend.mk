@@ -49,8 +49,9 @@ build/final/$(DESIGN).odb: build/final/final.md5 build/route/$(DESIGN).eco.odb
 
 build/final/$(DESIGN).def build/final/$(DESIGN).v build/final/$(DESIGN).spef: build/final/$(DESIGN).odb
 
-build/final/$(DESIGN).gds: build/final/$(DESIGN).def flow/gds.py
-	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd def=$< -rd gds=$@ -r flow/gds.py > build/final/gds.log 2>&1 \
+# The DEF is written by the final stage, so the GDS follows that stage's database.
+build/final/$(DESIGN).gds: build/final/$(DESIGN).odb flow/gds.py
+	$(KLAYOUT) -zz -rd design=$(DESIGN) -rd def=build/final/$(DESIGN).def -rd gds=$@ -r flow/gds.py > build/final/gds.log 2>&1 \
 	  || { tail -20 build/final/gds.log; exit 1; }
 
 cts: build/cts/$(DESIGN).odb

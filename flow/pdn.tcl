@@ -33,219 +33,370 @@ pdngen -failed_via_report build/floorplan/$design.failed_vias.rpt
 # The grid builder will not stack vias through M8 straps of its own, so the
 # M8 straps are drawn here, one on each rail of its own net, across the whole
 # core and over the macros, so that current reaches the macros and the bumps
-# over them sideways and not only along M9. A strap narrows or breaks where
-# a stack of the other net lands on M8, and is joined to the M9 straps of its
-# net at each crossing.
+# over them sideways and not only along M9. A strap keeps its full width: it
+# breaks clear of any M8 shape of the other net, and of a pad of its own net
+# that it cannot cover whole. It is joined to the M9 straps of its net at each
+# crossing.
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set via89 [$tech findVia VIA89]
 set core [$block getCoreArea]
+set cx_lo [$core xMin]
+set cx_hi [$core xMax]
 set half_width [expr {round($m8_width * $dbu / 2.0)}]
-set space [expr {round($m8_spacing * $dbu)}]
-set min_band [expr {round($m8_min_band * $dbu)}]
+set sx [expr {round($m8_spacing * $dbu)}]
+set sy [expr {round($m8_side_spacing * $dbu)}]
+set step [expr {round($m8_min_step * $dbu)}]
+set min_piece [expr {round($m8_min_piece * $dbu)}]
 set cut_pitch [expr {round($v8_cut_pitch * $dbu)}]
 set cut_width [[$via89 getBBox] getDX]
 set cut_space [expr {round(0.06 * $dbu)}]
+set cut_margin [expr {round(0.04 * $dbu)}]
+set bin_h 540
 
-proc via_layers {box} {
+# the M8 box of a via, or nothing
+proc via_m8 {box} {
   set via [$box getTechVia]
   if {$via eq "NULL" || $via eq ""} {
     set via [$box getBlockVia]
   }
-  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  if {"M8" ni $layers} {
+    return {}
+  }
+  lassign [$box getViaXY] x y
+  set rect {}
+  foreach b [$via getBoxes] {
+    set l [$b getTechLayer]
+    if {$l eq "NULL" || $l eq "" || [$l getName] ne "M8"} {
+      continue
+    }
+    set r [list [expr {$x + [$b xMin]}] [expr {$y + [$b yMin]}] [expr {$x + [$b xMax]}] [expr {$y + [$b yMax]}]]
+    if {$rect eq ""} {
+      set rect $r
+    } else {
+      set rect [list [expr {min([lindex $rect 0], [lindex $r 0])}] [expr {min([lindex $rect 1], [lindex $r 1])}] \
+        [expr {max([lindex $rect 2], [lindex $r 2])}] [expr {max([lindex $rect 3], [lindex $r 3])}]]
+    }
+  }
+  return $rect
 }
 
+proc find_root {name id} {
+  upvar 1 $name parent
+  while {$parent($id) != $id} {
+    set parent($id) $parent($parent($id))
+    set id $parent($id)
+  }
+  return $id
+}
+
+# merge overlapping x intervals
+proc merge_ranges {ranges} {
+  set out {}
+  foreach r [lsort -integer -index 0 $ranges] {
+    lassign $r a b
+    if {[llength $out] && $a <= [lindex $out end 1]} {
+      lset out end 1 [expr {max($b, [lindex $out end 1])}]
+    } else {
+      lappend out [list $a $b]
+    }
+  }
+  return $out
+}
+
+# M8 shapes of each net, merged where they touch, as bounding boxes in y bins
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps($net_name) {}
-  set pads($net_name) [dict create]
-  set cuts($net_name) [dict create]
   set rails($net_name) {}
+  set cuts($net_name) [dict create]
+  set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {[$box isVia]} {
-        set layers [via_layers $box]
-        for {set bin [expr {[$box yMin] / 540}]} {$bin <= [$box yMax] / 540} {incr bin} {
-          if {"M8" in $layers} {
-            dict lappend pads($net_name) $bin $rect
-          }
-          if {[lindex $layers 1] eq "M9"} {
+        set r [via_m8 $box]
+        if {$r ne ""} {
+          lappend shapes $r
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL" || $via eq ""} { set via [$box getBlockVia] }
+        if {[[$via getTopLayer] getName] eq "M9"} {
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          for {set bin [expr {[$box yMin] / $bin_h}]} {$bin <= [$box yMax] / $bin_h} {incr bin} {
             dict lappend cuts($net_name) $bin $rect
           }
         }
+      } elseif {[$box getTechLayer] eq $m8} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } elseif {[$box getTechLayer] eq $m9} {
-        lappend straps($net_name) $rect
+        lappend straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } elseif {[[$box getTechLayer] getName] eq "M2"} {
         lappend rails($net_name) [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
   }
   set rails($net_name) [lsort -integer -unique $rails($net_name)]
+  # union of touching shapes
+  array unset parent
+  array unset grid
+  set n [llength $shapes]
+  for {set i 0} {$i < $n} {incr i} {
+    set parent($i) $i
+    lassign [lindex $shapes $i] x1 y1 x2 y2
+    for {set gx [expr {$x1 / 1000}]} {$gx <= $x2 / 1000} {incr gx} {
+      for {set gy [expr {$y1 / $bin_h}]} {$gy <= $y2 / $bin_h} {incr gy} {
+        if {[info exists grid($gx,$gy)]} {
+          foreach j $grid($gx,$gy) {
+            lassign [lindex $shapes $j] a1 b1 a2 b2
+            if {$a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
+              set ra [find_root parent $i]
+              set rb [find_root parent $j]
+              if {$ra != $rb} { set parent($ra) $rb }
+            }
+          }
+        }
+        lappend grid($gx,$gy) $i
+      }
+    }
+  }
+  array unset boxes
+  for {set i 0} {$i < $n} {incr i} {
+    set r [find_root parent $i]
+    lassign [lindex $shapes $i] x1 y1 x2 y2
+    if {[info exists boxes($r)]} {
+      lassign $boxes($r) a1 b1 a2 b2
+      set boxes($r) [list [expr {min($a1, $x1)}] [expr {min($b1, $y1)}] [expr {max($a2, $x2)}] [expr {max($b2, $y2)}]]
+    } else {
+      set boxes($r) [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set pads($net_name) [dict create]
+  foreach r [array names boxes] {
+    lassign $boxes($r) x1 y1 x2 y2
+    for {set bin [expr {$y1 / $bin_h}]} {$bin <= $y2 / $bin_h} {incr bin} {
+      dict lappend pads($net_name) $bin $boxes($r)
+    }
+  }
   set mesh($net_name) [odb::dbSWire_create $net ROUTED]
 }
 
-# the y bands of a strap from y1 to y2 left free by blocked y ranges
-proc free_bands {y1 y2 blocked min_band} {
-  set bands [list [list $y1 $y2]]
-  foreach range $blocked {
-    lassign $range b1 b2
-    set next {}
-    foreach band $bands {
-      lassign $band a1 a2
-      if {$b2 <= $a1 || $b1 >= $a2} {
-        lappend next $band
+# shapes of a net whose y range comes within gap of y1..y2
+proc near_pads {name net_name y1 y2 gap} {
+  upvar 1 $name pads
+  set near {}
+  for {set bin [expr {($y1 - $gap) / $::bin_h}]} {$bin <= ($y2 + $gap) / $::bin_h} {incr bin} {
+    if {[dict exists $pads($net_name) $bin]} {
+      foreach p [dict get $pads($net_name) $bin] {
+        lassign $p px1 py1 px2 py2
+        if {$py2 + $gap > $y1 && $py1 - $gap < $y2} {
+          lappend near $p
+        }
+      }
+    }
+  }
+  return [lsort -unique $near]
+}
+
+proc boxes_clash {a b gx gy} {
+  lassign $a a1 b1 a2 b2
+  lassign $b c1 d1 c2 d2
+  return [expr {$a1 - $gx < $c2 && $a2 + $gx > $c1 && $b1 - $gy < $d2 && $b2 + $gy > $d1}]
+}
+
+# first pass: where a strap takes in a pad of its own net that sticks out of
+# it, it widens over the pad's length to cover it, by at least the min step
+foreach net_name {VDD VSS} {
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  set ext($net_name) [dict create]
+  set ext_bins($net_name) [dict create]
+  foreach y $rails($net_name) {
+    set y1 [expr {max($y - $half_width, [$core yMin])}]
+    set y2 [expr {min($y + $half_width, [$core yMax])}]
+    set list {}
+    foreach p [near_pads pads $net_name $y1 $y2 $sy] {
+      lassign $p px1 py1 px2 py2
+      if {$py1 >= $y1 && $py2 <= $y2} {
         continue
       }
-      if {$b1 - $a1 >= $min_band} { lappend next [list $a1 $b1] }
-      if {$a2 - $b2 >= $min_band} { lappend next [list $b2 $a2] }
+      set eb [expr {$py1 < $y1 ? min($py1, $y1 - $step) : $y1}]
+      set et [expr {$py2 > $y2 ? max($py2, $y2 + $step) : $y2}]
+      set e [list $px1 $eb $px2 $et]
+      set ok 1
+      foreach q [near_pads pads $other $eb $et $sy] {
+        if {[boxes_clash $e $q $sx $sy]} { set ok 0; break }
+      }
+      lappend list [list $p $e $ok]
     }
-    set bands $next
+    dict set ext($net_name) $y $list
   }
-  return $bands
+}
+# extensions of the two nets that come too near each other are both given up
+foreach net_name {VDD VSS} {
+  foreach y [dict keys $ext($net_name)] {
+    foreach item [dict get $ext($net_name) $y] {
+      lassign $item p e ok
+      if {$ok} {
+        lassign $e ex1 ey1 ex2 ey2
+        for {set bin [expr {$ey1 / $bin_h}]} {$bin <= $ey2 / $bin_h} {incr bin} {
+          dict lappend ext_bins($net_name) $bin $e
+        }
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  foreach y [dict keys $ext($net_name)] {
+    set list {}
+    foreach item [dict get $ext($net_name) $y] {
+      lassign $item p e ok
+      if {$ok} {
+        lassign $e ex1 ey1 ex2 ey2
+        foreach q [near_pads ext_bins $other $ey1 $ey2 $sy] {
+          if {[boxes_clash $e $q $sx $sy]} { set ok 0; break }
+        }
+      }
+      lappend list [list $p $e $ok]
+    }
+    dict set ext2($net_name) $y $list
+  }
 }
 
-proc find_root {name id} {
-  upvar 1 $name group
-  while {[lindex $group $id] != $id} {
-    set id [lindex $group $id]
-  }
-  return $id
-}
-
+# second pass: the strap pieces
 set m8_shapes 0
 set m8_vias 0
+set m8_dropped 0
 foreach net_name {VDD VSS} {
   set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
   foreach y $rails($net_name) {
     set y1 [expr {max($y - $half_width, [$core yMin])}]
     set y2 [expr {min($y + $half_width, [$core yMax])}]
-    # blockages: pads of the other net near this strap, bloated by the spacing
+    # blocks: shapes of the other net, its kept extensions, and own pads the strap gives up
     set blocks {}
-    set edges [list [$core xMin] [$core xMax]]
-    set near {}
-    for {set bin [expr {($y1 - $space) / 540}]} {$bin <= ($y2 + $space) / 540} {incr bin} {
-      if {[dict exists $pads($other) $bin]} {
-        lappend near {*}[dict get $pads($other) $bin]
+    foreach q [near_pads pads $other $y1 $y2 $sy] {
+      lappend blocks [list [expr {[lindex $q 0] - $sx}] [expr {[lindex $q 2] + $sx}]]
+    }
+    foreach q [near_pads ext_bins $other $y1 $y2 $sy] {
+      lappend blocks [list [expr {[lindex $q 0] - $sx}] [expr {[lindex $q 2] + $sx}]]
+    }
+    # own items: pads inside the strap and extensions, which a piece must hold whole or stay clear of
+    set items {}
+    foreach p [near_pads pads $net_name $y1 $y2 $sy] {
+      lassign $p px1 py1 px2 py2
+      if {$py1 >= $y1 && $py2 <= $y2} {
+        lappend items [list $px1 $px2 {}]
       }
     }
-    foreach pad [lsort -unique $near] {
-      lassign $pad px1 py1 px2 py2
-      if {$py2 + $space <= $y1 || $py1 - $space >= $y2} {
-        continue
-      }
-      lappend blocks [list [expr {$px1 - $space}] [expr {$py1 - $space}] [expr {$px2 + $space}] [expr {$py2 + $space}]]
-      lappend edges [expr {max([$core xMin], $px1 - $space)}] [expr {min([$core xMax], $px2 + $space)}]
-    }
-    set edges [lsort -integer -unique $edges]
-    # pieces: runs of x with the same free bands
-    set pieces {}
-    for {set i 0} {$i < [llength $edges] - 1} {incr i} {
-      set x1 [lindex $edges $i]
-      set x2 [lindex $edges [expr {$i + 1}]]
-      if {$x1 < [$core xMin] || $x2 > [$core xMax]} {
-        continue
-      }
-      set blocked {}
-      foreach block $blocks {
-        lassign $block bx1 by1 bx2 by2
-        if {$bx1 < $x2 && $bx2 > $x1} {
-          lappend blocked [list $by1 $by2]
-        }
-      }
-      set bands [free_bands $y1 $y2 $blocked $min_band]
-      if {[llength $pieces] && [lindex $pieces end 2] eq $bands && [lindex $pieces end 1] == $x1} {
-        lset pieces end 1 $x2
+    foreach item [dict get $ext2($net_name) $y] {
+      lassign $item p e ok
+      if {$ok} {
+        lappend items [list [lindex $e 0] [lindex $e 2] $e]
       } else {
-        lappend pieces [list $x1 $x2 $bands]
+        lappend blocks [list [expr {[lindex $p 0] - $sx}] [expr {[lindex $p 2] + $sx}]]
       }
     }
-    # shapes of the strap, grouped where they touch
-    set rects {}
-    set group {}
-    set previous {}
-    foreach piece $pieces {
-      lassign $piece x1 x2 bands
-      set current {}
-      foreach band $bands {
-        lassign $band b1 b2
-        set id [llength $rects]
-        lappend rects [list $x1 $b1 $x2 $b2]
-        lappend group $id
-        lappend current $id
-        foreach p $previous {
-          lassign [lindex $rects $p] px1 pb1 px2 pb2
-          if {$px2 == $x1 && $pb1 < $b2 && $pb2 > $b1} {
-            set a [find_root group $p]
-            set b [find_root group $id]
-            lset group $a $b
-          }
-        }
-      }
-      set previous $current
-    }
-    set joined {}
-    # cuts to the M9 straps of this net, where a piece with a band holds the whole strap width
-    foreach strap $straps($net_name) {
-      lassign $strap mx1 my1 mx2 my2
-      if {$my1 > $y1 || $my2 < $y2} {
-        continue
-      }
-      set band {}
-      foreach piece $pieces {
-        lassign $piece x1 x2 bands
-        if {$x1 <= $mx1 && $x2 >= $mx2} {
-          set band [lindex [lsort -integer -decreasing -index 1 [lmap b $bands {list [lindex $b 0] [expr {[lindex $b 1] - [lindex $b 0]}]}]] 0]
-        }
-      }
-      if {$band eq ""} {
-        continue
-      }
-      lassign $band b1 height
-      foreach r [lsearch -all -exact [lmap rect $rects {expr {[lindex $rect 0] <= $mx1 && [lindex $rect 2] >= $mx2 && [lindex $rect 1] == $b1}}] 1] {
-        lappend joined [find_root group $r]
-      }
-      set cy [expr {$b1 + $height / 2}]
-      set n [expr {($mx2 - $mx1 - $cut_width) / $cut_pitch + 1}]
-      set first [expr {($mx1 + $mx2) / 2 - ($n - 1) * $cut_pitch / 2}]
-      set near {}
-      for {set bin [expr {$cy / 540 - 1}]} {$bin <= $cy / 540 + 1} {incr bin} {
-        if {![dict exists $cuts($net_name) $bin]} {
-          continue
-        }
-        foreach cut [dict get $cuts($net_name) $bin] {
-          lassign $cut cx1 cy1 cx2 cy2
-          if {$cx2 >= $mx1 && $cx1 <= $mx2} { lappend near $cut }
-        }
-      }
-      for {set i 0} {$i < $n} {incr i} {
-        set cx [expr {$first + $i * $cut_pitch}]
-        set clear 1
-        foreach cut $near {
-          lassign $cut cx1 cy1 cx2 cy2
-          if {$cx + $cut_width / 2 + $cut_space > $cx1 && $cx - $cut_width / 2 - $cut_space < $cx2 &&
-              $cy + $cut_width / 2 + $cut_space > $cy1 && $cy - $cut_width / 2 - $cut_space < $cy2} {
-            set clear 0
+    set blocks [merge_ranges $blocks]
+    # grow blocks until no piece end falls near an own item
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach item $items {
+        lassign $item ix1 ix2
+        set a [expr {$ix1 - $sx}]
+        set b [expr {$ix2 + $sx}]
+        foreach blk $blocks {
+          lassign $blk b1 b2
+          if {$b1 < $b && $b2 > $a && ($b1 > $a || $b2 < $b)} {
+            lappend blocks [list $a $b]
+            set blocks [merge_ranges $blocks]
+            set changed 1
             break
           }
         }
-        if {$clear} {
-          odb::dbSBox_create $mesh($net_name) $via89 $cx $cy STRIPE
-          incr m8_vias
+      }
+    }
+    # pieces between the blocks
+    set pieces {}
+    set x $cx_lo
+    foreach blk $blocks {
+      lassign $blk b1 b2
+      if {$b1 > $x} {
+        lappend pieces [list $x [expr {min($b1, $cx_hi)}]]
+      }
+      set x [expr {max($x, $b2)}]
+    }
+    if {$x < $cx_hi} {
+      lappend pieces [list $x $cx_hi]
+    }
+    # cuts to the M9 straps of this net, on the middle of the strap
+    set cy [expr {($y1 + $y2) / 2}]
+    foreach piece $pieces {
+      lassign $piece x1 x2
+      if {$x2 - $x1 < $min_piece} {
+        incr m8_dropped
+        continue
+      }
+      set near {}
+      for {set bin [expr {$cy / $bin_h - 1}]} {$bin <= $cy / $bin_h + 1} {incr bin} {
+        if {[dict exists $cuts($net_name) $bin]} {
+          foreach cut [dict get $cuts($net_name) $bin] {
+            lassign $cut cx1 cy1 cx2 cy2
+            if {$cx2 >= $x1 && $cx1 <= $x2} { lappend near $cut }
+          }
+        }
+      }
+      set placed {}
+      foreach strap $straps($net_name) {
+        lassign $strap mx1 my1 mx2 my2
+        if {$my1 > $y1 || $my2 < $y2} {
+          continue
+        }
+        set lo [expr {max($mx1 + $cut_margin, $x1 + $cut_margin) + $cut_width / 2}]
+        set hi [expr {min($mx2 - $cut_margin, $x2 - $cut_margin) - $cut_width / 2}]
+        if {$hi < $lo} {
+          continue
+        }
+        set n [expr {($hi - $lo) / $cut_pitch + 1}]
+        set first [expr {($lo + $hi) / 2 - ($n - 1) * $cut_pitch / 2}]
+        for {set i 0} {$i < $n} {incr i} {
+          set cx [expr {$first + $i * $cut_pitch}]
+          set clear 1
+          foreach cut $near {
+            lassign $cut cx1 cy1 cx2 cy2
+            if {$cx + $cut_width / 2 + $cut_space > $cx1 && $cx - $cut_width / 2 - $cut_space < $cx2 &&
+                $cy + $cut_width / 2 + $cut_space > $cy1 && $cy - $cut_width / 2 - $cut_space < $cy2} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            lappend placed $cx
+          }
+        }
+      }
+      # a piece that reaches no strap of its net is left out
+      if {![llength $placed]} {
+        incr m8_dropped
+        continue
+      }
+      foreach cx $placed {
+        odb::dbSBox_create $mesh($net_name) $via89 $cx $cy STRIPE
+        incr m8_vias
+      }
+      odb::dbSBox_create $mesh($net_name) $m8 $x1 $y1 $x2 $y2 STRIPE
+      incr m8_shapes
+      foreach item $items {
+        lassign $item ix1 ix2 e
+        if {$e ne "" && $ix1 >= $x1 && $ix2 <= $x2} {
+          odb::dbSBox_create $mesh($net_name) $m8 {*}$e STRIPE
+          incr m8_shapes
         }
       }
     }
-    # only the groups that reach a strap of their net
-    set id 0
-    foreach rect $rects {
-      if {[find_root group $id] in $joined} {
-        odb::dbSBox_create $mesh($net_name) $m8 {*}$rect STRIPE
-        incr m8_shapes
-      }
-      incr id
-    }
   }
 }
+puts "pdn: $m8_dropped M8 pieces left out"
 puts "pdn: $m8_shapes M8 shapes, $m8_vias V8 cuts"
 
 # checks

@@ -8,8 +8,13 @@ set m9_offset 1.35
 
 # M8 straps, one on every rail of its own net, across the macros too
 set m8_width 0.18
+# a strap ends this far from a shape it does not take in
 set m8_spacing 0.08
-set m8_min_band 0.08
+# and passes this far beside one
+set m8_side_spacing 0.05
+set m8_min_step 0.04
+# pieces shorter than this are left out
+set m8_min_piece 0.4
 set v8_cut_pitch 0.114
 
 # via stacks
