@@ -740,7 +740,7 @@ The grid as built is below.
    * - M1, M2
      - cell rails, 0.018 um, M2 following M1
    * - M8 (horizontal)
-     - 0.18 um strap on every rail of its own net, across the macros too, broken where a stack of the other net lands
+     - 0.18 um strap on every rail of its own net, across the macros too, always at full width, broken 0.08 um clear of any shape of the other net, widened over a pad of its own net, and left out in pieces under 0.4 um
    * - M9 (vertical)
      - 1.6 um straps, each net every 5.4 um, VDD and VSS 2.7 um apart
    * - stacks to the rails
@@ -764,7 +764,7 @@ The macros set a tighter bound, because every two-port macro must be crossed by 
 
 The first whole sign-off run measured 104 mW at the workload, twice the planned 52 mW, because the sign-off command adds the specification's 3.0 mW a bank and 1.5 mW a two-port macro to each macro's own Liberty power (2.7 mW a bank and 5.4 mW a two-port macro at this workload), so the macros count 75.5 mW.
 With the first grid (0.8 um M9 straps, M8 straps that stopped short of the macros) the drop reached 6.4 % on VDD and 9.3 % on VSS at the two-port macros, whose current came down one or two M9 straps from one end.
-The M8 straps across the macros and the wider M9 straps brought it to 1.51 % and 1.71 % (the power grid run record).
+The M8 straps across the macros and the wider M9 straps brought it to 1.51 % and 1.71 % (the power grid run record), and breaking the M8 straps cleanly around the other net's stacks, which cleared the M8 length and spacing markers, left 1.63 % and 1.85 % (the run record of the clean M8 straps and SIGNOFF PASS).
 The split between mesh and stacks was not measured against the 1.3 % and 0.5 % shares.
 
 Size and write-queue depth

@@ -88,3 +88,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 350 in the checked windows
      - 38,457 (die)
      - only the M8 grid markers stay open
+   * - r09_signoff_pass
+     - whole sign-off, commit 3092b2f, SIGNOFF PASS
+     - +107.8
+     - 0
+     - +7.8 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - M8 straps break cleanly; signed off

@@ -27,3 +27,18 @@ All ten runs then passed, and the mutant check caught 26 of 30 mutants over all 
    * - read latency
      - 6
      - 6
+
+Later mutant runs
+-----------------
+
+Four mutants survived the first draw.
+The overflow run then gained a case that fills a pair's queue with distinct beats, reads each slot while it waits, and reads the younger of two queued beats for one bank row after a page is freed and reused, which caught two of them (a wrong slot index in the forwarding select, and a stuck ``newest`` flag).
+With seed 1 the bench now catches 28 of 30 mutants and 20 of 20 in control logic.
+
+Two survivors stay, and no test was found for them:
+
+* ``bank_we`` of one bank stuck at 1 writes stale data into the row that is being read at that edge.
+  That row's beat is returned by the same read, and the row can be read again only after its page is freed and a new beat written, which reaches the bank no earlier than three cycles after the stale write, so no port shows it.
+* The forwarding of an ``ENABLE`` into the write side's registered entry stuck off moves the accept and drop boundary by one beat inside the window in which the interface leaves the order free, so the prefix and suffix checks accept it.
+
+A second draw (seed 2) left four other survivors that were not analysed: ``en_c`` of the ``clk_es`` AO222 stuck at 0 (shift mode is not run by the bench), a constant in the allocator's room test, ``bank_ce`` of pair 1 stuck at 1, and the ``cmd_done && owed`` condition of the command handshake.

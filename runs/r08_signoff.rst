@@ -4,8 +4,6 @@ r08 Whole sign-off run on the routed layout
 The whole sign-off command ran with ``--record`` on the layout of commit 4aad822 (port buffers, the clock-mux register buffers, the ECO's slew repair and the grid of r07_power_grid), in 26 minutes.
 The verdict was SIGNOFF OPEN: 27 checks passed, drc is open on its pending row, and frozen, antenna (the kit has no rules), rebuilt, levels, faults and record (first recording) had nothing to judge.
 
-.. image:: r08_routed.png
-
 .. list-table::
    :header-rows: 1
 
