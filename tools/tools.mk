@@ -19,7 +19,7 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))))
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: synth eqcheck eqcheck-step
+.PHONY: synth equiv equiv-step
 
 # synthesis
 SYNTH_DIR = build/synth
@@ -43,7 +43,7 @@ EQ_SCAN ?= 0
 EQ_DIR = build/eq
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)'))
 
-eqcheck: $(SYNTH_DIR)/$(DESIGN).v $(EQ_NETLIST)
+equiv: $(SYNTH_DIR)/$(DESIGN).v $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --ignore-assertions \
@@ -61,7 +61,7 @@ eqcheck: $(SYNTH_DIR)/$(DESIGN).v $(EQ_NETLIST)
 EQ_GOLDEN ?= $(SYNTH_DIR)/$(DESIGN).v
 EQ_STEP_DIR = build/eq_step
 
-eqcheck-step: $(EQ_GOLDEN) $(EQ_NETLIST)
+equiv-step: $(EQ_GOLDEN) $(EQ_NETLIST)
 	rm -rf $(EQ_STEP_DIR)
 	mkdir -p $(EQ_STEP_DIR)/in
 	$(if $(filter 1,$(EQ_SCAN)),tclsh tools/eqcheck/drop_port.tcl scan_out $(EQ_GOLDEN) $(EQ_STEP_DIR)/in/golden.v,cp $(EQ_GOLDEN) $(EQ_STEP_DIR)/in/golden.v)
