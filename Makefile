@@ -16,7 +16,7 @@ export NETLIST SDC
 OPENROAD = openroad
 SIGNOFF = signoff
 
-.PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad bench eqcheck-placed \
+.PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad bench equiv-placed \
   model cts route gds ci handoff signoff picture-final clean-layout FORCE
 
 # stage inputs
@@ -104,11 +104,11 @@ bench:
 
 # the synthesized netlist against the RTL, then the placed one, scan held off,
 # against the synthesized one
-eqcheck-placed: build/place/$(DESIGN).odb
-	$(MAKE) eqcheck
-	$(MAKE) eqcheck-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
+equiv-placed: build/place/$(DESIGN).odb
+	$(MAKE) equiv
+	$(MAKE) equiv-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
-ci: bench flow-ci eqcheck-placed early
+ci: bench flow-ci equiv-placed early
 
 # model checking, from its own include
 model: model/model.mk
