@@ -29,14 +29,14 @@ Figures from the sign-off command are at SS for setup and at FF for hold, in all
 | signal and supply layers | M1 to M7, M8 and M9 | met, 0 router violations | r09_signoff_pass, 3092b2f |
 | DRC | no marker in a judged rule | 0 | r09_signoff_pass, 3092b2f |
 | LVS | clean | clean (metal traced to the cells' pins; the kit has no device deck) | r09_signoff_pass, 3092b2f |
-| outline | 3:2, 54 % at the floorplan | 240.192 x 160.110 um die, 53.92 % | r05_placement, fixed at RTL freeze |
+| outline | 3:2, 54 % at the floorplan | 240.192 x 160.110 um die, 53.92 % | r05_placement at 201510d, fixed at RTL freeze and unchanged in r09_signoff_pass, 3092b2f |
 | SLVT share of cells (own script) | at most 25 % | 2.65 % | make vt-share, 3092b2f |
 | placed cells | about 50,000 | 57,854 (taps and fill aside) | r09_signoff_pass, 3092b2f |
 | line and branch coverage | at least 90 % | 99.4 % and 99.2 % | r09_signoff_pass, 3092b2f |
 | mutants caught | 85 % of 30, 70 % of 20 in control | 93.3 % and 100 % | r09_signoff_pass, 3092b2f |
-| shortest clk_es phase in a clock switch (own script) | at least 500 ps | 500 ps on the RTL and on the routed netlist (zero delay), 432 beats read back | make clock-switch and clock-switch-netlist |
-| scan shift through every chain (own script) | 8 chains | 8 chains of 1,399 or 1,400 flops pass | make scan-shift, routed |
-| no control output unknown after reset (own script) | none | none, RTL and routed netlist | make reset-x |
+| shortest clk_es phase in a clock switch (own script) | at least 500 ps | 500 ps on the RTL and on the routed netlist (zero delay), 432 beats read back | make clock-switch and clock-switch-netlist, 3092b2f |
+| scan shift through every chain (own script) | 8 chains | 8 chains of 1,399 or 1,400 flops pass | make scan-shift on the routed netlist, 3092b2f |
+| no control output unknown after reset (own script) | none | none, RTL and routed netlist | make reset-x, 3092b2f |
 
 Power at the workload is 104.5 mW, 75.5 mW of it in the macros, because the sign-off command adds the specification's macro power to each macro's own Liberty power; the IR figure holds at that power.
 The own scripts were run on the routed layout of 3092b2f: `make insertion`, `make checks` (scan shift, four-state reset, Vt share), `make clock-switch`, `make clock-switch-netlist` and `make check-floorplan`.
@@ -46,7 +46,7 @@ The own scripts were run on the routed layout of 3092b2f: `make insertion`, `mak
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench, coverage and mutants, the constraints of the three modes, synthesis, floorplan, power grid, scan insertion, clock tree, routing, GDS and the hand-off views (`make handoff`), and both results of the requirements: the clock-switch simulation and the insertion figures from the routed, extracted database.
 
 Open, as project rows of `signoff/pending`: the clock-switch simulation of the routed netlist runs without cell delays, and the locked planned size (100,000 cells) is twice the requirements' figure.
-The two surviving mutants, and the reasoning that no port shows them, are in runs/r04_forwarding.rst.
+Two mutants of the first draw survive because no port shows them, and four of a second draw were not analysed; both are listed with the reasoning in runs/r04_forwarding.rst, and the mutant bars pass.
 
 ## Using it
 
