@@ -96,3 +96,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 3:2 at 54 % utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 38450
+max = 38465
