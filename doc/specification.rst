@@ -8,7 +8,8 @@ Up to 256 low-order ODUs (ODU0 to ODU2e and ODUflex, at mixed multiplexing level
 The store sustains one 256-bit write and one 256-bit read in every cycle, for any mix of tributaries.
 
 The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at 1.0 GHz at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
-It is sized for about 50,000 placed cells and twelve SRAM macros, and its write-queue depth is the one that comes nearest that size.
+It was planned for about 50,000 placed cells and twelve SRAM macros.
+At ``WQ_DEPTH`` = 4, the smallest accepted write-queue depth, it places 57,854 cells besides the macros (taps and fill aside), because every ASAP7 flop has only an inverted output, which adds about 13,000 inverters, and the write queues and the tributary table are larger than planned (run record of the first synthesis).
 Everything seen at the ports and registers is specified in the Eutin-ES interface, which this document cites by section.
 
 Sizes
@@ -391,7 +392,9 @@ Clocks and modes
 
 ``clk_es`` clocks every data path flop and every macro.
 The APB clock is ``pclk`` in functional use and ``scan_clk`` when ``test_mode`` is 1.
-In ``func_a`` (``CLK_SEL`` 0) and ``func_b`` (``CLK_SEL`` 1) ``test_mode`` and ``scan_en`` are 0, and in ``shift`` both are 1.
+In ``func_a`` (``CLK_SEL`` 0) and ``func_b`` (``CLK_SEL`` 1) ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+In ``shift`` ``test_mode`` is held at 1, and ``scan_en`` is a signal with its 4.0 ns input budget against ``clk_es``, so that its buffer tree to the 11,197 scan-enable pins and both the capture (D) and shift (SI) paths of every scan flop are timed at 10 ns.
+``test_mode`` is timed in no mode, because its only loads are the selects of the two AO222 clock muxes and it changes only while every clock is stopped.
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode.
 Setup is met at SS and hold at SS and FF, with 5 % OCV on cells and nets and 10 % on the macros, which have only typical views.
 
@@ -727,8 +730,46 @@ The budget is at most 1.3 % (8.2 mV) in the M8 and M9 mesh and at most 0.5 % (3.
 Eutin-ES is one flat level, so the whole 2 % is its own, counted from the bump footprints.
 Were a part of it hardened as a separate level, the drops of the two levels would add and the 2 % would be shared between them.
 
-Each rail is fed from bumps on a 50 um grid, each a 16 um square on the M9 straps, and sign-off takes these footprints as its sources.
-VDD bumps stand at x = 20.1 + 50 i um (i = 0 to 4) and y = 17.55, 67.55 and 117.55 um, and VSS bumps at the same x and y = 42.55, 92.55 and 142.55 um, so both patterns are centred on the die, and each footprint is given as nine points on the straps under it.
+Bumps
+^^^^^
+
+The block is fed from flip-chip bumps that land on its own M9 straps, so the drop is counted from the bump footprints and the package must place the bumps as below.
+The 2 % figure holds only with this pattern or a denser one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first bump centre
+     - pitch in x
+     - pitch in y
+     - count
+     - footprint
+   * - VDD
+     - (20.1, 17.55) um
+     - 50 um
+     - 50 um
+     - 5 x 3
+     - 16 um square
+   * - VSS
+     - (20.1, 42.55) um
+     - 50 um
+     - 50 um
+     - 5 x 3
+     - 16 um square
+
+The pitch follows from the drop.
+Between the bumps the current runs in the M9 and M8 mesh, and at a given power density the mesh drop grows with the square of the bump pitch.
+The workload draws 104.5 mW (the power figure of sign-off, which includes the macros' added power), or 166 mA a rail, 11.1 mA a bump, 2.7 W/mm2 over the die.
+At a 50 um pitch sign-off measured at most 1.85 % (VSS), so the largest pitch that keeps 2 % is 50 x (2 / 1.85)^0.5 = 52.0 um, and 50 um is used.
+The two rails alternate by row, 25 um apart in y, so that every point of the core is at most 25 um from a bump row of either net.
+
+The pattern is centred on the die.
+Five columns span 4 x 50 = 200 um, which leaves (240.192 - 200) / 2 = 20.1 um on the west and east.
+Six alternating rows span 5 x 25 = 125 um, which leaves (160.110 - 125) / 2 = 17.55 um on the south and north, so the first VDD row stands at y = 17.55 um and the first VSS row 25 um above it.
+
+A 16 um footprint covers three M9 straps of its own net, which stand every 5.4 um.
+Sign-off takes each footprint as nine source points, on those three straps at the bump's y and 6 um above and below it, because a single point a bump would put the current into one strap and overstate the drop next to it.
 
 The grid as built is below.
 
@@ -794,7 +835,7 @@ The first synthesis at the planned depth 6 gave 58,184 cells and 13,129 register
      - 60,437
      - +5,438
 
-Depth 4 is the one nearest 50,000 placed cells, and the ``workload`` run showed no queue-full drop at depth 4 over 15 seeds, so ``WQ_DEPTH`` is 4 (``es_pkg``).
+Depth 4, the smallest accepted, is the one nearest 50,000 placed cells, and the ``workload`` run showed no queue-full drop at depth 4 over 15 seeds, so ``WQ_DEPTH`` is 4 (``es_pkg``).
 The first placement at depth 4 had 59,379 cells, including 5,090 taps and the 12 macros.
 Nothing is added to reach a size.
 

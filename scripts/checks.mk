@@ -11,7 +11,7 @@ SLVT_LIMIT_PCT = 25
 # SIM_CHECK comes from the make include under tools/
 check_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)"
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad scan-enable
 
 # scan shift through every chain
 scan-shift:
@@ -66,3 +66,15 @@ vt-share-bad:
 checks: scan-shift reset-x vt-share
 
 checks-bad: scan-shift-bad reset-x-bad vt-share-bad
+
+# scan_en tree in shift on the routed, extracted layout: latest arrival and worst slew
+# It measures for the run record and judges nothing; it stops when a scan flop's SE pin
+# is not on the tree.
+build/final/scan_enable.rpt: build/final/$(DESIGN).odb build/final/$(DESIGN).spef scripts/scan_enable.tcl constraints/shift.sdc
+	LAYOUT=build/final/$(DESIGN).odb SPEF=build/final/$(DESIGN).spef REPORT=$@.new \
+	  taskset -c $(BACKEND_CPUS) $(PNR) -exit scripts/scan_enable.tcl > build/final/scan_enable.log 2>&1 \
+	  || { tail -20 build/final/scan_enable.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	head -4 $@
+
+scan-enable: build/final/scan_enable.rpt
