@@ -22,11 +22,11 @@ SIGNOFF = signoff
 # stage inputs
 # A stage runs again when the content of one of its inputs or of the stage
 # before it changes. The stamps hold checksums and are rewritten only then.
-FLOORPLAN_INPUTS = $(NETLIST) $(wildcard constraints/*.sdc) tools/pnr.mk flow/common.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(wildcard constraints/*.sdc) tools/pnr.mk flow/common.tcl tools/pnr_hooks.tcl \
   flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
   flow/floorplan.tcl flow/scan_swap.tcl
-PDN_INPUTS = flow/common.tcl flow/settings/common.tcl flow/settings/pdn.tcl flow/pdn.tcl
-PLACE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+PDN_INPUTS = flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/pdn.tcl flow/pdn.tcl
+PLACE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl \
   flow/settings/scan.tcl flow/settings/place.tcl flow/place.tcl flow/scan_stitch.tcl \
   flow/report_layout.tcl
 

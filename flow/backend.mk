@@ -10,13 +10,13 @@ backend_stage = taskset -c $(BACKEND_CPUS) $(PNR) -exit $(1) > $(2) 2>&1 || { ta
 .PHONY: cts route eco final gds views insertion insertion-cts check-insertion-bad clean-backend
 
 # stage inputs
-CTS_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+CTS_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl \
   flow/settings/cts.tcl flow/cts.tcl
-ROUTE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+ROUTE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl flow/route.tcl
-ECO_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl \
+ECO_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl flow/eco.tcl
-FINAL_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl flow/settings/common.tcl flow/final.tcl
+FINAL_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/final.tcl
 
 build/cts/cts.md5: build/place/place.md5 FORCE
 	@$(call stamp,$@,$< $(CTS_INPUTS))

@@ -1,4 +1,5 @@
 source flow/settings/common.tcl
+source tools/pnr_hooks.tcl
 set_thread_count $threads
 set kit $::env(PLATFORM_DIR)
 

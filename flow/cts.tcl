@@ -53,8 +53,8 @@ puts "[llength $macro_pins] macro clock pins taken off their nets"
 # tree
 # Only the two mux outputs get a tree. The port branches up to the AO222s stay
 # as they are, so the two modes differ by nothing but their own cells.
-set es_root [get_net -of_objects [get_pins u_clk.u_es_sel.u_cell/Y]]
-set apb_root [get_net -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]]
+set es_root [get_nets -of_objects [get_pins u_clk.u_es_sel.u_cell/Y]]
+set apb_root [get_nets -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]]
 clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $apb_root]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_ndr \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
@@ -93,7 +93,7 @@ foreach iterm $macro_pins {
   }
   $iterm connect [[$best findITerm A] getNet]
   lassign [center [$best getBBox]] x y
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [sta::db_to_sta_pin $iterm] \
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [timing_pin $iterm] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name macro_clock -net_name macro_clock
 }
@@ -119,7 +119,7 @@ for {set count 0} {$count < $apb_delay_limit} {incr count} {
   if {$gap < $apb_delay_tolerance} {
     break
   }
-  insert_buffer -buffer_cell $apb_delay_cell -net [get_net -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]] \
+  insert_buffer -buffer_cell $apb_delay_cell -net [get_nets -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name apb_delay -net_name apb_delay
 }
 puts [format "APB tree delayed by %d cells, %.1f ps less deep than clk_es" $count $gap]
@@ -134,7 +134,7 @@ foreach inst [$block getInsts] {
   if {[string match u_clk.* [$inst getName]] && [[$inst getMaster] isSequential]
       && ![string match ICG* [[$inst getMaster] getName]]} {
     set clock_net [[$inst findITerm CLK] getNet]
-    dict lappend mux_registers [$clock_net getName] [sta::db_to_sta_pin [$inst findITerm CLK]]
+    dict lappend mux_registers [$clock_net getName] [timing_pin [$inst findITerm CLK]]
   }
 }
 set branch 0

@@ -44,7 +44,7 @@ report_stage build/route/$design.eco_before.rpt
 # A layout that meets timing in every mode and corner, has no slew or
 # capacitance over its limit by the margin and no routing violation passes
 # through unchanged.
-detailed_route -check_only -output_drc build/route/$design.eco_drc_before.rpt
+check_routing build/route/$design.eco_drc_before.rpt
 set markers [regexp -all {violation type:} [read [set channel [open build/route/$design.eco_drc_before.rpt]]]]
 close $channel
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

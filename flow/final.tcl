@@ -12,7 +12,7 @@ if {[llength $faults]} {
   error "[llength $faults] supply pins are not on their net, first [lindex $faults 0]"
 }
 check_antennas -report_file build/final/$design.antenna.rpt
-detailed_route -check_only -output_drc build/final/$design.drc.rpt
+check_routing build/final/$design.drc.rpt
 set channel [open build/final/$design.drc.rpt]
 set markers [regexp -all {violation type:} [read $channel]]
 close $channel

@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitch $v8_cut_pitch \
-  -min_width_layers {M3 M4 M5 M6 M7 M8}
+  {*}[router_options add_pdn_connect {M3 M4 M5 M6 M7 M8}]
 
 # macros
 define_pdn_grid -name macros -macro -cells [list $bank_master $regfile_master] -voltage_domains CORE

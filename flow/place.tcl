@@ -8,7 +8,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density {*}[router_options global_placement $place_seed]
 
 # scan chains
 # The constraints are read again on the stitched netlist, because their scan
@@ -35,7 +35,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
-    insert_buffer -buffer_cell $port_buffer -net [sta::db_to_sta_net $net] \
+    insert_buffer -buffer_cell $port_buffer -net [timing_net $net] \
       -buffer_name port_buffer_$port_count -net_name port_net_$port_count
     incr port_count
   }
@@ -44,7 +44,7 @@ puts "port buffers: $port_count inputs under case analysis buffered apart"
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[router_options repair_design]
 global_connect
 detailed_placement
 estimate_parasitics -placement

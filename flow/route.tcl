@@ -127,7 +127,7 @@ write_def build/route/$design.def
 # extracted timing
 # Extraction keeps its result despite shorts left by the router, which the
 # final stage does not accept.
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules {*}[router_options extract_parasitics]
 write_spef build/route/$design.spef
 read_spef build/route/$design.spef
 report_stage build/route/$design.slack.rpt

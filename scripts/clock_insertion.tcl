@@ -187,7 +187,7 @@ if {[info exists ::env(INSERTION_MODE)]} {
   set count 0
   foreach iterm [tree_sinks $root] {
     set inst [$iterm getInst]
-    set pin [sta::db_to_sta_pin $iterm]
+    set pin [timing_pin $iterm]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]

@@ -59,7 +59,7 @@ if {$scan_flops == 0 || [llength $off_tree]} {
 set worst_arrival ""
 set worst_pin ""
 foreach iterm $loads {
-  set pin [sta::db_to_sta_pin $iterm]
+  set pin [timing_pin $iterm]
   set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
   if {$worst_pin eq "" || $arrival > $worst_arrival} {
     set worst_arrival $arrival
@@ -69,7 +69,7 @@ foreach iterm $loads {
 set worst_slew 0.0
 set slew_pin ""
 foreach iterm [concat $loads $inner] {
-  set pin [sta::db_to_sta_pin $iterm]
+  set pin [timing_pin $iterm]
   set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
   if {$slew > $worst_slew} {
     set worst_slew $slew
