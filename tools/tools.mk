@@ -5,6 +5,13 @@ SIM_CHECK = poppy sim --threads 3 --build-threads 3
 VERILATE = poppy verilate
 EQCHECK = eqcheck
 
+# SDF annotation of a gate-level run: $(1) SDF file, $(2) min or max, $(3) annotated instance,
+# $(4) report of timing-check violations. The macros' models have no specify block, so their
+# paths and checks are laid on their pins. Violations are reported and leave the flops alone.
+SIM_SDF_OPTIONS = -sdf $(2):$(3)=$(1) -sdf_macro $(SIM_MACROS) -tchk_report $(4)
+# violations at or after $(2) ps in the report $(1), one a line
+SIM_TIMING_VIOLATIONS = awk -v from=$(2) 'NR > 1 && $$1 >= from' $(1)
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 DESIGN ?= eutin_es
@@ -18,6 +25,7 @@ comma := ,
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))))
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+SIM_MACROS = $(subst $(space),$(comma),$(basename $(notdir $(MACRO_LIBS))))
 
 .PHONY: synth equiv equiv-step
 
