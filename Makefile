@@ -142,7 +142,7 @@ handoff: gds views insertion
 # Every stage from an empty build folder, the whole sign-off run, and the
 # project's own checks of what sign-off does not measure.
 OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad checks checks-bad scan-enable \
-  clock-switch clock-switch-netlist clock-switch-bad model
+  clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 
 signoff:

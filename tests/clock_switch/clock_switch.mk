@@ -1,12 +1,13 @@
 # clock switch between clk_sys and clk_otl, both ways, with tributaries provisioned and beats
-# buffered, on the rtl and on a netlist (zero delay). SIM_CHECK comes from the make include
-# under tools/. The top Makefile sets NETLIST to the synthesized netlist for the flow, so the
-# final netlist is the default here and NETLIST counts only when given on the command line.
+# buffered, on the rtl, on a netlist (zero delay) and on the routed netlist with SDF delays at
+# SS and FF. SIM_CHECK and SIM_SDF_OPTIONS come from the make include under tools/. The top
+# Makefile sets NETLIST to the synthesized netlist for the flow, so the final netlist is the
+# default here and NETLIST counts only when given on the command line.
 CLOCK_SWITCH_DIR = build/clock_switch
 CLOCK_SWITCH_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/final/$(DESIGN).v)
 clock_switch_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(PLATFORM_DIR)/verilog/stdcell"
 
-.PHONY: clock-switch clock-switch-netlist clock-switch-bad
+.PHONY: clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad
 
 clock-switch:
 	$(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(CLOCK_SWITCH_DIR)/rtl
@@ -27,3 +28,58 @@ clock-switch-bad:
 	  cat $(CLOCK_SWITCH_DIR)/bad.log; echo "the clock switch check failed for another reason than the phase limit"; exit 1; }
 	@grep -E "^(shortest|probe|CLOCK SWITCH|ERROR)|phases measured" $(CLOCK_SWITCH_DIR)/bad/sim.log
 	@echo "the clock switch check failed on the 600 ps phase limit, as it must"
+
+# timed runs on the routed layout, one router session and one simulation a corner
+# The SDF follows the routed database, so with the default layout folder a stale layout is
+# rebuilt first, as for make insertion.
+CLOCK_SWITCH_LAYOUT ?= build/final
+CLOCK_SWITCH_TIMED_DIR ?= build/clock_switch_timed
+CLOCK_SWITCH_CPUS ?= 11-12
+clock_switch_delays_slow = max
+clock_switch_delays_fast = min
+
+.PRECIOUS: $(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_%.sdf
+
+clock-switch-timed: clock-switch-timed-slow clock-switch-timed-fast
+
+$(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_%.sdf: $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).odb $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).spef \
+  flow/sdf.tcl flow/settings/common.tcl tools/pnr_hooks.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	SDF_CORNER=$* THREADS=2 LAYOUT=$< SPEF=$(CLOCK_SWITCH_LAYOUT)/$(DESIGN).spef SDF=$@ \
+	  taskset -c $(CLOCK_SWITCH_CPUS) $(PNR) -exit flow/sdf.tcl > $(@D)/sdf_$*.log 2>&1 \
+	  || { tail -20 $(@D)/sdf_$*.log; exit 1; }; \
+	echo "sdf at $*: $@, leaf $$(cat $(@D)/$(DESIGN)_$*.leaf), $$(( $$(date +%s) - start )) s"
+
+# Timing-check violations count from the end of the resets. The first flop of each
+# synchronizer (stage) samples a signal of another clock by design, so its misses are left out.
+clock-switch-timed-%: $(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_%.sdf $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).v
+	@start=$$(date +%s); \
+	SIM="taskset -c $(CLOCK_SWITCH_CPUS) $(SIM_CHECK)" CELL_MODELS="$(PLATFORM_DIR)/verilog/stdcell" \
+	  SDF_OPTIONS="$(call SIM_SDF_OPTIONS,$<,$(clock_switch_delays_$*),es_clock_switch_tb.dut,$(CLOCK_SWITCH_TIMED_DIR)/$*/violations.txt)" \
+	  sh tests/clock_switch/run.sh timed $(CLOCK_SWITCH_TIMED_DIR)/$* $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).v \
+	  $(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_$*.leaf || status=$$?; \
+	echo "clock switch at $*, $(clock_switch_delays_$*) delays: $$(( $$(date +%s) - start )) s"; \
+	exit $${status:-0}
+	@from=$$(sed -n 's/^timing checks count from \([0-9]*\) ps$$/\1/p' $(CLOCK_SWITCH_TIMED_DIR)/$*/sim.log); \
+	test -n "$$from" || { echo "no start of the timing checks in $(CLOCK_SWITCH_TIMED_DIR)/$*/sim.log"; exit 1; }; \
+	test -f $(CLOCK_SWITCH_TIMED_DIR)/$*/violations.txt || { echo "no report of timing checks at $*"; exit 1; }; \
+	$(call SIM_TIMING_VIOLATIONS,$(CLOCK_SWITCH_TIMED_DIR)/$*/violations.txt,$$from) \
+	  | grep -v -F '.stage$$_' > $(CLOCK_SWITCH_TIMED_DIR)/$*/violations_counted.txt || true; \
+	count=$$(wc -l < $(CLOCK_SWITCH_TIMED_DIR)/$*/violations_counted.txt); \
+	echo "timing-check violations after the resets at $*: $$count"; \
+	head -5 $(CLOCK_SWITCH_TIMED_DIR)/$*/violations_counted.txt; \
+	test "$$count" -eq 0
+
+# A 200 ps pulse laid over the mux output in the first switch gap must fail the window
+# judgement, on the rtl, where it needs no layout.
+clock-switch-glitch-bad:
+	@mkdir -p $(CLOCK_SWITCH_DIR)
+	@if $(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(CLOCK_SWITCH_DIR)/glitch_bad \
+	  +runt_ps=200 > $(CLOCK_SWITCH_DIR)/glitch_bad.log 2>&1; then \
+	  cat $(CLOCK_SWITCH_DIR)/glitch_bad.log; echo "the clock switch check passed a 200 ps pulse in a switch window"; exit 1; \
+	fi
+	@grep -q "^ERROR glitch at mux output: clk_otl high phase of 200 ps" $(CLOCK_SWITCH_DIR)/glitch_bad/sim.log || { \
+	  cat $(CLOCK_SWITCH_DIR)/glitch_bad.log; echo "the clock switch check failed for another reason than the glitch"; exit 1; }
+	@grep -E "^(phases|switch gaps|CLOCK SWITCH|ERROR glitch)" $(CLOCK_SWITCH_DIR)/glitch_bad/sim.log
+	@echo "the clock switch check failed on the pulse in the switch window, as it must"
