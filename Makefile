@@ -122,21 +122,34 @@ cts route gds:
 	@exit 1
 endif
 
-# hand-off views: GDS, LEF, Liberty by corner, scan-inserted netlist, SPEF,
-# the three modes' constraints as read on the final layout, and the insertion figures
+# hand-off views: GDS, abstract, netlist with the scan chains stitched, SPEF,
+# a timing model for each mode and corner, each mode's constraints as read on
+# the final layout, the scan chain order and the insertion figures. RUN names
+# the run in the insertion table and the listing (make handoff RUN=r10).
 HANDOFF_MODES = func_a func_b shift
+RUN ?=
 
-handoff: gds views insertion
+# A hand-off constraint file must stand alone: a line outside comments that
+# reads, sources or names a file stops the hand-off.
+HANDOFF_OUTSIDE = ^[^\#]*((^|[[:space:];[])(source|read_[a-z_]+|file|open|exec|glob)[[:space:]]|(^|[[:space:]{"])(/|\.\./)[^[:space:]}]|constraints/|::env|info script)
+
+handoff: gds views view-compare insertion
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	cp build/final/$(DESIGN).gds build/final/$(DESIGN).v build/final/$(DESIGN).spef build/handoff/
-	cp build/views/$(DESIGN).lef build/views/$(DESIGN)_slow.lib build/views/$(DESIGN)_typical.lib \
-	  build/views/$(DESIGN)_fast.lib build/handoff/
-	cp build/final/insertion.txt build/handoff/$(DESIGN)_insertion.txt
+	cp build/views/$(DESIGN).lef $(VIEW_LIBS) build/views/$(DESIGN)_scan_chains.txt build/handoff/
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode $(PNR) -exit flow/handoff_sdc.tcl > build/handoff/sdc_$$mode.log 2>&1 \
-	    || { tail -20 build/handoff/sdc_$$mode.log; exit 1; }; \
+	  HANDOFF_MODE=$$mode $(call backend_stage,flow/handoff_sdc.tcl,build/views/sdc_$$mode.log); \
+	  grep -q "^create_clock" build/handoff/$(DESIGN)_$$mode.sdc || { echo "$(DESIGN)_$$mode.sdc has no clock"; exit 1; }; \
 	done
+	@if grep -nE '$(HANDOFF_OUTSIDE)' build/handoff/*.sdc; then \
+	  echo "a hand-off constraint file reads or names a file outside build/handoff"; exit 1; \
+	fi
+	RUN=$(RUN) tclsh scripts/clock_insertion.tcl build/final/insertion_func_a.rpt build/final/insertion_func_b.rpt \
+	  build/handoff/$(DESIGN)_insertion.txt > build/views/insertion.log || { cat build/views/insertion.log; exit 1; }
+	{ printf '$(DESIGN) hand-off, '; head -1 build/handoff/$(DESIGN)_insertion.txt; } > build/views/listing.txt
+	cd build/handoff && md5sum * >> ../views/listing.txt
+	mv build/views/listing.txt build/handoff/$(DESIGN)_listing.txt
 	ls -l build/handoff
 
 # Every stage from an empty build folder, the whole sign-off run, and the

@@ -64,17 +64,52 @@ final: build/final/$(DESIGN).odb
 
 gds: build/final/$(DESIGN).gds
 
-# hand-off views, one session a corner
+# hand-off views
+# A timing model for each mode and corner, each in a session of its own,
+# because with several corners loaded a model takes the slow clock-to-output at
+# the fast corner too. The abstract comes with the first model.
+VIEW_MODES = func_a func_b shift
 VIEW_CORNERS = slow typical fast
+VIEW_NAMES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_LIBS = $(foreach name,$(VIEW_NAMES),build/views/$(DESIGN)_$(name).lib)
+VIEW_CONSTRAINTS = $(patsubst constraints/%,build/views/constraints/%,$(wildcard constraints/*.sdc))
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-build/views/$(DESIGN).lef: build/final/$(DESIGN).odb flow/views.tcl $(wildcard constraints/*.sdc)
+.PHONY: view-compare
+
+# The models are written from copies of the constraints without
+# set_driving_cell. The model would count that driver into every arc, clock
+# ports too, with the slow library's delay at every corner.
+build/views/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+build/views/$(DESIGN)_%.lib: build/final/$(DESIGN).odb build/final/$(DESIGN).spef flow/views.tcl $(VIEW_CONSTRAINTS)
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  $(call backend_stage,flow/views.tcl,build/views/$*.log)
+
+build/views/$(DESIGN).lef: build/views/$(DESIGN)_func_a_slow.lib
+	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
+
+build/views/$(DESIGN)_scan_chains.txt: build/final/$(DESIGN).odb flow/scan_order.tcl
 	mkdir -p build/views
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/views.tcl > build/views/$$corner.log 2>&1 \
-	    || { tail -20 build/views/$$corner.log; exit 1; }; \
-	done
+	SCAN_ORDER=$@ $(call backend_stage,flow/scan_order.tcl,build/views/scan_order.log)
+	grep "^chain" $@
 
-views: build/views/$(DESIGN).lef
+views: $(VIEW_LIBS) build/views/$(DESIGN).lef build/views/$(DESIGN)_scan_chains.txt
+
+# each model against flat timing of the routed layout in its own mode and corner
+build/views/view_compare.txt: $(VIEW_LIBS) build/final/$(DESIGN).v flow/view_compare.tcl
+	rm -rf build/views/compare
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for side in flat model; do \
+	  log=build/views/compare_$${side}_$${mode}_$$corner.log; \
+	  COMPARE_SIDE=$$side COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
+	    taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/view_compare.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done; done
+	tclsh flow/view_compare.tcl build/views/compare $@
+
+view-compare: build/views/view_compare.txt
 
 # clock insertion at every clk_es sink, in both functional modes
 # The reports are removed first, so a mode that fails to measure leaves none

@@ -1,9 +1,19 @@
 source flow/settings/common.tcl
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
 set_thread_count $threads
 set kit $::env(PLATFORM_DIR)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "build/final/$design.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/final/$design.spef"}]
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 
+# one corner a session
+# With several corners loaded, a view takes the slow corner's clock-to-output
+# at the fast one too.
 foreach vt $vt_flavors {
   set flavor [dict get {L LVT SL SLVT R RVT} $vt]
   foreach family {AO INVBUF OA SEQ SIMPLE} {
@@ -12,26 +22,20 @@ foreach vt $vt_flavors {
 }
 read_liberty $kit/lib/NLDM/$bank_master.lib
 read_liberty $kit/lib/NLDM/$regfile_master.lib
-read_db build/final/$design.odb
-read_spef build/final/$design.spef
+read_db $layout
+read_spef $spef
 
-# constraints without the input driver
-# The model would otherwise count the driving cell of the slow library into
-# every arc from a port, clock ports too, at every corner.
-file mkdir build/views/constraints
-foreach file [glob constraints/*.sdc] {
-  set channel [open $file]
-  set lines [split [read $channel] \n]
-  close $channel
-  set channel [open build/views/constraints/[file tail $file] w]
-  puts $channel [join [lsearch -all -inline -not $lines {set_driving_cell *}] \n]
-  close $channel
-}
+# The constraints are read from copies without set_driving_cell, because the
+# model would count the slow library's input driver into every arc, clock ports
+# too, at every corner. The SPEF is read again after them, since a load set
+# after it is timed wrongly until then.
 set ::clock_tree_built 1
-read_sdc build/views/constraints/func_a.sdc
-read_spef build/final/$design.spef
+read_sdc $views/constraints/$mode.sdc
+read_spef $spef
 
-write_timing_model -library_name ${design}_$corner build/views/${design}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/views/$design.lef
+write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
+
+# the abstract, once
+if {$mode eq "func_a" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -73,6 +73,24 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+# the run that writes the table, named by RUN, with the commit and whether
+# the work tree held changes
+proc run_line {} {
+  set run unnamed
+  if {[info exists ::env(RUN)] && $::env(RUN) ne ""} {
+    set run $::env(RUN)
+  }
+  if {[catch {exec git rev-parse --short HEAD} commit]} {
+    set commit unknown
+  }
+  if {[catch {exec git status --porcelain} changes]} {
+    set tree unknown
+  } else {
+    set tree [expr {$changes eq "" ? "clean" : "dirty"}]
+  }
+  return "run $run, commit $commit, work tree $tree"
+}
+
 # judge both modes
 proc check {file_a file_b table} {
   global limit_insertion limit_difference limit_skew
@@ -134,6 +152,7 @@ proc check {file_a file_b table} {
 
   set header [format "%-60s %-8s %9s %9s %9s" sink kind func_a func_b difference]
   set channel [open $table w]
+  puts $channel [run_line]
   puts $channel "clk_es sinks: [llength $rows], late arrival at SS with derates, ps"
   puts $channel [join $summary \n]
   puts $channel ""
