@@ -8,6 +8,7 @@ export PLATFORM_DIR
 -include model/model.mk
 -include scripts/checks.mk
 -include tests/clock_switch/clock_switch.mk
+-include tb/bench.mk
 
 NETLIST = build/synth/$(DESIGN).v
 SDC = constraints/func_a.sdc
@@ -108,7 +109,7 @@ equiv-placed: build/place/$(DESIGN).odb
 	$(MAKE) equiv
 	$(MAKE) equiv-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
-ci: bench flow-ci equiv-placed early
+ci: bench neighbour-switch-bad flow-ci equiv-placed early
 
 # model checking, from its own include
 model: model/model.mk
@@ -155,7 +156,7 @@ handoff: gds views view-compare insertion
 # Every stage from an empty build folder, the whole sign-off run, and the
 # project's own checks of what sign-off does not measure.
 OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad checks checks-bad scan-enable \
-  clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad model
+  clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad neighbour-switch-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 
 signoff:

@@ -33,7 +33,7 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "eutin_es_tb",
-    "files": ["tb/es_ref_model.sv", "tb/eutin_es_tb.sv"],
+    "files": ["rtl/es_sync.sv", "rtl/es_clock_gate.sv", "rtl/es_clock_sel.sv", "rtl/es_clock_mux.sv", "tb/es_ref_model.sv", "tb/eutin_es_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,7 +48,9 @@
       "+test=reset_es",
       "+test=reset_p",
       "+test=reset_both",
-      "+test=clock_switch"
+      "+test=clock_switch",
+      "+test=neighbour_switch",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

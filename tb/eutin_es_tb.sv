@@ -102,16 +102,83 @@ module eutin_es_tb;
     #(OTL_HIGH_NS) clk_otl = 0;
   end
 
-  initial forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  // The test-mode run clocks APB from scan_clk, so the APB master's pclk is moved onto its edges.
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "test_mode")
+      #(SCAN_NS / 4.0);
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+  end
 
   initial begin
     #(SCAN_NS / 4.0);
     forever #(SCAN_NS / 2.0) scan_clk = ~scan_clk;
   end
 
+  // Clock muxes of the demapper and mapper for the neighbour run, and a copy of the store's own.
+  // The store's clk_es is at no port, so the copy is given the select at the pclk edge at which
+  // the store's select register takes CTRL.CLK_SEL, and its edges stand for the store's.
+  logic demapper_sel = 0;
+  logic mapper_sel = 0;
+  logic store_copy_sel = 0;
+  wire neighbour_por_n = es_rst_n || presetn;
+  wire clk_demapper;
+  wire clk_mapper;
+  wire clk_store_copy;
+  wire demapper_sys_on;
+  wire demapper_otl_on;
+  wire mapper_sys_on;
+  wire mapper_otl_on;
+  wire store_copy_sys_on;
+  wire store_copy_otl_on;
+
+  es_clock_mux u_demapper_clock (
+    .clk_sys(clk_sys),
+    .clk_otl(clk_otl),
+    .scan_clk(scan_clk),
+    .pclk(pclk),
+    .test_mode(test_mode),
+    .por_n(neighbour_por_n),
+    .sel(demapper_sel),
+    .clk_es(clk_demapper),
+    .apb_clk(),
+    .sys_on(demapper_sys_on),
+    .otl_on(demapper_otl_on)
+  );
+
+  es_clock_mux u_mapper_clock (
+    .clk_sys(clk_sys),
+    .clk_otl(clk_otl),
+    .scan_clk(scan_clk),
+    .pclk(pclk),
+    .test_mode(test_mode),
+    .por_n(neighbour_por_n),
+    .sel(mapper_sel),
+    .clk_es(clk_mapper),
+    .apb_clk(),
+    .sys_on(mapper_sys_on),
+    .otl_on(mapper_otl_on)
+  );
+
+  es_clock_mux u_store_copy_clock (
+    .clk_sys(clk_sys),
+    .clk_otl(clk_otl),
+    .scan_clk(scan_clk),
+    .pclk(pclk),
+    .test_mode(test_mode),
+    .por_n(neighbour_por_n),
+    .sel(store_copy_sel),
+    .clk_es(clk_store_copy),
+    .apb_clk(),
+    .sys_on(store_copy_sys_on),
+    .otl_on(store_copy_otl_on)
+  );
+
   // run state
   es_ref_model model;
   bit mode_b = 0;
+  bit scan_clocks = 0;
+  bit neighbour_run = 0;
   longint edge_count = 0;
   event edge_done;
   string test_name = "";
@@ -132,6 +199,8 @@ module eutin_es_tb;
   endfunction
 
   function automatic real es_period();
+    if (scan_clocks)
+      return SCAN_NS;
     return mode_b ? (OTL_HIGH_NS + OTL_LOW_NS) : period_ns;
   endfunction
 
@@ -159,6 +228,7 @@ module eutin_es_tb;
   } stimulus_t;
 
   stimulus_t stimulus[$];
+  int bus_seq = 0;
   int driven_write = -1;
   int driven_read = -1;
   int driven_seq = 0;
@@ -332,6 +402,8 @@ module eutin_es_tb;
     int read_trib;
     int length;
     int slot;
+    if (neighbour_run)
+      return;
     write_trib = -1;
     read_trib = -1;
     driven_unsure = 0;
@@ -374,12 +446,27 @@ module eutin_es_tb;
     end
   endtask
 
+  // The bench's own copy of clk_es. In the neighbour run it is the copy of the store's mux, and
+  // each edge takes what the demapper and mapper left on the ports.
+  task automatic engine_edge();
+    if (neighbour_run) begin
+      @(posedge clk_store_copy);
+      driven_write = (wr_valid === 1'b1) ? int'(wr_trib) : -1;
+      driven_seq = bus_seq;
+      driven_read = (rq_valid === 1'b1) ? int'(rq_trib) : -1;
+      driven_unsure = 0;
+    end else if (scan_clocks) begin
+      @(posedge scan_clk);
+    end else if (mode_b) begin
+      @(posedge clk_otl);
+    end else begin
+      @(posedge clk_sys);
+    end
+  endtask
+
   task automatic engine();
     forever begin
-      if (mode_b)
-        @(posedge clk_otl);
-      else
-        @(posedge clk_sys);
+      engine_edge();
       edge_count++;
       #(SETTLE_NS);
       take_edge();
@@ -1324,6 +1411,70 @@ module eutin_es_tb;
     es_reset_pulse();
     wait_ready();
     queue_forward();
+    prefetch_refill();
+  endtask
+
+  // With the pool dry, an owner whose first two pages lie in one pair is read past both, and two
+  // tributaries then start a page on consecutive edges. Both freed pages must wait in that pair's
+  // prefetch, because a page left in the free-page FIFO comes back only cycles later. Single
+  // allocations go to the pairs in turn, so the four owners cover the four pairs.
+  task automatic prefetch_refill();
+    int owner[4];
+    int starter[8];
+    int filler;
+    int room;
+    int everyone[$];
+    foreach (owner[l])
+      owner[l] = pick_trib();
+    foreach (starter[i])
+      starter[i] = pick_trib();
+    filler = pick_trib();
+    foreach (owner[l])
+      command(OP_ENABLE, owner[l], 4);
+    foreach (starter[i])
+      command(OP_ENABLE, starter[i], 1);
+    command(OP_ENABLE, filler, 511);
+
+    // owners' pages, one pair each
+    foreach (owner[l]) begin
+      put(owner[l], -1);
+      idle(4);
+    end
+    for (int round = 0; round < 2; round++)
+      foreach (owner[l]) begin
+        put(owner[l], -1);
+        put(owner[l], -1);
+        idle(4);
+      end
+    settle();
+
+    room = PAGES - model.pages_held();
+    for (int i = 0; i < 2 * room + 2; i++)
+      put(filler, -1);
+    settle();
+    if (model.occupancy(filler) != 2 * room || last_outcome[filler] != OUT_POOL)
+      fail("bench: the refill case did not empty the pool");
+
+    foreach (owner[l]) begin
+      repeat (4) put(-1, owner[l]);
+      idle(FREE_DELAY + 1);
+      put(starter[2 * l], -1);
+      put(starter[2 * l + 1], -1);
+      settle();
+      if (last_outcome[starter[2 * l]] != OUT_ACCEPTED || last_outcome[starter[2 * l + 1]] != OUT_ACCEPTED)
+        fail("bench: the refill case did not reuse both pages");
+      put(-1, starter[2 * l]);
+      put(-1, starter[2 * l + 1]);
+      settle();
+    end
+
+    foreach (owner[l])
+      everyone.push_back(owner[l]);
+    everyone.push_back(filler);
+    drain(everyone);
+    check_counters();
+    clear_all_alarms();
+    check_alarm_summary();
   endtask
 
   // each lane's pages lie in one pair, and with the pool dry a page freed in that pair is the
@@ -2237,10 +2388,438 @@ module eutin_es_tb;
     check_alarm_summary();
   endtask
 
+  // neighbour run
+
+  localparam int MUX_STORE = 0;
+  localparam int MUX_DEMAPPER = 1;
+  localparam int MUX_MAPPER = 2;
+  localparam int MAPPER_LATENCY = READ_LATENCY + 2;
+  localparam int NEIGHBOUR_HOLD = 6;
+
+  int unsigned neighbour_rng = 32'h6a09_e667;
+
+  function automatic int neighbour_below(int n);
+    neighbour_rng = neighbour_rng ^ (neighbour_rng << 13);
+    neighbour_rng = neighbour_rng ^ (neighbour_rng >> 17);
+    neighbour_rng = neighbour_rng ^ (neighbour_rng << 5);
+    return int'(neighbour_rng % n);
+  endfunction
+
+  // edges of each mux around its last handover
+  realtime sys_rise_at = -1.0;
+  realtime otl_rise_at = -1.0;
+  int mux_source[3] = '{-1, -1, -1};
+  realtime mux_edge_at[3] = '{-1.0, -1.0, -1.0};
+  realtime old_last_at[3];
+  realtime new_first_at[3];
+  int handovers[3] = '{0, 0, 0};
+
+  always @(posedge clk_sys)
+    sys_rise_at = $realtime;
+
+  always @(posedge clk_otl)
+    otl_rise_at = $realtime;
+
+  // the rise times change in the time step of the mux output, so they are read 1 ps later
+  task automatic watch_mux(int which);
+    realtime at;
+    int source;
+    at = $realtime;
+    #0.001;
+    if (sys_rise_at == at && otl_rise_at == at)
+      source = mux_source[which];
+    else if (sys_rise_at == at)
+      source = 0;
+    else if (otl_rise_at == at)
+      source = 1;
+    else
+      source = 2;
+    if (mux_source[which] >= 0 && source != mux_source[which]) begin
+      old_last_at[which] = mux_edge_at[which];
+      new_first_at[which] = at;
+      handovers[which]++;
+    end
+    mux_source[which] = source;
+    mux_edge_at[which] = at;
+  endtask
+
+  initial forever begin
+    @(posedge clk_store_copy);
+    watch_mux(MUX_STORE);
+  end
+
+  initial forever begin
+    @(posedge clk_demapper);
+    watch_mux(MUX_DEMAPPER);
+  end
+
+  initial forever begin
+    @(posedge clk_mapper);
+    watch_mux(MUX_MAPPER);
+  end
+
+  function automatic bit mux_done(logic sys_on, logic otl_on, logic sel);
+    return sys_on !== otl_on && otl_on === sel;
+  endfunction
+
+  // The mapper takes the read port as it stood just before its edge, because a change at the same
+  // time comes from a store edge that its register does not see.
+  logic [265:0] port_now = '0;
+  logic [265:0] port_before = '0;
+  realtime port_changed_at = -1.0;
+
+  always @(rd_valid or rd_underflow or rd_trib or rd_data) begin
+    if ($realtime != port_changed_at)
+      port_before = port_now;
+    port_now = {rd_valid, rd_underflow, rd_trib, rd_data};
+    port_changed_at = $realtime;
+  end
+
+  // demapper stand-in
+  int neighbour_tribs[$];
+  bit demapper_on = 0;
+  int demapper_slot = 0;
+
+  task automatic demapper();
+    int trib;
+    forever begin
+      @(posedge clk_demapper);
+      #(SETTLE_NS);
+      trib = -1;
+      if (demapper_on && neighbour_below(8) != 0) begin
+        trib = neighbour_tribs[demapper_slot % neighbour_tribs.size()];
+        demapper_slot++;
+      end
+      if (trib >= 0) begin
+        bus_seq = next_seq[trib];
+        next_seq[trib]++;
+        wr_valid = 1;
+        wr_trib = 8'(trib);
+        wr_data = beat_data(trib, bus_seq, model.generation);
+      end else begin
+        wr_valid = 0;
+        wr_trib = 8'(neighbour_below(256));
+        wr_data = {8{neighbour_rng}};
+      end
+    end
+  endtask
+
+  // mapper stand-in, asking for a tributary only while it holds more than mapper_hold beats
+  typedef struct {
+    int trib;
+    longint at;
+  } request_t;
+
+  bit mapper_on = 0;
+  int mapper_hold = NEIGHBOUR_HOLD;
+  int mapper_slot = 0;
+  longint mapper_edges = 0;
+  int asked[TRIBS];
+  int returned[TRIBS];
+  request_t waiting[$];
+  longint mapper_beats = 0;
+
+  task automatic beat_error(string message);
+    fail(message);
+    $error("%s", message);
+  endtask
+
+  task automatic mapper_take(logic [265:0] seen);
+    request_t head;
+    int trib;
+    int expect_seq;
+    int found;
+    bit valid;
+    bit under;
+    logic [255:0] data;
+    valid = seen[265];
+    under = seen[264];
+    trib = int'(seen[263:256]);
+    data = seen[255:0];
+    while (waiting.size() != 0 && mapper_edges - waiting[0].at > MAPPER_LATENCY) begin
+      head = waiting.pop_front();
+      beat_error($sformatf("lost beat %0d of tributary %0d: the mapper saw no response to its request",
+                           returned[head.trib], head.trib));
+      returned[head.trib]++;
+    end
+    if (valid !== 1'b1 && under !== 1'b1)
+      return;
+    if (waiting.size() == 0 || mapper_edges - waiting[0].at != MAPPER_LATENCY) begin
+      fail($sformatf("response for tributary %0d at the mapper with no request of its own %0d cycles before",
+                     trib, MAPPER_LATENCY));
+    end else begin
+      head = waiting.pop_front();
+      if (head.trib != trib)
+        fail($sformatf("mapper asked for tributary %0d and got a response for %0d", head.trib, trib));
+    end
+    expect_seq = returned[trib];
+    if (under === 1'b1) begin
+      beat_error($sformatf("lost beat %0d of tributary %0d: underflow at the mapper", expect_seq, trib));
+      return;
+    end
+    if (data === beat_data(trib, expect_seq, model.generation)) begin
+      returned[trib]++;
+      mapper_beats++;
+      return;
+    end
+    found = -1;
+    for (int s = expect_seq - 64; s <= expect_seq + 64 && found < 0; s++)
+      if (s >= 0 && data === beat_data(trib, s, model.generation))
+        found = s;
+    if (found < 0)
+      fail($sformatf("tributary %0d at the mapper: %s", trib, identify(8'(trib), data, expect_seq, model.generation)));
+    else if (found < expect_seq)
+      beat_error($sformatf("repeated beat %0d of tributary %0d at the mapper, expected beat %0d", found, trib, expect_seq));
+    else begin
+      beat_error($sformatf("lost beat %0d of tributary %0d: the mapper got beat %0d next", expect_seq, trib, found));
+      returned[trib] = found + 1;
+    end
+  endtask
+
+  task automatic mapper();
+    realtime at;
+    request_t entry;
+    int trib;
+    int candidate;
+    forever begin
+      @(posedge clk_mapper);
+      at = $realtime;
+      #(SETTLE_NS);
+      mapper_edges++;
+      if (checking)
+        mapper_take((port_changed_at >= at) ? port_before : port_now);
+      trib = -1;
+      if (mapper_on)
+        for (int k = 0; k < neighbour_tribs.size() && trib < 0; k++) begin
+          candidate = neighbour_tribs[(mapper_slot + k) % neighbour_tribs.size()];
+          if (next_seq[candidate] - asked[candidate] > mapper_hold) begin
+            trib = candidate;
+            mapper_slot += k + 1;
+          end
+        end
+      if (trib >= 0) begin
+        asked[trib]++;
+        entry.trib = trib;
+        entry.at = mapper_edges;
+        waiting.push_back(entry);
+        rq_valid = 1;
+        rq_trib = 8'(trib);
+      end else begin
+        rq_valid = 0;
+        rq_trib = 8'(neighbour_below(256));
+      end
+    end
+  endtask
+
+  function automatic int beats_held();
+    int sum;
+    sum = 0;
+    foreach (neighbour_tribs[i])
+      sum += next_seq[neighbour_tribs[i]] - returned[neighbour_tribs[i]];
+    return sum;
+  endfunction
+
+  // handover offsets from the store's, in cycles
+  int switches = 0;
+  real lead_seen = 0.0;
+  real lag_seen = 0.0;
+
+  task automatic report_handover(int which, string name, bit to_b, bit leads);
+    real old_ns;
+    real new_ns;
+    real last_offset;
+    real first_offset;
+    old_ns = to_b ? period_ns : OTL_HIGH_NS + OTL_LOW_NS;
+    new_ns = to_b ? OTL_HIGH_NS + OTL_LOW_NS : period_ns;
+    last_offset = (old_last_at[which] - old_last_at[MUX_STORE]) / old_ns;
+    first_offset = (new_first_at[which] - new_first_at[MUX_STORE]) / new_ns;
+    $display("  %s mux: last %s edge %0.2f cycles, first %s edge %0.2f cycles from the store's (%0s)", name,
+             to_b ? "clk_sys" : "clk_otl", last_offset, to_b ? "clk_otl" : "clk_sys", first_offset,
+             leads ? "select one cycle early" : "select one cycle late");
+    if (leads && (last_offset < -1.001 || last_offset > 0.001))
+      fail($sformatf("%s mux left the old clock %0.2f cycles from the store's, expected within one cycle before it", name, last_offset));
+    if (!leads && (last_offset > 1.001 || last_offset < -0.001))
+      fail($sformatf("%s mux left the old clock %0.2f cycles from the store's, expected within one cycle after it", name, last_offset));
+    if (leads && -last_offset > lead_seen)
+      lead_seen = -last_offset;
+    if (!leads && last_offset > lag_seen)
+      lag_seen = last_offset;
+  endtask
+
+  // switch procedure, neighbours' selects a cycle before and after the store's
+  task automatic neighbour_switch(bit to_b, bit demapper_leads, bit through);
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    realtime select_at;
+    real old_ns;
+    int earlier_handovers[3];
+    int polls;
+    int guard;
+    old_ns = to_b ? period_ns : OTL_HIGH_NS + OTL_LOW_NS;
+    if (!through) begin
+      demapper_on = 0;
+      mapper_on = 0;
+      repeat (7) @(posedge clk_mapper);
+      guard = 0;
+      while (waiting.size() != 0 && guard < 4 * MAPPER_LATENCY) begin
+        @(posedge clk_mapper);
+        guard++;
+      end
+      repeat (2) @(posedge clk_mapper);
+    end
+    foreach (earlier_handovers[i])
+      earlier_handovers[i] = handovers[i];
+    switches++;
+    $display("switch %0d to %s at %0.3f ns, %s, %0d beats buffered", switches, to_b ? "clk_otl" : "clk_sys", $realtime,
+             through ? "traffic running" : "traffic stopped", beats_held());
+
+    reg_read(ADDR_CTRL, ctrl);
+    reg_write(ADDR_CTRL, {ctrl[31:1], to_b});
+    select_at = apb_sampled_at + 0.5 + PCLK_NS;
+    fork
+      begin
+        #(select_at - old_ns - $realtime);
+        if (demapper_leads)
+          demapper_sel <= to_b;
+        else
+          mapper_sel <= to_b;
+      end
+      begin
+        @(posedge pclk);
+        store_copy_sel <= to_b;
+      end
+      begin
+        #(select_at + old_ns - $realtime);
+        if (demapper_leads)
+          mapper_sel <= to_b;
+        else
+          demapper_sel <= to_b;
+      end
+    join
+
+    // SWITCH_DONE of the store and of both neighbours
+    polls = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (status[BIT_SWITCH_DONE] && status[BIT_CLK_ACTIVE] == to_b)
+        break;
+      polls++;
+      if (polls > 100)
+        abort($sformatf("clock switch to %s never done", to_b ? "clk_otl" : "clk_sys"));
+    end
+    if (!mux_done(store_copy_sys_on, store_copy_otl_on, store_copy_sel))
+      fail("bench: the copy of the store's mux had not switched when STATUS.SWITCH_DONE read 1");
+    guard = 0;
+    while (!mux_done(demapper_sys_on, demapper_otl_on, demapper_sel) || !mux_done(mapper_sys_on, mapper_otl_on, mapper_sel)) begin
+      @(posedge pclk);
+      guard++;
+      if (guard > 100)
+        abort("a neighbour's clock switch never done");
+    end
+    mode_b = to_b;
+    foreach (earlier_handovers[i])
+      if (handovers[i] != earlier_handovers[i] + 1)
+        fail($sformatf("bench: mux %0d handed over %0d times in one switch", i, handovers[i] - earlier_handovers[i]));
+    $display("  store mux: last %s edge at %0.3f ns, first %s edge at %0.3f ns", to_b ? "clk_sys" : "clk_otl",
+             old_last_at[MUX_STORE], to_b ? "clk_otl" : "clk_sys", new_first_at[MUX_STORE]);
+    report_handover(MUX_DEMAPPER, "demapper", to_b, demapper_leads);
+    report_handover(MUX_MAPPER, "mapper", to_b, !demapper_leads);
+    demapper_on = 1;
+    mapper_on = 1;
+  endtask
+
+  task automatic test_neighbour_switch();
+    bit through;
+    int guard;
+    int written;
+    bit left;
+    through = $test$plusargs("traffic_through_switch");
+    repeat (8) neighbour_tribs.push_back(pick_trib());
+    foreach (neighbour_tribs[i])
+      command(OP_ENABLE, neighbour_tribs[i], 16);
+    demapper_on = 1;
+    mapper_on = 1;
+    cycles(400);
+    for (int round = 0; round < 4; round++) begin
+      neighbour_switch(!mode_b, round < 2, through);
+      cycles(300 + below(100));
+    end
+
+    // every beat read back
+    demapper_on = 0;
+    mapper_hold = 0;
+    guard = 0;
+    do begin
+      @(posedge clk_mapper);
+      guard++;
+      left = waiting.size() != 0;
+      foreach (neighbour_tribs[i])
+        if (asked[neighbour_tribs[i]] != next_seq[neighbour_tribs[i]])
+          left = 1;
+    end while (left && guard < 2000);
+    if (left)
+      fail("mapper requests still outstanding after the drain");
+    mapper_on = 0;
+    repeat (MAPPER_LATENCY + 2) @(posedge clk_mapper);
+    written = 0;
+    foreach (neighbour_tribs[i]) begin
+      written += next_seq[neighbour_tribs[i]];
+      if (returned[neighbour_tribs[i]] != next_seq[neighbour_tribs[i]])
+        beat_error($sformatf("lost beats of tributary %0d: %0d written by the demapper, %0d read back by the mapper",
+                             neighbour_tribs[i], next_seq[neighbour_tribs[i]], returned[neighbour_tribs[i]]));
+    end
+    $display("%0d beats written by the demapper, %0d read back intact by the mapper, over %0d switches", written,
+             mapper_beats, switches);
+    if (lead_seen < 0.999 || lag_seen < 0.999)
+      fail($sformatf("bench: the neighbours led by at most %0.2f and lagged by at most %0.2f cycles, not a whole cycle",
+                     lead_seen, lag_seen));
+    settle();
+    check_counters();
+    check_alarm_summary();
+  endtask
+
+  // test mode, scan_clk for clk_es and APB
+  task automatic test_scan_clock();
+    int held[$];
+    reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+    background_setup(12, 48, 96);
+    repeat (4) held.push_back(pick_trib());
+    foreach (held[i])
+      command(OP_ENABLE, held[i], 8);
+    calendar_on = 1;
+    cycles(300);
+    foreach (held[i])
+      repeat (5) put(held[i], -1);
+    quiet();
+    command(OP_STATUS, held[0]);
+    foreach (held[i])
+      put(-1, held[i]);
+    quiet();
+    cycles(300);
+    drain_background();
+    drain(held);
+    census();
+    check_counters();
+    put(-1, held[0]);
+    settle();
+    reg_write(ADDR_CTRL, 32'h2);
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1)
+      fail("irq not set with IRQ_EN and an alarm in test mode");
+    clear_all_alarms();
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("irq still set in test mode after every alarm was cleared");
+    check_alarm_summary();
+    reg_write(ADDR_CTRL, 0);
+  endtask
+
   initial begin
     model = new();
     foreach (next_seq[t]) begin
       next_seq[t] = 0;
+      asked[t] = 0;
+      returned[t] = 0;
       last_outcome[t] = OUT_IGNORED;
       trib_used[t] = 0;
     end
@@ -2254,11 +2833,20 @@ module eutin_es_tb;
       $display("tracing edges %0d to %0d", trace_first, trace_last);
     rng = mix32(32'(seed) ^ 32'h2545_f491) | 1;
     data_salt = mix32(32'(seed) + 32'h1234_5678);
+    neighbour_run = test_name == "neighbour_switch";
+    scan_clocks = test_name == "test_mode";
+    test_mode = scan_clocks;
+    scan_en = 0;
     fork
       engine();
       apb_monitor();
       apb_server();
     join_none
+    if (neighbour_run)
+      fork
+        demapper();
+        mapper();
+      join_none
     power_on();
     case (test_name)
       "workload": test_workload();
@@ -2271,6 +2859,8 @@ module eutin_es_tb;
       "reset_p": test_reset_p();
       "reset_both": test_reset_both();
       "clock_switch": test_clock_switch();
+      "neighbour_switch": test_neighbour_switch();
+      "test_mode": test_scan_clock();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
