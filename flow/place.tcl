@@ -42,6 +42,89 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $port_count inputs under case analysis buffered apart"
 
+# scan-enable tree
+# Left to the resizer, scan_en became a chain of about 240 buffers, 18 deep and
+# 1.4 ns long. It gets a tree here instead: a buffer over each group of nearby
+# scan-enable pins, then a buffer over each group of nearby leaf buffers, until
+# the port buffer drives one root buffer.
+proc spatial_groups {iterms size} {
+  set items {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend items [list $iterm $x $y]
+  }
+  set count [llength $items]
+  set group_count [expr {int(ceil(double($count) / $size))}]
+  set columns [expr {max(1, int(round(sqrt($group_count * $::scan_enable_aspect))))}]
+  set per_column [expr {int(ceil(double($count) / $columns))}]
+  set groups {}
+  set by_x [lsort -integer -index 1 $items]
+  for {set first 0} {$first < $count} {incr first $per_column} {
+    set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
+    set column_groups [expr {int(ceil(double([llength $column]) / $size))}]
+    set per_group [expr {int(ceil(double([llength $column]) / $column_groups))}]
+    for {set start 0} {$start < [llength $column]} {incr start $per_group} {
+      lappend groups [lrange $column $start [expr {$start + $per_group - 1}]]
+    }
+  }
+  return $groups
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "scan_en has [llength $port_loads] loads where its port buffer alone is expected"
+}
+set scan_enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+
+# Timing-driven global placement has buffered the net already, so those
+# buffers go first.
+proc buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found [$inst getName] {*}[buffers_below [[$inst findITerm Y] getNet]]
+  }
+  return $found
+}
+set old_buffers [buffers_below $scan_enable_net]
+if {[llength $old_buffers]} {
+  remove_buffers {*}$old_buffers
+}
+puts "scan_en: [llength $old_buffers] buffers from global placement removed"
+set level 0
+foreach {size cell} $scan_enable_levels {
+  set loads {}
+  foreach iterm [$scan_enable_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set index 0
+  foreach group [spatial_groups $loads $size] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+    insert_buffer -buffer_cell $cell -load_pins [lmap item $group {timing_pin [lindex $item 0]}] \
+      -location $location -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index
+    incr index
+  }
+  puts "scan_en tree level $level: $index buffers $cell over groups of up to $size"
+  incr level
+}
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design {*}[router_options repair_design]
