@@ -2,13 +2,14 @@ Eutin-ES integration notes
 ==========================
 
 Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mux, so the chip sees a block clocked from ``clk_sys`` or ``clk_otl`` at its south edge.
-These notes give what the top level needs to place it, time it, power it and test it.
+These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
+Every figure below was measured on the routed layout of commit 7cb8a62 (run r14_signoff), the layout that the README reports and release 1.0 rebuilds.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed layout.
+``make handoff`` writes the views into ``build/handoff/`` from the routed layout, with a listing of their checksums (``eutin_es_listing.txt``) whose first line names the run and commit.
 
 .. list-table::
    :header-rows: 1
@@ -18,38 +19,71 @@ Views
    * - layout
      - ``eutin_es.gds`` (the macros are empty cells named after the kit's fakeram and fakeregfile views)
    * - abstract
-     - ``eutin_es.lef``
+     - ``eutin_es.lef``, with M1 to M9 blocked over the whole outline
    * - timing
-     - ``eutin_es_slow.lib``, ``eutin_es_typical.lib``, ``eutin_es_fast.lib``, each written in a session of its own corner, from constraints without the input driving cell
+     - ``eutin_es_MODE_CORNER.lib`` for the modes ``func_a``, ``func_b`` and ``shift`` and the corners ``slow``, ``typical`` and ``fast``, nine models, each written in a session of its own from that mode's constraints without the input driving cell
    * - netlist
      - ``eutin_es.v``, with the eight scan chains stitched
+   * - scan chains
+     - ``eutin_es_scan_chains.txt``, each chain's ``scan_in`` and ``scan_out``, length and flops in shift order, traced in the routed database
    * - parasitics
      - ``eutin_es.spef``
    * - constraints
-     - ``eutin_es_func_a.sdc``, ``eutin_es_func_b.sdc``, ``eutin_es_shift.sdc``, as read on the routed layout with the clock tree built
+     - ``eutin_es_func_a.sdc``, ``eutin_es_func_b.sdc``, ``eutin_es_shift.sdc``, as read on the routed layout with the clock tree built; each stands alone and reads no other file
    * - clock insertion
-     - ``eutin_es_insertion.txt``, the insertion delay of every ``clk_es`` sink in both modes
+     - ``eutin_es_insertion.txt``, the insertion of every ``clk_es`` sink in ``func_a`` and ``func_b`` and their difference
+
+The timing models were compared with the block's own flat timing on its SPEF for each mode at SS (run r12_handoff_views).
+Their setup arcs equal flat timing without the block's 30 ps setup uncertainty, to 0.1 ps, because a model carries the derates but not the uncertainty, which the top applies.
+Their clock-to-output arcs carry no derate and lie within 0.5 ps of flat timing without derates.
+A model includes the internal clock tree (about 225 ps), so the top must time it with propagated clocks.
+The models leave out the exceptions that end inside the block, so the top must keep its own: the maximum delay and false hold path of ``scan_out`` in the functional modes, and the asynchronous reset pins.
+
+What the top must provide
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - requirement
+   * - bumps
+     - VDD bumps centred at x = 20.1 + 50 i um (i = 0 to 4) and y = 17.55 + 50 j um (j = 0 to 2), VSS bumps at the same x and y = 42.55 + 50 j um, each with a footprint of at least 16 um square landing on the block's M9 straps. The drop figure below holds only with this pattern or a denser one.
+   * - drop in the chip grid
+     - The block uses 1.85 % of the 2 % limit, counted from the bump footprints, so 0.15 % (0.9 mV) is left for anything between the bumps and the block. With bumps landing on the block, the chip grid carries none of its current.
+   * - clock balance point
+     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 222.3 to 240.3 ps after those pins.
+   * - clock switch
+     - Every block on the same ``CTRL.CLK_SEL`` is switched together with the procedure of the Eutin-ES interface, section Clock switch: traffic stopped, reads drained, and ``STATUS.SWITCH_DONE`` read as 1 in every block before traffic resumes.
+   * - test mode
+     - ``test_mode`` changes only while ``clk_sys``, ``clk_otl``, ``pclk`` and ``scan_clk`` are stopped, because it selects the clock and no mode times it.
+   * - resets
+     - ``es_rst_n`` and ``presetn`` are each held low for at least 50 ns, both together at power-on with ``clk_sys`` and ``pclk`` running. Beats and requests are accepted from the 133rd ``clk_es`` edge after ``es_rst_n`` is sampled high, and APB from the second ``pclk`` edge after ``presetn`` (Eutin-ES interface, section Resets).
+   * - pins
+     - West and east pins are on M4 and south pins on M5, on the die edge. The abstract blocks M1 to M9 over the whole outline, so no top-level wire crosses the block, and no keep-out beyond the outline is needed.
+   * - port timing
+     - The budgets of the Eutin-ES specification, section Port budgets, count from the mean clock arrival at the port registers; every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loading 10 fF.
 
 Clocks
 ------
 
-The top balances its clock tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand side by side at the middle of the south edge.
-Measured on the routed, extracted layout at SS, every ``clk_es`` sink lies 237.1 to 250.7 ps after ``clk_sys`` in mode A and 1.1 ps earlier in mode B, with a skew of 12.5 ps (``make insertion``).
+Measured on the routed, extracted layout at SS (``make insertion``), every ``clk_es`` sink lies 222.3 to 240.3 ps after its clock pin, the modes differ by 1.3 to 1.4 ps at every sink, and the skew is 16.7 ps.
 The limits are 350 ps, 25 ps between modes at a sink, and 80 ps of skew.
-The mux select is ``CTRL.CLK_SEL``, and every block on the same select must follow the clock-switch procedure of the Eutin-ES interface, with traffic stopped until ``STATUS.SWITCH_DONE`` reads 1 in every block.
+Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF (run r11_clock_switch_timed).
 
-In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,399 or 1,400 shifts.
+In ``shift`` (``test_mode`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,399 or 1,400 shifts.
+``scan_en`` is timed in ``shift`` with its 4.0 ns budget; its tree reaches the last scan-enable pin 455.5 ps after the port at SS.
 The scan outputs end on registers with a synchronous reset, so they are known after reset in functional mode.
 
 Power
 -----
 
-The block's own static drop is at most 1.71 % on either rail at 104.5 mW, fed from bumps on a 50 um grid over its M9 straps.
-The 2 % limit is the block's alone because it is flat, so a chip grid that adds its own drop must share the 2 % with it.
-Supplies are VDD and VSS on M9 straps 1.6 um wide, each net every 5.4 um.
+The block's static drop is 1.63 % on VDD and 1.85 % on VSS at 104.1 mW, the workload's power as sign-off counts it, fed from the bump pattern above.
+The 2 % limit is the block's alone because it is flat.
+Supplies are VDD and VSS on M9 straps 1.6 um wide, each net every 5.4 um, and the block has no other supply.
 
-Routing
--------
+Estimates
+---------
 
-Signals use M1 to M7 inside the block, and M8 and M9 are the grid's.
-Pins are on M4 (west and east edges) and M5 (south edge).
+The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.5 mW of 104.1 mW), and the drop that follows from that power.

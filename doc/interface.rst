@@ -315,7 +315,8 @@ Software switches ``clk_es`` in every block on the select at once:
 
 The stored beats, contexts and alarms are kept through the switch.
 Transfers during a switch are not defined, because each block's mux synchronizes the select on its own and their last edges on the old clock can differ by a cycle.
-``clk_es`` shows no high or low phase shorter than the shorter phase of the two inputs (500 ps).
+Through a switch, ``clk_es`` shows no high or low phase shorter than the same phase of the clock that it comes from, before or after the switch.
+In the routed block the rising and falling edges are delayed differently, so at a register the phases of ``clk_sys`` differ from 500 ps by up to 20 ps at SS (run r11_clock_switch_timed).
 
 Resets
 ------

@@ -9,7 +9,7 @@ The store sustains one 256-bit write and one 256-bit read in every cycle, for an
 
 The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at 1.0 GHz at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
 It was planned for about 50,000 placed cells and twelve SRAM macros.
-At ``WQ_DEPTH`` = 4, the smallest accepted write-queue depth, it places 57,854 cells besides the macros (taps and fill aside), because every ASAP7 flop has only an inverted output, which adds about 13,000 inverters, and the write queues and the tributary table are larger than planned (run record of the first synthesis).
+At ``WQ_DEPTH`` = 4, the smallest accepted write-queue depth, it places 58,089 cells besides the macros (taps and fill aside, run r14_signoff), because every ASAP7 flop has only an inverted output, which adds about 13,000 inverters, and the write queues and the tributary table are larger than planned (run record of the first synthesis).
 Everything seen at the ports and registers is specified in the Eutin-ES interface, which this document cites by section.
 
 Sizes
@@ -430,6 +430,7 @@ A select written while the enables hand over waits in ``CTRL`` until they have s
 The select is synchronized into each input clock by two flops on its rising edge.
 Each side's enable is a flop on its own clock, and it rises only after that side has seen the other side's enable low through its own synchronizer, so the enables never overlap and neither input is cut short.
 Each enable gates its clock through an ICG, which takes a new enable only while the clock is low, so ``clk_es`` carries only whole high phases and shows no phase shorter than 500 ps, the high phase of ``clk_sys``.
+With cell delays a phase of ``clk_es`` differs from its input's by the difference of the rise and fall delays along the path, so glitch-freeness is judged by comparing every phase in a switch window with the steady-state phase of the same clock, not with 500 ps.
 While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
 The select register, the mux and its synchronizers are reset only while both ``es_rst_n`` and ``presetn`` are asserted, and either reset alone leaves ``clk_es`` running in its mode.
@@ -900,6 +901,10 @@ The self-checking testbench is written from this specification by an author othe
      - both resets together and alone from a random start state, in each cycle of a command transfer between the clocks
    * - ``clock_switch``
      - a switch from ``clk_sys`` to ``clk_otl`` and back with tributaries provisioned and beats buffered
+   * - ``neighbour_switch``
+     - the demapper and mapper stand-ins clocked by two more instances of ``es_clock_mux`` on the same select, one switching a cycle before and one after the store's, four switches by the procedure of the Eutin-ES interface, every beat checked end to end
+   * - ``test_mode``
+     - ``test_mode`` = 1 and ``scan_en`` = 0, so that ``clk_es`` and the APB clock both come from ``scan_clk``, with APB set-up, commands, traffic, the pool filled, counters and ``irq``
 
 The page protocol is model-checked in Murphi before the context engines are written, in two models at the smallest size at which requests collide.
 ``page_protocol`` checks the messages between writer, reader and allocator for ownership, data, order and deadlock, and ``pipeline`` checks W1 to W2 and R1 to R3 cycle by cycle with the tributary table, the bypasses and the held link write.
@@ -952,6 +957,7 @@ Each rule was removed in a copy of a model to confirm that the model fails witho
 
 The Eutin-ES requirements ask for two results.
 The ``clock_switch`` run must show no high or low phase of ``clk_es`` shorter than 500 ps and every buffered beat read back intact.
+On the routed netlist with SDF delays at SS and FF (``make clock-switch-timed``), no phase in a switch window may be shorter than the steady-state phase of the same clock, at the mux output and at a leaf register.
 The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
 A short four-state simulation checks that no control output is unknown after reset.
 

@@ -97,3 +97,48 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - M8 straps break cleanly; signed off
+   * - r10_scan_enable
+     - routed and extracted, commits f198690 to 7cb8a62
+     - +94.3 (flow, before the tree)
+     - 0
+     - +29.8 (flow, SS)
+     - 0 (routed)
+     - 0 router violations
+     - 38,457 (die)
+     - ``scan_en`` timed in ``shift``; a tree by location in place of a chain
+   * - r11_clock_switch_timed
+     - clock switch on the routed netlist with SDF at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - glitch judged by window against steady state; no glitch
+   * - r12_handoff_views
+     - nine timing models compared with flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - models carry derates, not uncertainty; the top propagates clocks
+   * - r13_neighbour_switch
+     - bench, coverage and mutants, commit ea33d42
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - switch procedure holds against neighbour muxes; two survivors caught, two argued
+   * - r14_signoff
+     - whole sign-off with ``--record``, commit 7cb8a62, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - signed off with the outline goal and the timed scan enable

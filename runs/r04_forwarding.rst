@@ -42,3 +42,4 @@ Two survivors stay, and no test was found for them:
 * The forwarding of an ``ENABLE`` into the write side's registered entry stuck off moves the accept and drop boundary by one beat inside the window in which the interface leaves the order free, so the prefix and suffix checks accept it.
 
 A second draw (seed 2) left four other survivors that were not analysed: ``en_c`` of the ``clk_es`` AO222 stuck at 0 (shift mode is not run by the bench), a constant in the allocator's room test, ``bank_ce`` of pair 1 stuck at 1, and the ``cmd_done && owed`` condition of the command handshake.
+They were analysed later, in run r13_neighbour_switch: two are caught by new tests, and no port shows the other two.

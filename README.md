@@ -5,11 +5,11 @@ The demapper writes 256-bit beats of up to 256 tributaries on the west edge, one
 The beats are kept as linked lists of two-beat pages in a pool of 512 pages in four bank pairs (eight 256x128 SRAMs), with four 128x64 two-port macros for the contexts, the page links and the free-page FIFOs.
 The block runs at 1.0 GHz from `clk_sys` (mode A) or at 698.81 MHz from `clk_otl` (mode B) through its own glitch-free clock mux, is configured over APB, and is laid out flat in ASAP7.
 
-![routed layout](runs/r09_routed.png)
+![routed layout](runs/r14_routed.png)
 
 The specification is in `doc/specification.rst`, everything seen at the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the notes for the top level in `doc/integration.rst`.
 
-**Signed off.** The whole sign-off run on the routed layout of commit 3092b2f (runs/r09_signoff_pass.rst) gave SIGNOFF PASS in func_a, func_b and shift at SS and FF, and the project's own checks below pass on the same layout.
+**Signed off.** The whole sign-off run on the routed layout of commit 7cb8a62 (runs/r14_signoff.rst), with the limits as locked, gave SIGNOFF PASS in func_a, func_b and shift at SS and FF, and the project's own checks below pass on the same layout. Release 1.0 is made from the same layout; its run is recorded in runs/ once made.
 
 ## Targets and results
 
@@ -17,36 +17,38 @@ Figures from the sign-off command are at SS for setup and at FF for hold, in all
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack, all modes, SS | 0 or better | +107.8 ps (func_a), +342.3 ps (func_b), +740.6 ps (shift) | r09_signoff_pass, 3092b2f |
-| hold slack, all modes, SS and FF | 0 or better | +7.8 ps (FF) | r09_signoff_pass, 3092b2f |
-| write and read throughput | 1 beat a cycle each | 1.0 and 1.0 | r09_signoff_pass (bench workload), 3092b2f |
-| read latency | at most 6 cycles | 6 | r09_signoff_pass (bench, every run), 3092b2f |
-| queue-full drops in the workload | 0 | 0 | r09_signoff_pass (bench workload), 3092b2f |
-| clk_es insertion delay, both modes (own script, routed and extracted) | at most 350 ps | 233.8 to 249.5 ps | make insertion, 3092b2f |
-| insertion difference between modes at a sink (own script) | at most 25 ps | 1.1 ps | make insertion, 3092b2f |
-| clk_es skew (own script) | at most 80 ps | 14.6 ps | make insertion, 3092b2f |
-| static IR drop per rail | at most 2 % | 1.63 % VDD, 1.85 % VSS | r09_signoff_pass, 3092b2f |
-| signal and supply layers | M1 to M7, M8 and M9 | met, 0 router violations | r09_signoff_pass, 3092b2f |
-| DRC | no marker in a judged rule | 0 | r09_signoff_pass, 3092b2f |
-| LVS | clean | clean (metal traced to the cells' pins; the kit has no device deck) | r09_signoff_pass, 3092b2f |
-| outline | 3:2, 54 % at the floorplan | 240.192 x 160.110 um die, 53.92 % | r05_placement at 201510d, fixed at RTL freeze and unchanged in r09_signoff_pass, 3092b2f |
-| SLVT share of cells (own script) | at most 25 % | 2.65 % | make vt-share, 3092b2f |
-| placed cells | about 50,000 | 57,854 (taps and fill aside) | r09_signoff_pass, 3092b2f |
-| line and branch coverage | at least 90 % | 99.4 % and 99.2 % | r09_signoff_pass, 3092b2f |
-| mutants caught | 85 % of 30, 70 % of 20 in control | 93.3 % and 100 % | r09_signoff_pass, 3092b2f |
-| shortest clk_es phase in a clock switch (own script) | at least 500 ps | 500 ps on the RTL and on the routed netlist (zero delay), 432 beats read back | make clock-switch and clock-switch-netlist, 3092b2f |
-| scan shift through every chain (own script) | 8 chains | 8 chains of 1,399 or 1,400 flops pass | make scan-shift on the routed netlist, 3092b2f |
-| no control output unknown after reset (own script) | none | none, RTL and routed netlist | make reset-x, 3092b2f |
+| setup slack, all modes, SS | 0 or better | +38.2 ps (func_a), +315.8 ps (func_b), +757.5 ps (shift) | r14_signoff, 7cb8a62 |
+| hold slack, all modes, SS and FF | 0 or better | +7.5 ps (FF) | r14_signoff, 7cb8a62 |
+| write and read throughput | 1 beat a cycle each | 1.0 and 1.0 | r14_signoff (bench workload), 7cb8a62 |
+| read latency | at most 6 cycles | 6 | r14_signoff (bench, every run), 7cb8a62 |
+| queue-full drops in the workload | 0 | 0 | r14_signoff (bench workload), 7cb8a62 |
+| clk_es insertion delay, both modes (own script, routed and extracted) | at most 350 ps | 222.3 to 240.3 ps | make insertion, r14, 7cb8a62 |
+| insertion difference between modes at a sink (own script) | at most 25 ps | 1.4 ps | make insertion, r14, 7cb8a62 |
+| clk_es skew (own script) | at most 80 ps | 16.7 ps | make insertion, r14, 7cb8a62 |
+| static IR drop per rail (bumps as in doc/integration.rst) | at most 2 % | 1.63 % VDD, 1.85 % VSS | r14_signoff, 7cb8a62 |
+| signal and supply layers | M1 to M7, M8 and M9 | met, 0 router violations | r14_signoff, 7cb8a62 |
+| DRC | no marker in a judged rule | 0 | r14_signoff, 7cb8a62 |
+| LVS | clean | clean (metal traced to the cells' pins; the kit has no device deck) | r14_signoff, 7cb8a62 |
+| outline (locked goal 38,450 to 38,465 um2) | 3:2, 54 % at the floorplan | 240.192 x 160.110 um die, 38,457.1 um2, 53.92 % | r14_signoff, 7cb8a62 (fixed at RTL freeze, r05_placement) |
+| SLVT share of cells (own script) | at most 25 % | 1.06 % | make vt-share, r14, 7cb8a62 |
+| placed cells | about 50,000 planned (the specification gives the measured size) | 58,089 (taps and fill aside) | r14_signoff, 7cb8a62 |
+| line and branch coverage | at least 90 % | 99.4 % and 99.2 % | r14_signoff, 7cb8a62 |
+| mutants caught | 85 % of 30, 70 % of 20 in control | 93.3 % and 100 % | r14_signoff, 7cb8a62 |
+| shortest clk_es phase in a clock switch (own script) | at least 500 ps in zero delay; with delays, no window phase under the steady state | 500 ps on the RTL and the routed netlist in zero delay; with SDF at SS 509/491 ps at the mux and 518/482 ps at a leaf in steady state and in every switch window, 432 beats read back | make clock-switch, clock-switch-netlist, clock-switch-timed, r14, 7cb8a62 |
+| scan shift through every chain (own script) | 8 chains | 8 chains of 1,399 or 1,400 flops pass | make scan-shift on the routed netlist, r14, 7cb8a62 |
+| no control output unknown after reset (own script) | none | none, RTL and routed netlist | make reset-x, r14, 7cb8a62 |
+| scan_en tree in shift (own script, measured only) | timed at 10 ns | last pin 455.5 ps after the port, worst slew 165.5 ps | make scan-enable, r14, 7cb8a62 |
 
-Power at the workload is 104.5 mW, 75.5 mW of it in the macros, because the sign-off command adds the specification's macro power to each macro's own Liberty power; the IR figure holds at that power.
-The own scripts were run on the routed layout of 3092b2f: `make insertion`, `make checks` (scan shift, four-state reset, Vt share), `make clock-switch`, `make clock-switch-netlist` and `make check-floorplan`.
+Power at the workload is 104.1 mW, 75.5 mW of it in the macros, because the sign-off command adds the specification's macro power to each macro's own Liberty power; the IR figure holds at that power and only with the bump pattern of the specification.
+The own scripts were run on the routed layout of 7cb8a62 as run r14: `make handoff RUN=r14`, `make insertion`, `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-netlist`, `make clock-switch-timed`, `make check-floorplan` and `make model`, each with its failing case.
 
 ## Status
 
-Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench, coverage and mutants, the constraints of the three modes, synthesis, floorplan, power grid, scan insertion, clock tree, routing, GDS and the hand-off views (`make handoff`), and both results of the requirements: the clock-switch simulation and the insertion figures from the routed, extracted database.
+Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
 
-Open, as project rows of `signoff/pending`: the clock-switch simulation of the routed netlist runs without cell delays, and the locked planned size (100,000 cells) is twice the requirements' figure.
-Two mutants of the first draw survive because no port shows them, and four of a second draw were not analysed; both are listed with the reasoning in runs/r04_forwarding.rst, and the mutant bars pass.
+`signoff/pending` holds no row.
+Two mutants of the first draw and two of the second survive because no port shows them; the reasoning is in runs/r04_forwarding.rst and runs/r13_neighbour_switch.rst, and the mutant bars pass.
+Thin margins: hold is +7.5 ps at FF, and the VSS drop is 1.85 % of 2 %, which holds only with the bump pattern given in doc/integration.rst.
 
 ## Using it
 
@@ -54,9 +56,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the lock, design description, testbench, coverage and mutants, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
 
-Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, Liberty for the slow, typical and fast corners, scan-inserted netlist, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make clock-switch`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks.
+Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks.
 
 Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
