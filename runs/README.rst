@@ -142,3 +142,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - signed off with the outline goal and the timed scan enable
+   * - r15_release
+     - clean rebuild by ``make signoff`` and ``--release``, commit 0bca280 (``v1.0``), SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - release 1.0 signed off, equal to r14_signoff
