@@ -42,6 +42,11 @@ $(SYNTH_DIR)/$(DESIGN).v: tools/synth.tcl flow/settings/common.tcl design.json $
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 	echo "source $(abspath constraints/func_a.sdc)" > $(SYNTH_DIR)/$(DESIGN).sdc
 
+# synthesis of another set of RTL files: $(1) folder, $(2) files
+synthesize = rm -rf $(1) && mkdir -p $(1) && \
+  $(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
+  cat $(1)/cells_by_unit.txt | tail -2
+
 # Equivalence with the RTL, of the synthesized netlist or of a later one (EQ_NETLIST). A netlist
 # with scan chains needs EQ_SCAN=1: scan_en is then held at 0 and scan_out is left out of both.
 # eqcheck refuses a path through a link and inputs in its working folder, so it runs in the
@@ -68,6 +73,9 @@ equiv: $(SYNTH_DIR)/$(DESIGN).v $(EQ_NETLIST)
 # netlists in seconds, where a direct comparison with the RTL takes most of an hour.
 EQ_GOLDEN ?= $(SYNTH_DIR)/$(DESIGN).v
 EQ_STEP_DIR = build/eq_step
+
+# differing registers and registers without a partner, from the report of equiv-step
+EQ_DIFFERENCES = python3 tools/eqcheck/differences.py
 
 equiv-step: $(EQ_GOLDEN) $(EQ_NETLIST)
 	rm -rf $(EQ_STEP_DIR)
