@@ -143,7 +143,7 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 38,457 (die)
      - signed off with the outline goal and the timed scan enable
    * - r15_release
-     - clean rebuild by ``make signoff`` and ``--release``, commit 0bca280 (``v1.0``), SIGNOFF PASS
+     - clean rebuild by ``make signoff`` and ``--release``, commit 0bca280, SIGNOFF PASS
      - +38.2
      - 0
      - +7.5 (FF)

@@ -1,7 +1,7 @@
 r15 Release 1.0
 ===============
 
-Release 1.0 is commit 0bca280 of main, tagged ``v1.0``.
+Release 1.0 is commit 0bca280 of main. The repository carries no tag for it, so the release is named by its commit.
 It was cloned into a new folder with an empty build folder and built from nothing by one command, and then judged by the sign-off command's release bars on the same build, which passed with nothing open:
 
 .. code-block:: text

@@ -9,7 +9,7 @@ The block runs at 1.0 GHz from `clk_sys` (mode A) or at 698.81 MHz from `clk_otl
 
 The specification is in `doc/specification.rst`, everything seen at the ports and registers in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the notes for the top level in `doc/integration.rst`.
 
-**Release 1.0, signed off.** Release 1.0 is commit 0bca280 (tag `v1.0`). Rebuilt from a clean checkout by `make signoff`, its whole sign-off run gave SIGNOFF PASS in func_a, func_b and shift at SS and FF, `signoff run --release` on the same build gave SIGNOFF PASS with nothing open, and every own script passed (runs/r15_release.rst). The build repeated the layout of commit 7cb8a62 exactly, so the figures below, recorded from that layout as run r14_signoff, are the release's.
+**Release 1.0, signed off.** Release 1.0 is commit 0bca280. Rebuilt from a clean checkout by `make signoff`, its whole sign-off run gave SIGNOFF PASS in func_a, func_b and shift at SS and FF, `signoff run --release` on the same build gave SIGNOFF PASS with nothing open, and every own script passed (runs/r15_release.rst). The build repeated the layout of commit 7cb8a62 exactly, so the figures below, recorded from that layout as run r14_signoff, are the release's.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ The own scripts were run on the routed layout of 7cb8a62 as run r14: `make hando
 
 ## Status
 
-Release 1.0 (commit 0bca280, tag `v1.0`) is signed off: SIGNOFF PASS from the whole run and from the release bars on a clean rebuild, every own script passing, and nothing in `signoff/pending` (runs/r15_release.rst). The figures come from the same layout, run r14_signoff at commit 7cb8a62.
+Release 1.0 (commit 0bca280) is signed off: SIGNOFF PASS from the whole run and from the release bars on a clean rebuild, every own script passing, and nothing in `signoff/pending` (runs/r15_release.rst). The figures come from the same layout, run r14_signoff at commit 7cb8a62.
 
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
 
