@@ -5,11 +5,13 @@ Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mu
 These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
 Every figure below was measured on the routed layout of commit 7cb8a62 (run r14_signoff), the layout that the README reports and release 1.0 rebuilds.
+Release 1.1 is an ECO on that layout (Eutin-ES specification, section Release 1.1), and its sign-off run r16_eco gave the same slack, drop, power and clock figures, so they hold for both releases.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed layout, with a listing of their checksums (``eutin_es_listing.txt``) whose first line names the run and commit.
+``make handoff`` writes the views of release 1.0 into ``build/handoff/`` from the routed layout, with a listing of their checksums (``eutin_es_listing.txt``) whose first line names the run and commit.
+``make eco-handoff`` writes the same views of release 1.1 into ``build/eco/handoff/`` from the ECO layout, and adds ``eutin_es_spares.txt``, which lists every spare cell with its cluster, cell and place.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +58,10 @@ What the top must provide
      - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 222.3 to 240.3 ps after those pins.
    * - clock switch
      - Every block on the same ``CTRL.CLK_SEL`` is switched together with the procedure of the Eutin-ES interface, section Clock switch: traffic stopped, reads drained, and ``STATUS.SWITCH_DONE`` read as 1 in every block before traffic resumes.
+   * - deprovisioning
+     - Software deprovisions a tributary by sending ``DISABLE`` and letting the mapper read the tributary until it returns ``rd_underflow``, which gives its last page back. From release 1.1 that empty read raises no alarm and no ``irq``, so an underflow alarm means that an enabled tributary was read empty. Counter 3 still counts every underflow response, deprovisioning and reads of tributaries never enabled included, so it cannot tell the two apart. A deprovisioning that overlaps an ``ENABLE`` of the same tributary may raise the alarm (Eutin-ES interface, section Read port).
+   * - spare cells
+     - Release 1.1 carries 576 spare cells and 36 tie cells, named ``spare_*``, listed in ``eutin_es_spares.txt``. Their inputs are tied low and their outputs are open. The top's flow must keep them: the do-not-touch mark stands in the block's database only, and the DEF and netlist do not carry it.
    * - test mode
      - ``test_mode`` changes only while ``clk_sys``, ``clk_otl``, ``pclk`` and ``scan_clk`` are stopped, because it selects the clock and no mode times it.
    * - resets

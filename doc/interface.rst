@@ -179,7 +179,11 @@ Read latency is six cycles in both modes, for every tributary and every pattern 
 
 A request returns the oldest beat of its tributary that was accepted and not yet returned, with ``rd_valid`` set.
 A request sees every beat accepted at the same edge as the request or earlier.
-A request that finds the tributary empty returns ``rd_underflow`` and sets the tributary's underflow alarm.
+A request that finds the tributary empty returns ``rd_underflow`` and is counted in counter 3.
+It sets the tributary's underflow alarm only if the tributary is enabled, judged by the same enable that decides the page return for that request (Pages and the pool).
+While an ``ENABLE`` or ``DISABLE`` for the tributary is in flight, the alarm may or may not be set.
+A tributary that was never enabled therefore raises no alarm when it is read, and its empty reads show only in counter 3.
+Release 1.0 set the alarm at every empty read, enabled or not.
 A request for a tributary that is not enabled still returns its remaining beats.
 Requests sampled during the reset or the initialization sweep are ignored and get no response.
 
@@ -197,7 +201,7 @@ An enabled tributary keeps its last page even when every beat has been read.
 A disabled tributary returns its last page when a request finds it empty, unless a beat for it is accepted in the same cycle, which can happen only while an ``ENABLE`` or ``DISABLE`` command for it is in flight.
 A request frees at most one page, so a request that reads the only beat of a disabled tributary's new page frees the previous page and leaves the new one for the next request.
 To deprovision a tributary, software sends ``DISABLE`` and the mapper reads the tributary until it reports underflow.
-The tributary then holds no page.
+The tributary then holds no page, and the deprovisioning raises no alarm and no ``irq``, because the empty read finds the tributary disabled.
 
 Meeting requests
 ----------------
@@ -220,6 +224,8 @@ Meeting requests
      - the set wins and the alarm stays 1
    * - a disabled tributary read empty while a beat for it arrives
      - the beat is dropped as a disabled drop and does not hold back the page's return
+   * - an empty read while an ``ENABLE`` or ``DISABLE`` for the tributary is in flight
+     - the underflow alarm is set if the enable that the request reads is 1, so either outcome can be seen; counter 3 counts the response in both cases
    * - an APB access while ``presetn`` is asserted
      - ignored
    * - an APB access while only ``es_rst_n`` is asserted

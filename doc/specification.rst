@@ -281,7 +281,8 @@ W2's link write is held in a register for one cycle, and R3 takes it in place of
 Without it, a request that meets a tributary's first beat, or trails its writer by one beat at a page crossing, would follow a stale link.
 For the same reason an entry of ``u_free`` is counted readable only from the cycle after its write.
 
-A request that finds its tributary empty returns ``rd_underflow`` and sets the underflow alarm, and gives the head page back under the rule in Pages and the pool.
+A request that finds its tributary empty returns ``rd_underflow``, counts in the underflow counter, and gives the head page back under the rule in Pages and the pool.
+It sets the underflow alarm only when the ``enable`` bit that R3 reads for it is 1, which is the bit that the give-back rule reads, so a deprovisioning raises no alarm (from release 1.1, see Release 1.1).
 A request for a beat still in a write queue gets it from the queue, the youngest entry for the row if there are two.
 
 Write queues and bank scheduler
@@ -315,7 +316,7 @@ The following rules decide the cases where page ownership is contested.
 #. The pool never runs dry while the sum of (quota + 1) over the enabled tributaries is at most 508. One request is sampled a cycle, so at most four freed pages are on their way back at any time, and 512 - 4 = 508.
 
 Note that the pages of a disabled tributary that has not yet been drained, and of a tributary whose quota was lowered below its occupancy, are still held, so they count in that sum until they are read out.
-To deprovision a tributary, software sends ``DISABLE`` and the mapper reads it until it reports underflow.
+To deprovision a tributary, software sends ``DISABLE`` and the mapper reads it until it reports underflow, which raises no alarm.
 
 Commands
 --------
@@ -868,6 +869,127 @@ Every ASAP7 flop has only an inverted output, so about 13,000 of the cells are i
    * - total
      - 58,184
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the underflow alarm and adds spare cells.
+It is made as an ECO on the routed layout of release 1.0 (commit 0bca280), which ``make`` still rebuilds, because the RTL, bench and layout scripts of release 1.0 stay as they are.
+The RTL and bench changes are patches in ``eco/``, applied to a copy of the sources.
+
+Change
+~~~~~~
+
+An empty read of a tributary that is not enabled no longer sets the tributary's underflow alarm (Eutin-ES interface, section Read port).
+In ``u_alarm`` the registered alarm event ``set_underflow`` becomes the R3 underflow ANDed with the ``enable`` bit that R3 reads for the same request, which is the bit that decides the give-back.
+The counter event is unchanged, so counter 3 still counts every underflow response.
+The bench's reference model leaves the alarm open while an ``ENABLE`` or ``DISABLE`` for the tributary is in flight, and the ``underflow_deprov`` run gains a deprovisioning case under traffic (Verification).
+
+ECO flow
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it does
+   * - sources
+     - copies ``rtl/`` and ``tb/`` and applies the patches
+   * - synthesis
+     - synthesizes the patched RTL with the script and constraints of release 1.0
+   * - changed registers
+     - compares the two synthesized netlists register by register; the points that differ are the changed registers, here only the data input of ``u_alarm.set_underflow``
+   * - cones
+     - takes each changed register's fan-in cone from the new netlist back to registers, macros and ports, reading through buffers: 11 cells, an AND tree over the occupancy bits of the R3 entry with its ``enable`` bit, ``stage_valid`` and the data path reset
+   * - layout
+     - on release 1.0's routed database: adds the cone cells, takes each boundary signal from the net of its buffer tree nearest to the cell that reads it, moves each cell to the mean of its pins and legalizes it into free sites with every other cell locked, reconnects the register and removes logic left without a load (none here, because the old data net also feeds counter 3 and the R3 give-back), adds the spare cells, and routes only the changed nets, whose old wires are removed first; fill is taken out before placement and put back after routing
+   * - timing
+     - times setup at SS and hold at FF, each corner in a session of its own with extracted parasitics, so that neither corner takes clock latency from the other
+   * - comparison
+     - compares the routed netlists of both releases register by register; they must differ at exactly the changed registers, with the spare flops as the only registers without a partner
+
+Sign-off of release 1.1 uses the limits of release 1.0 and a frozen table on release 1.0's DEF that keeps placement, clock tree, pins and outline.
+Its own goals keep every cell of release 1.0 in place and at its size, the setup slack at 38 ps or more and the hold slack at 7.5 ps or more, which are release 1.0's margins.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 had no spare cells, so no later fix could be made in metal alone.
+Release 1.1 adds 36 clusters, each of 16 spare cells and a ``TIELOx1``, 612 cells or 1.04 % of the 58,712 placed cells.
+Every spare input is tied low by its cluster's tie cell, every output is left open, and the cells are marked do-not-touch in the database.
+The kit has no 2:1 mux cell, so ``AO22x1`` with a spare inverter on the select serves as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell (LVT)
+     - per cluster
+     - for
+   * - ``INVx2``
+     - 3
+     - inversion, the mux select
+   * - ``BUFx2``
+     - 2
+     - buffering, a delay on a hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input gating
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or functions
+   * - ``AO22x1``
+     - 2
+     - a 2:1 mux with an inverter
+   * - ``DFFHQNx1``
+     - 1
+     - a register
+
+The core is divided into 10 um bins.
+A bin can take a cluster when it is at least 4 um inside the core, 2 um clear of every macro, and at least 25 % covered by logic cells.
+The eight densest bins get clusters first, at least 25 um apart, and the other 28 go one by one to the bin farthest from every cluster placed so far.
+The centres below are from the routed layout of release 1.1 (run r16_eco), with each bin's logic density; the hand-off file ``eutin_es_spares.txt`` lists every spare cell with its place.
+
+.. csv-table::
+   :header: cluster, x (um), y (um), logic density
+
+   0, 188.4, 37.1, 0.66
+   1, 218.3, 47.2, 0.65
+   2, 88.3, 57.1, 0.65
+   3, 148.5, 77.1, 0.64
+   4, 58.3, 47.2, 0.64
+   5, 88.3, 137.0, 0.64
+   6, 27.9, 67.0, 0.63
+   7, 137.8, 27.0, 0.63
+   8, 28.1, 147.2, 0.34
+   9, 147.9, 147.2, 0.58
+   10, 98.1, 17.3, 0.40
+   11, 88.2, 97.2, 0.63
+   12, 27.9, 97.3, 0.36
+   13, 67.7, 17.1, 0.39
+   14, 118.3, 57.4, 0.58
+   15, 148.0, 107.2, 0.62
+   16, 158.2, 47.1, 0.63
+   17, 108.0, 37.1, 0.61
+   18, 178.5, 17.1, 0.62
+   19, 178.1, 57.2, 0.63
+   20, 208.0, 67.2, 0.52
+   21, 27.9, 127.2, 0.30
+   22, 37.9, 47.2, 0.50
+   23, 88.0, 77.1, 0.61
+   24, 88.2, 117.2, 0.30
+   25, 117.9, 17.1, 0.59
+   26, 138.3, 47.2, 0.60
+   27, 148.1, 127.2, 0.63
+   28, 218.2, 27.1, 0.42
+   29, 48.2, 57.0, 0.64
+   30, 58.2, 27.1, 0.26
+   31, 67.8, 37.3, 0.51
+   32, 68.3, 57.6, 0.59
+   33, 77.7, 47.1, 0.56
+   34, 98.2, 47.1, 0.51
+   35, 127.8, 37.3, 0.57
+
 Verification
 ------------
 
@@ -888,7 +1010,7 @@ The self-checking testbench is written from this specification by an author othe
    * - ``overflow``
      - quota overflow, the pool filled to a quota sum of 508 with no pool drop and then beyond it, a run of ``WQ_DEPTH`` reads of one pair absorbed and a longer one dropping with an alarm
    * - ``underflow_deprov``
-     - underflow, disable and drain under traffic on other tributaries, a disabled tributary read empty while beats for it arrive, re-enable
+     - underflow, disable and drain under traffic on other tributaries, a disabled tributary read empty while beats for it arrive, re-enable; from release 1.1 also three tributaries deprovisioned under traffic with ``IRQ_EN`` set, checking ``rd_underflow`` at the port, the page return, counter 3 and that neither an alarm bit nor ``irq`` rises, a tributary never enabled read empty, and an enabled one read empty, which raises both
    * - ``provision``
      - ``ENABLE``, ``QUOTA`` and ``DISABLE`` under one write every cycle, with the command latency checked against 300 cycles
    * - ``restart``
