@@ -151,3 +151,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - release 1.0 signed off, equal to r14_signoff
+   * - r16_eco
+     - release 1.1 by ECO on r15's layout, whole sign-off of ``eutin_es-1v1`` with ``--record``, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - underflow alarm change and 612 spare cells added with no start cell moved

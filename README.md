@@ -11,6 +11,23 @@ The specification is in `doc/specification.rst`, everything seen at the ports an
 
 **Release 1.0, signed off.** Release 1.0 is commit 0bca280. Rebuilt from a clean checkout by `make signoff`, its whole sign-off run gave SIGNOFF PASS in func_a, func_b and shift at SS and FF, `signoff run --release` on the same build gave SIGNOFF PASS with nothing open, and every own script passed (runs/r15_release.rst). The build repeated the layout of commit 7cb8a62 exactly, so the figures below, recorded from that layout as run r14_signoff, are the release's.
 
+**Release 1.1, an ECO on release 1.0.** An empty read of a tributary that is not enabled no longer sets its underflow alarm, so deprovisioning raises neither `ALARM` nor `irq`, and the block now carries 612 spare cells.
+Release 1.1 was made as a scripted ECO on the routed layout of release 1.0 (`make eco`, specification section Release 1.1), whose RTL and scripts stay as they were; the RTL and bench changes are patches in `eco/`.
+Its own sign-off configuration, `signoff/eutin_es_eco.toml`, with the same limits, a frozen table on release 1.0's DEF and goals that keep its cells and margins, gave SIGNOFF PASS (runs/r16_eco.rst).
+
+| release 1.1 target | limit | measured | run, commit |
+|---|---|---|---|
+| deprovisioning case (bench) | fails on the 1.0 RTL, passes on 1.1 | irq rises at the first deprovisioning on 1.0; `BENCH PASS` on 1.1 | make eco-case-release, eco-case, r16, ac145d6 |
+| cells of release 1.0 moved, removed, resized | 0 | 0, 0, 0 (623 added: 11 patch, 612 spare and tie) | r16_eco, ac145d6 |
+| placement, clock tree, pins, outline kept | no change | no change (the 36 spare flops listed as added sinks) | r16_eco, ac145d6 |
+| nets rerouted | only around the change | 106 | r16_eco, ac145d6 |
+| netlist differs from release 1.0 (own script) | only at the changed register | only at `u_alarm.set_underflow`, spare flops aside | make eco-diff, r16, ac145d6 |
+| setup and hold slack | release 1.0's margins kept (goals 38 ps, 7.5 ps) | +38.2 ps (func_a, SS), +7.5 ps (FF) | r16_eco, ac145d6 |
+| ECO stage's own timing, one corner a session | beside sign-off | setup +24.4 ps at SS, hold +7.8 ps at FF | make eco-timing, r16, ac145d6 |
+| spare cells (own script) | about 1 %, spread, dense areas included | 612 in 36 clusters, 1.04 % of 58,712 placed cells | make spare-check, r16, ac145d6 |
+| coverage, mutants on the 1.1 RTL | 90 %; 85 % and 70 % | 99.4 / 99.2 %; 93.3 % and 100 % | r16_eco, ac145d6 |
+| IR drop, insertion, skew, scan shift, reset | as release 1.0 | 1.63 / 1.85 %; 222.3 to 240.3 ps; 16.7 ps; 8 chains; no X | r16_eco and make eco-layout-checks, ac145d6 |
+
 ## Targets and results
 
 Figures from the sign-off command are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates; the own scripts are named.
@@ -44,6 +61,7 @@ The own scripts were run on the routed layout of 7cb8a62 as run r14: `make hando
 
 ## Status
 
+Release 1.1 is signed off on its ECO layout: SIGNOFF PASS from the whole run of `signoff/eutin_es_eco.toml` and every own ECO check passing (runs/r16_eco.rst).
 Release 1.0 (commit 0bca280) is signed off: SIGNOFF PASS from the whole run and from the release bars on a clean rebuild, every own script passing, and nothing in `signoff/pending` (runs/r15_release.rst). The figures come from the same layout, run r14_signoff at commit 7cb8a62.
 
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
@@ -58,9 +76,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, the same for release 1.1's patched RTL and bench with its deprovisioning case on both RTLs and the failing case of the ECO netlist comparison, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
 
-Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks.
+Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), `make eco` (release 1.1 on the routed layout of release 1.0, with its timing), `make eco-handoff` (the views of release 1.1 with the spare listing, in `build/eco/handoff/`), `make eco-checks` and `make eco-checks-bad`, and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks for release 1.0, then builds the ECO of release 1.1 and does the same for it.
 
 Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
