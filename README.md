@@ -80,6 +80,7 @@ It runs the sign-off command on the lock, design description, testbench, coverag
 
 Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), `make eco` (release 1.1 on the routed layout of release 1.0, with its timing), `make eco-handoff` (the views of release 1.1 with the spare listing, in `build/eco/handoff/`), `make eco-checks` and `make eco-checks-bad`, and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks for release 1.0, then builds the ECO of release 1.1 and does the same for it.
 
-Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
+Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, Python 3, Tcl (tclsh), GNU patch (the ECO's patches), the model checker rumur (Debian package `rumur`; `make model`, which `make signoff` runs after the sign-off run, stops without it), and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
+ImageMagick is needed only for the pictures.
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
 `build/` holds every generated file and is not committed.
