@@ -78,3 +78,49 @@ build/final/scan_enable.rpt: build/final/$(DESIGN).odb build/final/$(DESIGN).spe
 	head -4 $@
 
 scan-enable: build/final/scan_enable.rpt
+
+# Further DRC draws. The sign-off command checks a fifth of the die's 10 um
+# windows, drawn by its seed; each seed here is another draw on the same
+# layout, run as a drc-only sign-off run in a folder of its own. drc-windows
+# then counts the distinct windows that the whole run and these draws checked
+# together, with each draw's markers.
+DRC_CONFIG ?= signoff/$(DESIGN)_eco.toml
+DRC_RUN ?= build/signoff/$(DESIGN)-1v1
+DRC_SEEDS ?= 2 3 4 5 6 7
+DRC_JOBS ?= 8
+DRC_SEED_RUNS = $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+
+drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run $(DRC_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff/drc_seed$$seed \
+	    > build/signoff/drc_seed$$seed.log 2>&1; \
+	  tail -3 build/signoff/drc_seed$$seed.log; \
+	  grep -q "^SIGNOFF PARTIAL" build/signoff/drc_seed$$seed.log || exit 1; \
+	done
+	$(MAKE) drc-windows
+
+drc-windows:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/drc_windows.py $(DRC_RUN) $(DRC_SEED_RUNS) > $(CHECKS_DIR)/drc_windows.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/drc_windows.txt; exit $$status
+
+# the same count on a copy of the whole run with one window clip taken out,
+# and on one with a clip given twice
+drc-windows-bad:
+	rm -rf $(CHECKS_DIR)/drc_windows_bad
+	mkdir -p $(CHECKS_DIR)/drc_windows_bad/missing/drc $(CHECKS_DIR)/drc_windows_bad/twice/drc
+	for case in missing twice; do \
+	  cp $(DRC_RUN)/report.json $(CHECKS_DIR)/drc_windows_bad/$$case/; \
+	  ln -s $(abspath $(DRC_RUN))/drc/window*.gds $(CHECKS_DIR)/drc_windows_bad/$$case/drc/; \
+	done
+	rm $(CHECKS_DIR)/drc_windows_bad/missing/drc/window1.gds
+	ln -sfn $(abspath $(DRC_RUN))/drc/window0.gds $(CHECKS_DIR)/drc_windows_bad/twice/drc/window1.gds
+	@for case in missing twice; do \
+	  if python3 scripts/drc_windows.py $(CHECKS_DIR)/drc_windows_bad/$$case > $(CHECKS_DIR)/drc_windows_bad/$$case.log 2>&1; then \
+	    cat $(CHECKS_DIR)/drc_windows_bad/$$case.log; echo "drc_windows.py passed the $$case case"; exit 1; \
+	  fi; \
+	  cat $(CHECKS_DIR)/drc_windows_bad/$$case.log; \
+	done
+	@grep -q "window clips, the report says" $(CHECKS_DIR)/drc_windows_bad/missing.log || { echo "the missing case failed for another reason"; exit 1; }
+	@grep -q "is placed twice" $(CHECKS_DIR)/drc_windows_bad/twice.log || { echo "the twice case failed for another reason"; exit 1; }
+	@echo "drc_windows.py failed on a missing and on a doubled window clip, as it must"
