@@ -179,8 +179,11 @@ if {[info exists ::env(COMPARE_SIDE)]} {
     foreach mode $modes {
       set flat_file $results/flat_${mode}_$corner.txt
       set model_file $results/model_${mode}_$corner.txt
-      if {![file exists $flat_file] || ![file exists $model_file]} {
-        continue
+      foreach file [list $flat_file $model_file] {
+        if {![file exists $file]} {
+          puts stderr "view compare: $file is missing"
+          exit 1
+        }
       }
       set channel [open $model_file]
       set model {}
