@@ -160,3 +160,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - underflow alarm change and 612 spare cells added with no start cell moved
+   * - r17_release
+     - clean rebuild of releases 1.0 and 1.1 by ``make signoff`` at 1ed0053, ``--release`` on ``eutin_es-1v1``, further DRC draws, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - both releases repeat r14 and r16; DRC draws and views of release 1.1 recorded

@@ -14,6 +14,7 @@ The specification is in `doc/specification.rst`, everything seen at the ports an
 **Release 1.1, an ECO on release 1.0.** An empty read of a tributary that is not enabled no longer sets its underflow alarm, so deprovisioning raises neither `ALARM` nor `irq`, and the block now carries 612 spare cells.
 Release 1.1 was made as a scripted ECO on the routed layout of release 1.0 (`make eco`, specification section Release 1.1), whose RTL and scripts stay as they were; the RTL and bench changes are patches in `eco/`.
 Its own sign-off configuration, `signoff/eutin_es_eco.toml`, with the same limits, a frozen table on release 1.0's DEF and goals that keep its cells and margins, gave SIGNOFF PASS (runs/r16_eco.rst).
+Both releases were rebuilt together from a clean checkout of commit 1ed0053 by `make signoff`: both whole sign-off runs gave SIGNOFF PASS with the same figures, and `signoff run signoff/eutin_es_eco.toml --release` on that build gave SIGNOFF PASS with nothing open (runs/r17_release.rst).
 
 | release 1.1 target | limit | measured | run, commit |
 |---|---|---|---|
@@ -26,6 +27,8 @@ Its own sign-off configuration, `signoff/eutin_es_eco.toml`, with the same limit
 | ECO stage's own timing, one corner a session | beside sign-off | setup +24.4 ps at SS, hold +7.8 ps at FF | make eco-timing, r16, ac145d6 |
 | spare cells (own script) | about 1 %, spread, dense areas included | 612 in 36 clusters, 1.04 % of 58,712 placed cells | make spare-check, r16, ac145d6 |
 | coverage, mutants on the 1.1 RTL | 90 %; 85 % and 70 % | 99.4 / 99.2 %; 93.3 % and 100 % | r16_eco, ac145d6 |
+| views against flat timing (own script) | as release 1.0 | each figure within 0.1 ps of release 1.0's; fast view's clock-to-output 301.4 ps against 494.0 ps slow | make eco-view-compare, r17, ef7a4d1 |
+| DRC | no marker in a judged rule | 0 in the default draw of 85 windows and in each of 6 further draws (seeds 2 to 7), 247 distinct windows of 425 | r16_eco; make drc-seeds, r17, 04cdbd5 |
 | IR drop, insertion, skew, scan shift, reset | as release 1.0 | 1.63 / 1.85 %; 222.3 to 240.3 ps; 16.7 ps; 8 chains; no X | r16_eco and make eco-layout-checks, ac145d6 |
 
 ## Targets and results
@@ -44,7 +47,7 @@ Figures from the sign-off command are at SS for setup and at FF for hold, in all
 | clk_es skew (own script) | at most 80 ps | 16.7 ps | make insertion, r14, 7cb8a62 |
 | static IR drop per rail (bumps as in doc/integration.rst) | at most 2 % | 1.63 % VDD, 1.85 % VSS | r14_signoff, 7cb8a62 |
 | signal and supply layers | M1 to M7, M8 and M9 | met, 0 router violations | r14_signoff, 7cb8a62 |
-| DRC | no marker in a judged rule | 0 | r14_signoff, 7cb8a62 |
+| DRC | no marker in a judged rule | 0 in the 85 of the die's 425 windows of 10 um that the sign-off command draws by its seed; 0 in each of 12 further draws (seeds 2 to 13), 283 distinct windows with the first (runs/r17_release.rst) | r14_signoff, 7cb8a62; r17_release, 1ed0053 |
 | LVS | clean | clean (metal traced to the cells' pins; the kit has no device deck) | r14_signoff, 7cb8a62 |
 | outline (locked goal 38,450 to 38,465 um2) | 3:2, 54 % at the floorplan | 240.192 x 160.110 um die, 38,457.1 um2, 53.92 % | r14_signoff, 7cb8a62 (fixed at RTL freeze, r05_placement) |
 | SLVT share of cells (own script) | at most 25 % | 1.06 % | make vt-share, r14, 7cb8a62 |
@@ -61,7 +64,7 @@ The own scripts were run on the routed layout of 7cb8a62 as run r14: `make hando
 
 ## Status
 
-Release 1.1 is signed off on its ECO layout: SIGNOFF PASS from the whole run of `signoff/eutin_es_eco.toml` and every own ECO check passing (runs/r16_eco.rst).
+Release 1.1 is signed off on its ECO layout: SIGNOFF PASS from the whole run of `signoff/eutin_es_eco.toml` and every own ECO check passing (runs/r16_eco.rst), and again from a clean rebuild with the release bars (runs/r17_release.rst).
 Release 1.0 (commit 0bca280) is signed off: SIGNOFF PASS from the whole run and from the release bars on a clean rebuild, every own script passing, and nothing in `signoff/pending` (runs/r15_release.rst). The figures come from the same layout, run r14_signoff at commit 7cb8a62.
 
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
@@ -69,6 +72,8 @@ Closed: the specification and interface, the protocol models (`make model`), the
 `signoff/pending` holds no row.
 Two mutants of the first draw and two of the second survive because no port shows them; the reasoning is in runs/r04_forwarding.rst and runs/r13_neighbour_switch.rst, and the mutant bars pass.
 Thin margins: hold is +7.5 ps at FF, and the VSS drop is 1.85 % of 2 %, which holds only with the bump pattern given in doc/integration.rst.
+The DRC deck has checked only the windows that its draws reached (DRC row); the rest of the die is unchecked.
+Figures through the SRAMs are estimates, because their timing views are typical only.
 
 ## Using it
 
@@ -78,7 +83,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, the same for release 1.1's patched RTL and bench with its deprovisioning case on both RTLs and the failing case of the ECO netlist comparison, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
 
-Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), `make eco` (release 1.1 on the routed layout of release 1.0, with its timing), `make eco-handoff` (the views of release 1.1 with the spare listing, in `build/eco/handoff/`), `make eco-checks` and `make eco-checks-bad`, and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks for release 1.0, then builds the ECO of release 1.1 and does the same for it.
+Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), `make eco` (release 1.1 on the routed layout of release 1.0, with its timing), `make eco-handoff` (the views of release 1.1 with the spare listing, in `build/eco/handoff/`), `make eco-view-compare` (those views against flat timing), `make drc-seeds` and `make drc-windows` (further DRC draws on the layout of release 1.1 and the windows they checked; `make drc-windows-bad` is its failing case), `make eco-checks` and `make eco-checks-bad`, and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks for release 1.0, then builds the ECO of release 1.1 and does the same for it.
 
 Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, Python 3, Tcl (tclsh), GNU patch (the ECO's patches), the model checker rumur (Debian package `rumur`; `make model`, which `make signoff` runs after the sign-off run, stops without it), and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
 ImageMagick is needed only for the pictures.
