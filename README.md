@@ -69,11 +69,12 @@ Release 1.0 (commit 0bca280) is signed off: SIGNOFF PASS from the whole run and 
 
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
 
-`signoff/pending` holds no row.
+`signoff/pending` holds no row, because no check of the sign-off command fails on either release; the open items below are not failing checks.
 Two mutants of the first draw and two of the second survive because no port shows them; the reasoning is in runs/r04_forwarding.rst and runs/r13_neighbour_switch.rst, and the mutant bars pass.
 Thin margins: hold is +7.5 ps at FF, and the VSS drop is 1.85 % of 2 %, which holds only with the bump pattern given in doc/integration.rst.
 The DRC deck has checked only the windows that its draws reached (DRC row); the rest of the die is unchecked.
 Figures through the SRAMs are estimates, because their timing views are typical only.
+Release 1.1's spare cells were not tried for a metal-only change, and their do-not-touch mark lives only in the database, not in the netlist and DEF handed on (runs/r16_eco.rst).
 
 ## Using it
 
