@@ -34,7 +34,10 @@ write_verilog -remove_cells $fill_cells build/final/$design.v
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef build/final/$design.spef
 read_spef build/final/$design.spef
-report_worst_slack -max -digits 1 > build/final/$design.slack.rpt
+set channel [open build/final/$design.slack.rpt w]
+puts $channel "slow corner only, func_a (hold at the fast corner: $design.fast.rpt)"
+close $channel
+report_worst_slack -max -digits 1 >> build/final/$design.slack.rpt
 report_tns -max -digits 1 >> build/final/$design.slack.rpt
 report_worst_slack -min -digits 1 >> build/final/$design.slack.rpt
 report_tns -min -digits 1 >> build/final/$design.slack.rpt
