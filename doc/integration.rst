@@ -72,6 +72,17 @@ What the top must provide
    * - port timing
      - The budgets of the Eutin-ES specification, section Port budgets, count from the mean clock arrival at the port registers; every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loading 10 fF.
 
+Interrupts
+----------
+
+``irq`` is a level output in the ``pclk`` domain, and from release 1.2 an alarm or a command cut off by ``es_rst_n`` raises it (Eutin-ES interface, section Registers).
+On ``irq`` software reads ``STATUS``.
+When ``ALARM`` is 1, it finds the tributaries with alarms by ``STATUS`` commands and clears them with ``CLEAR``.
+When ``ABORTED`` is 1, it waits until ``BUSY`` reads 0 after the data path reset and then starts the next command, or sends the cut-off command again, which is safe because every command is idempotent.
+Starting a command clears ``ABORTED``, and ``irq`` falls once no alarm is left.
+Clearing ``CTRL.IRQ_EN`` drops ``irq`` whatever ``STATUS`` holds.
+Releases 1.0 and 1.1 raised ``irq`` on alarms only, so software had to poll ``STATUS`` after every data path reset to learn whether a command had been cut off.
+
 Clocks
 ------
 

@@ -120,7 +120,7 @@ Ports
    * - ``irq``
      - out
      - 1
-     - alarm interrupt, level, ``pclk`` domain
+     - interrupt on an alarm or a cut-off command, level, ``pclk`` domain, see Registers
 
 All data path ports are sampled and driven on the rising edge of ``clk_es``, which is ``clk_sys`` in mode A and ``clk_otl`` in mode B.
 The demapper and mapper see the same clock through their own muxes on the same select.
@@ -250,12 +250,12 @@ A read or write of an address not listed returns ``pslverr`` and reads 0.
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``CLK_SEL`` (0 ``clk_sys``, 1 ``clk_otl``), reset only at power-on; bit 1 ``IRQ_EN``, reset by ``presetn``
+     - bit 0 ``CLK_SEL`` (0 ``clk_sys``, 1 ``clk_otl``), reset only at power-on; bit 1 ``IRQ_EN``, enables ``irq``, reset by ``presetn``
    * - 0x004
      - ``STATUS``
      - RO
      - see fields
-     - bit 0 ``CLK_ACTIVE``, the input now driving ``clk_es``; bit 1 ``SWITCH_DONE``, 1 when ``CLK_ACTIVE`` equals ``CLK_SEL`` and the mux is not switching; bit 2 ``READY``, data path out of reset and initialized; bit 3 ``BUSY``, a command in flight or ``READY`` 0; bit 4 ``ALARM``, OR of every alarm bit; bit 5 ``ABORTED``, the last command was cut off by ``es_rst_n``
+     - bit 0 ``CLK_ACTIVE``, the input now driving ``clk_es``; bit 1 ``SWITCH_DONE``, 1 when ``CLK_ACTIVE`` equals ``CLK_SEL`` and the mux is not switching; bit 2 ``READY``, data path out of reset and initialized; bit 3 ``BUSY``, a command in flight or ``READY`` 0; bit 4 ``ALARM``, OR of every alarm bit; bit 5 ``ABORTED``, the last command was cut off by ``es_rst_n``, an ``irq`` source from release 1.2
    * - 0x008
      - ``CMD_ARG``
      - RW
@@ -307,7 +307,9 @@ Every command is idempotent, so a command cut off by a reset can simply be sent 
 
 A ``QUOTA`` or ``ENABLE`` command completes within 300 ``clk_es`` cycles even under one write every cycle, plus the handshake of about four ``pclk`` and four ``clk_es`` cycles each way.
 The alarm bits are sticky until ``CLEAR``.
-``irq`` is ``IRQ_EN`` and ``ALARM``, registered on ``pclk``.
+``irq`` is ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), registered on ``pclk``.
+It stays 1 until the next command is started and the alarms are cleared, or until ``IRQ_EN`` is cleared.
+Releases 1.0 and 1.1 registered ``IRQ_EN`` and ``ALARM`` alone, so a command cut off by ``es_rst_n`` raised no ``irq``.
 
 Clock switch
 ------------

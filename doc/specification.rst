@@ -331,7 +331,8 @@ From the 260-cycle bound above, a quota command completes within 300 ``clk_es`` 
 
 Alarm set events are registered one cycle before they reach the sticky bits, and a set wins over a ``CLEAR`` of the same bit in the same cycle.
 Counter events are registered in the same way, and ``CLEAR_COUNTERS`` wins over an increment in the same cycle.
-The OR of all alarm bits is synchronized into the APB clock and drives ``irq`` through ``IRQ_EN``.
+The OR of all alarm bits is synchronized into the APB clock as ``ALARM``.
+``u_regs`` registers ``irq`` on the APB clock as ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), so a command cut off by the data path reset raises it as an alarm does (from release 1.2, see Release 1.2).
 
 Loops that set the clock
 ------------------------
@@ -497,7 +498,7 @@ Each reset, alone, does the following.
      - what it does
    * - ``es_rst_n`` alone
      - 50 ns
-     - Clears the data path and both halves of the command handshake, so every stored beat, page, context, alarm and counter is lost. A command in flight is cut off and ``STATUS.ABORTED`` is set. ``clk_es`` keeps running in its mode.
+     - Clears the data path and both halves of the command handshake, so every stored beat, page, context, alarm and counter is lost. A command in flight is cut off and ``STATUS.ABORTED`` is set, which from release 1.2 raises ``irq`` while ``IRQ_EN`` is 1 (Commands). ``clk_es`` keeps running in its mode.
    * - ``presetn`` alone
      - 50 ns
      - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
@@ -990,6 +991,58 @@ The centres below are from the routed layout of release 1.1 (run r16_eco), with 
    34, 98.2, 47.1, 0.51
    35, 127.8, 37.3, 0.57
 
+Release 1.2
+-----------
+
+Release 1.2 changes the rule of ``irq``.
+It is made as a metal-only ECO on the routed layout of release 1.1, from the spare cells that release 1.1 placed.
+The RTL change is a patch in ``eco/1v2/``.
+
+Change
+~~~~~~
+
+A command that ``es_rst_n`` cuts off now raises ``irq`` as an alarm does (Eutin-ES interface, section Registers).
+Releases 1.0 and 1.1 registered ``irq`` as ``IRQ_EN`` and ``ALARM`` alone.
+In ``u_regs`` the data input of the ``irq`` register takes the ``aborted`` flag ORed with the synchronized alarm in place of the alarm alone.
+``ABORTED`` is set and cleared as before, and the registers, their fields and reset values and the other outputs are unchanged.
+
+Metal fix
+~~~~~~~~~
+
+In the layout of release 1.1, ``irq``'s register takes an ``AND3x1`` of ``IRQ_EN``, ``ALARM`` and the inverted APB reset, and ``ALARM`` reaches it through an inverter from the alarm synchronizer's inverted output.
+Both ``ALARM`` and ``aborted`` are held in flops that give only an inverted output, so the OR of the two is one ``NAND2x1`` of those outputs.
+The fix takes the nearest free spare ``NAND2x1``, by the sum of its distances to the two flops and the ``AND3x1``, feeds it from the two flops' outputs and moves the ``AND3x1``'s ``ALARM`` input to its output.
+No other cell is touched, and no cell is left without a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it does
+   * - sources, synthesis, changed registers
+     - as for release 1.1, on the RTL of release 1.1 with the patch of release 1.2; the only changed register is ``u_regs.irq``
+   * - netlist edit
+     - on release 1.1's routed DEF: checks that the ``AND3x1`` ahead of the register reads ``ALARM`` through one inverter, picks the spare, takes its inputs off the cluster's tie net, and reconnects the five nets that change
+   * - pruning
+     - cuts each changed net's wiring that no longer leads to one of its pins, piece by piece from the free ends, and keeps the rest
+   * - routing
+     - in a scratch session, every unchanged net and each net that only lost pins becomes a special net whose shapes the router cannot move; the nets that gain a pin keep their wiring, and obstructions on M4 to M7 around the fix, with holes over that wiring, keep new wiring on M2 and M3
+   * - splice
+     - copies the routing of the changed nets into release 1.1's DEF, whose other lines stay as they are, and reads the result back for the checks, the netlist and the extraction
+   * - timing, comparison, masks
+     - timing as for release 1.1 with the paths through the spare, the routed netlists compared register by register, and the GDS of both releases compared mask by mask
+
+Sign-off of release 1.2 uses a frozen table on release 1.1's DEF that keeps the base layers (every cell and fill cell in its place), the clock tree, the pins and the outline, and proves every metal and via mask from V3 and M4 up unchanged.
+Its goals allow no cell to be added, removed, moved or resized, and keep release 1.1's margins of 38 ps of setup and 7.5 ps of hold.
+
+Spare cells left
+~~~~~~~~~~~~~~~~
+
+Release 1.2 uses ``spare_10_05_nand2x1`` of cluster 10 (98.1, 17.3 um) as the OR of ``ALARM`` and ``aborted``.
+The other 575 spare cells and all 36 tie cells are as release 1.1 placed them, so every cluster keeps the mix of the table in section Release 1.1, but cluster 10, which has one free ``NAND2x1``.
+The hand-off file ``eutin_es_spares.txt`` of release 1.2 lists the spares left, and its constraints mark each of them do-not-touch.
+
 Verification
 ------------
 
@@ -1016,7 +1069,7 @@ The self-checking testbench is written from this specification by an author othe
    * - ``restart``
      - many tributaries restarted at their start links back to back at full rate, each first beat met by a request
    * - ``reset_es``
-     - ``es_rst_n`` alone at its minimum length in mid-traffic, in modes A and B, with a command in flight, and a beat, a request and a command at the first accepted cycle
+     - ``es_rst_n`` alone at its minimum length in mid-traffic, in modes A and B, with a command in flight, and a beat, a request and a command at the first accepted cycle; from release 1.2 also a command cut off by ``es_rst_n`` with ``IRQ_EN`` clear and set, checking that ``irq`` rises only with ``IRQ_EN`` set, falls when the next command starts, and still follows an alarm (alone as ``+test=irq_abort``)
    * - ``reset_p``
      - ``presetn`` alone at its minimum length in the same way, with ``clk_es`` phases and ``CLK_ACTIVE`` checked in mode B
    * - ``reset_both``
