@@ -10,6 +10,7 @@ export PLATFORM_DIR
 -include tests/clock_switch/clock_switch.mk
 -include tb/bench.mk
 -include eco/eco.mk
+-include eco/metal.mk
 
 NETLIST = build/synth/$(DESIGN).v
 SDC = constraints/func_a.sdc
@@ -110,7 +111,8 @@ equiv-placed: build/place/$(DESIGN).odb
 	$(MAKE) equiv
 	$(MAKE) equiv-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
-ci: bench neighbour-switch-bad eco-bench eco-case eco-case-release eco-diff-bad flow-ci equiv-placed early
+ci: bench neighbour-switch-bad eco-case eco-case-release eco-diff-bad metal-bench metal-case metal-case-release \
+  flow-ci equiv-placed early
 
 # model checking, from its own include
 model: model/model.mk
@@ -135,7 +137,7 @@ RUN ?=
 # reads, sources or names a file stops the hand-off.
 HANDOFF_OUTSIDE = ^[^\#]*((^|[[:space:];[])(source|read_[a-z_]+|file|open|exec|glob)[[:space:]]|(^|[[:space:]{"])(/|\.\./)[^[:space:]}]|constraints/|::env|info script)
 
-handoff: gds views view-compare insertion
+handoff: final gds views view-compare insertion
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	cp build/final/$(DESIGN).gds build/final/$(DESIGN).v build/final/$(DESIGN).spef build/handoff/
@@ -155,18 +157,21 @@ handoff: gds views view-compare insertion
 	ls -l build/handoff
 
 # Every stage from an empty build folder, the whole sign-off run, and the
-# project's own checks of what sign-off does not measure, for release 1.0 and
-# then for the ECO of release 1.1 on its routed layout.
+# project's own checks of what sign-off does not measure, for release 1.0,
+# then for the ECO of release 1.1 on its routed layout, and then for the metal
+# fix of release 1.2 on 1.1's.
 OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad checks checks-bad scan-enable \
   clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad neighbour-switch-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 
 signoff:
-	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff build/eco
+	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff build/eco \
+	  build/metal
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 	$(MAKE) $(OWN_CHECKS) $(FINAL_CHECK_FILES)
 	$(MAKE) eco-signoff
+	$(MAKE) metal-signoff
 
 clean-layout:
 	rm -rf build/floorplan build/place

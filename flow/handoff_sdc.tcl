@@ -25,3 +25,26 @@ set first [lsearch -not -regexp $lines {^#}]
 set channel [open $file w]
 puts -nonewline $channel [join [linsert $lines $first "set_units -time ps -capacitance fF"] \n]
 close $channel
+
+# Spare cells carry no logic, so a top-level optimization would sweep them
+# away. Each spare left is kept by name.
+if {[info exists ::env(HANDOFF_SPARES)]} {
+  set listing [open $::env(HANDOFF_SPARES)]
+  set spares {}
+  foreach line [split [read $listing] \n] {
+    if {[llength $line] && ![string match #* $line]} {
+      set cell [lindex $line 1]
+      if {[[ord::get_db_block] findInst $cell] eq "NULL"} {
+        error "spare $cell is not in the layout"
+      }
+      lappend spares $cell
+    }
+  }
+  close $listing
+  set channel [open $file a]
+  puts $channel "\n# spare cells left for metal fixes"
+  foreach cell $spares {
+    puts $channel "set_dont_touch \[get_cells $cell\]"
+  }
+  close $channel
+}

@@ -62,8 +62,9 @@ The same stage added 576 spare cells and 36 tie cells (picture below).
 
 .. code-block:: text
 
-   [eqcheck] diagnosis: points that differ ... (1): u_alarm.set_underflow$_SDFF_PP0_:data
    PASS the ECO netlist differs from the release's at exactly 1 changed registers; 36 spare flops have no partner
+
+The equivalence step behind it found one differing point, the data input of ``u_alarm.set_underflow$_SDFF_PP0_``, and the 36 spare flops without a partner (the step's own lines are quoted in the tools notes, section Equivalence).
 
 Timing
 ------

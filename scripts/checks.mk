@@ -83,9 +83,11 @@ scan-enable: build/final/scan_enable.rpt
 # windows, drawn by its seed; each seed here is another draw on the same
 # layout, run as a drc-only sign-off run in a folder of its own. drc-windows
 # then counts the distinct windows that the whole run and these draws checked
-# together, with each draw's markers.
-DRC_CONFIG ?= signoff/$(DESIGN)_eco.toml
-DRC_RUN ?= build/signoff/$(DESIGN)-1v1
+# together, with each draw's markers, and sorts the windows that none checked
+# into those wholly over a macro and the rest.
+DRC_CONFIG ?= signoff/$(DESIGN)_metal.toml
+DRC_RUN ?= build/signoff/$(DESIGN)-1v2
+DRC_DEF ?= build/metal/layout/$(DESIGN).def
 DRC_SEEDS ?= 2 3 4 5 6 7
 DRC_JOBS ?= 8
 DRC_SEED_RUNS = $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
@@ -101,11 +103,11 @@ drc-seeds:
 
 drc-windows:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/drc_windows.py $(DRC_RUN) $(DRC_SEED_RUNS) > $(CHECKS_DIR)/drc_windows.txt; \
+	python3 scripts/drc_windows.py --def $(DRC_DEF) $(ECO_LEFS) $(DRC_RUN) $(DRC_SEED_RUNS) > $(CHECKS_DIR)/drc_windows.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/drc_windows.txt; exit $$status
 
 # the same count on a copy of the whole run with one window clip taken out,
-# and on one with a clip given twice
+# on one with a clip given twice, and the sorting on a layout without macros
 drc-windows-bad:
 	rm -rf $(CHECKS_DIR)/drc_windows_bad
 	mkdir -p $(CHECKS_DIR)/drc_windows_bad/missing/drc $(CHECKS_DIR)/drc_windows_bad/twice/drc
@@ -123,4 +125,10 @@ drc-windows-bad:
 	done
 	@grep -q "window clips, the report says" $(CHECKS_DIR)/drc_windows_bad/missing.log || { echo "the missing case failed for another reason"; exit 1; }
 	@grep -q "is placed twice" $(CHECKS_DIR)/drc_windows_bad/twice.log || { echo "the twice case failed for another reason"; exit 1; }
-	@echo "drc_windows.py failed on a missing and on a doubled window clip, as it must"
+	@if python3 scripts/drc_windows.py --def tests/cases/drc_no_macro.def $(ECO_LEFS) $(DRC_RUN) \
+	  > $(CHECKS_DIR)/drc_windows_bad/no_macro.log 2>&1; then \
+	  cat $(CHECKS_DIR)/drc_windows_bad/no_macro.log; echo "drc_windows.py sorted windows of a layout without macros"; exit 1; \
+	fi
+	@grep -q "places no macro" $(CHECKS_DIR)/drc_windows_bad/no_macro.log || { \
+	  cat $(CHECKS_DIR)/drc_windows_bad/no_macro.log; echo "the no-macro case failed for another reason"; exit 1; }
+	@echo "drc_windows.py failed on a missing and on a doubled window clip, and on a layout without macros, as it must"

@@ -6,10 +6,13 @@ clips of each run (drc/windowN.gds) and places each on the window grid by the bo
 of its via shapes, then prints each run's windows and markers and how
 many distinct windows the runs covered together.
 
-usage: drc_windows.py OUT_DIR [OUT_DIR ...]
+usage: drc_windows.py [--def DEF LEF...] OUT_DIR [OUT_DIR ...]
 
 Each OUT_DIR is a sign-off run's folder (its report.json and drc/). Anything it
-cannot read or place is an error, and the exit code is 1.
+cannot read or place is an error, and the exit code is 1. With --def, the
+windows that no run checked are sorted into those wholly over a macro of the
+DEF (sizes from the LEF files) and those that reach standard cells or routing
+outside the macros.
 """
 
 import glob
@@ -122,12 +125,80 @@ def read_run(folder):
         "total": total,
         "violations": figures["drc_violations"]["value"],
         "stock": figures["drc_stock_markers"]["value"],
+        "grid": (columns, rows, box.width(), box.height()),
     }
 
 
-def main(folders):
+def macro_region(def_path, lef_paths):
+    """Boxes of the DEF's macros (masters with a CLASS BLOCK in the LEF files)
+    and the die's lower left corner, in um."""
+    sizes = {}
+    for path in lef_paths:
+        master = block = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master, block = words[1], False
+            elif words[:2] == ["CLASS", "BLOCK"]:
+                block = True
+            elif len(words) >= 4 and words[0] == "SIZE" and block:
+                sizes[master] = (float(words[1]), float(words[3]))
+    if not sizes:
+        raise WindowError("no block macro in the LEF files")
+    text = open(def_path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise WindowError("%s has no units or die area" % def_path)
+    scale = float(units.group(1))
+    boxes = []
+    for name, master, x, y, orient in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+            text, flags=re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append(kdb.DBox(int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height))
+    if not boxes:
+        raise WindowError("%s places no macro" % def_path)
+    return boxes, (int(die.group(1)) / scale, int(die.group(2)) / scale)
+
+
+def sort_unchecked(union, columns, rows, width, height, boxes, origin):
+    """Windows no run checked, wholly over macros or not."""
+    dbu = 0.001
+    macros = kdb.Region()
+    for box in boxes:
+        macros.insert(box.to_itype(dbu))
+    macros.merge()
+    over, outside = [], []
+    for column in range(columns):
+        for row in range(rows):
+            if (column, row) in union:
+                continue
+            x = origin[0] + (column + 0.5) * width / columns
+            y = origin[1] + (row + 0.5) * height / rows
+            window = kdb.Region(kdb.DBox(x - WINDOW_UM / 2, y - WINDOW_UM / 2,
+                                         x + WINDOW_UM / 2, y + WINDOW_UM / 2).to_itype(dbu))
+            (over if (window - macros).is_empty() else outside).append((column, row))
+    return over, outside
+
+
+def main(arguments):
+    layout_files = None
+    if arguments[:1] == ["--def"]:
+        split = next((index for index, value in enumerate(arguments) if index > 1
+                      and not value.endswith(".lef")), len(arguments))
+        layout_files = arguments[1:split]
+        arguments = arguments[split:]
+        if len(layout_files) < 2:
+            print("--def needs a DEF and LEF files", file=sys.stderr)
+            return 2
+    folders = arguments
     if not folders:
-        print(__doc__.strip().splitlines()[-4], file=sys.stderr)
+        print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
     union = set()
     total = None
@@ -149,6 +220,20 @@ def main(folders):
                                                len(run["windows"]), len(new), run["violations"], run["stock"]))
         failed = failed or run["status"] != "pass" or run["violations"] != 0
     print("distinct windows checked: %d of %d (%.1f %%)" % (len(union), total, 100.0 * len(union) / total))
+    if layout_files:
+        try:
+            boxes, origin = macro_region(layout_files[0], layout_files[1:])
+            columns, rows, width, height = run["grid"]
+            over, outside = sort_unchecked(union, columns, rows, width, height, boxes, origin)
+        except (OSError, ValueError, WindowError) as error:
+            print("ERROR %s: %s" % (layout_files[0], error))
+            return 1
+        if len(over) + len(outside) != total - len(union):
+            print("ERROR the unchecked windows do not add up")
+            return 1
+        print("windows never checked: %d, wholly over a macro %d, with cells or routing outside the macros %d"
+              % (total - len(union), len(over), len(outside)))
+        print("never checked outside the macros: " + " ".join("(%d,%d)" % window for window in outside))
     if failed:
         print("FAIL a run's drc check did not pass")
         return 1

@@ -1,11 +1,13 @@
 """Spare cells of a routed DEF: count, mix, ties and open outputs.
 
-usage: spare_check.py DEF SETTINGS.tcl LEF...
+usage: spare_check.py DEF SETTINGS.tcl LEF... [--used USED.txt]
 
 Spare instances are named spare_CLUSTER_INDEX_CELL, and the tie cell of a
 cluster spare_CLUSTER_tie. Every cluster must hold the mix of the settings,
 every spare input must be on its own cluster's tie net, no spare output may
 be connected, and the spares must come to 0.8 to 1.5 % of the placed cells.
+A spare that a metal fix used (first word of each line of USED) must instead
+drive a net and have no input left on the tie net.
 """
 
 import collections
@@ -68,6 +70,15 @@ def read_def(path):
 
 
 def main():
+    arguments = sys.argv[1:]
+    used = set()
+    if "--used" in arguments:
+        at = arguments.index("--used")
+        used = {line.split()[0] for line in open(arguments[at + 1]) if line.strip()}
+        if not used:
+            sys.exit("FAIL the list of used spares is empty")
+        del arguments[at:at + 2]
+    sys.argv[1:] = arguments
     def_path, settings_path = sys.argv[1:3]
     values, mix = settings(settings_path)
     flavor = values["spare_flavor"]
@@ -107,7 +118,17 @@ def main():
     for net, pins in nets.items():
         for instance, pin in pins:
             on_net[(instance, pin)] = net
+    for name in sorted(used - set(spares)):
+        faults.append(f"used spare {name} is not a spare of the layout")
     for name, (cluster, master) in sorted(spares.items()):
+        if name in used:
+            pins = [(pin, net) for (instance, pin), net in on_net.items() if instance == name]
+            if not any(pin in output_pins[master] for pin, _ in pins):
+                faults.append(f"used spare {name} drives no net")
+            for pin, net in pins:
+                if net == f"spare_{cluster:02d}_low":
+                    faults.append(f"used spare {name}/{pin} is still on its tie net")
+            continue
         for (instance, pin), net in on_net.items():
             if instance != name:
                 continue
@@ -126,7 +147,7 @@ def main():
                  if not master.startswith(("FILLER", "DECAP", "TAPCELL")) and not master.startswith("fake"))
     share = 100.0 * (len(spares) + len(ties)) / placed
     print(f"spare cells {len(spares)} and {len(ties)} tie cells in {len(clusters)} clusters, "
-          f"{share:.2f} % of {placed} placed cells")
+          f"{share:.2f} % of {placed} placed cells, {len(used)} used")
     if not SHARE_PCT[0] <= share <= SHARE_PCT[1]:
         faults.append(f"spares are {share:.2f} % of the placed cells")
     for fault in faults[:20]:
