@@ -169,3 +169,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - both releases repeat r14 and r16; DRC draws and views of release 1.1 recorded
+   * - r18_metal_fix
+     - release 1.2 as a metal-only fix on release 1.1's routed layout, whole sign-off run of ``eutin_es-1v2``, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - one spare NAND2 serves the new ``irq`` term; only V1, M2, V2 and M3 change

@@ -1,10 +1,12 @@
 """Which metal and via masks differ between two layouts.
 
-usage: mask_diff.py START.gds FINAL.gds
+usage: mask_diff.py START.gds FINAL.gds [MASK ...]
 
 Each mask of the kit's GDS map (drawn layers only, datatype 0) is compared by
 an XOR of the two layouts, whole hierarchy. A mask that has shapes in neither
-layout is reported as empty. Anything unreadable is an error (exit 1).
+layout is reported as empty. Given masks, the layouts may differ on those
+alone, and a change on any other fails. Anything unreadable is an error
+(exit 1).
 """
 
 import sys
@@ -33,8 +35,12 @@ def region(layout, top, number, store):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
+    allowed = sys.argv[3:]
+    unknown = [name for name in allowed if name not in dict(MASKS)]
+    if unknown:
+        raise RuntimeError("unknown masks " + " ".join(unknown))
     start_layout, start_top = load(sys.argv[1])
     final_layout, final_top = load(sys.argv[2])
     if start_layout.dbu != final_layout.dbu:
@@ -56,6 +62,12 @@ def main():
             changed.append(name)
     print("changed masks: " + (" ".join(changed) if changed else "none"))
     print("unchanged masks: " + " ".join(name for name, _ in MASKS if name not in changed))
+    if allowed:
+        beyond = [name for name in changed if name not in allowed]
+        if beyond:
+            print("FAIL masks changed beyond " + " ".join(allowed) + ": " + " ".join(beyond))
+            sys.exit(1)
+        print("PASS only " + " ".join(allowed) + " may change")
 
 
 if __name__ == "__main__":

@@ -11,25 +11,32 @@ The specification is in `doc/specification.rst`, everything seen at the ports an
 
 **Release 1.0, signed off.** Release 1.0 is commit 0bca280. Rebuilt from a clean checkout by `make signoff`, its whole sign-off run gave SIGNOFF PASS in func_a, func_b and shift at SS and FF, `signoff run --release` on the same build gave SIGNOFF PASS with nothing open, and every own script passed (runs/r15_release.rst). The build repeated the layout of commit 7cb8a62 exactly, so the figures below, recorded from that layout as run r14_signoff, are the release's.
 
-**Release 1.1, an ECO on release 1.0.** An empty read of a tributary that is not enabled no longer sets its underflow alarm, so deprovisioning raises neither `ALARM` nor `irq`, and the block now carries 612 spare cells.
-Release 1.1 was made as a scripted ECO on the routed layout of release 1.0 (`make eco`, specification section Release 1.1), whose RTL and scripts stay as they were; the RTL and bench changes are patches in `eco/`.
-Its own sign-off configuration, `signoff/eutin_es_eco.toml`, with the same limits, a frozen table on release 1.0's DEF and goals that keep its cells and margins, gave SIGNOFF PASS (runs/r16_eco.rst).
-Both releases were rebuilt together from a clean checkout of commit 1ed0053 by `make signoff`: both whole sign-off runs gave SIGNOFF PASS with the same figures, and `signoff run signoff/eutin_es_eco.toml --release` on that build gave SIGNOFF PASS with nothing open (runs/r17_release.rst).
+**Release 1.2, a metal-only fix on release 1.1.** `irq` is now `IRQ_EN` and (`ALARM` or `ABORTED`), so a command that `es_rst_n` cuts off raises `irq` (interface, section Registers; the rule of releases 1.0 and 1.1 was `IRQ_EN` and `ALARM`).
+Release 1.2 was made in metal alone on the routed layout of release 1.1, whose sources and scripts stay as they were (`make metal`, specification section Release 1.2); the RTL and bench changes are patches in `eco/1v2/`.
+The spare `spare_10_05_nand2x1` of cluster 10 now serves as the OR of `ALARM` and `aborted`: it is fed from the two flops' inverted outputs and drives the `ALARM` input of the `AND3x1` ahead of the `irq` register.
+Only the masks V1, M2, V2 and M3 changed: V1 for the cuts onto the spare's and the gate's pins, M2 and M3 for the new and the cut branches, and V2 for the turns between them; M1's drawn shapes are unchanged, because the new vias' M1 enclosures lie inside the cells' pins.
+Its own sign-off configuration, `signoff/eutin_es_metal.toml`, with a frozen table on release 1.1's DEF that keeps the base layers, clock tree, pins, outline and every mask from V3 up, goals of no added, removed, moved or resized cell and release 1.1's margins, and sixteen planted mutants, gave SIGNOFF PASS (runs/r18_metal_fix.rst).
 
-| release 1.1 target | limit | measured | run, commit |
+| release 1.2 target | limit | measured | run, commit |
 |---|---|---|---|
-| deprovisioning case (bench) | fails on the 1.0 RTL, passes on 1.1 | irq rises at the first deprovisioning on 1.0; `BENCH PASS` on 1.1 | make eco-case-release, eco-case, r16, ac145d6 |
-| cells of release 1.0 moved, removed, resized | 0 | 0, 0, 0 (623 added: 11 patch, 612 spare and tie) | r16_eco, ac145d6 |
-| placement, clock tree, pins, outline kept | no change | no change (the 36 spare flops listed as added sinks) | r16_eco, ac145d6 |
-| nets rerouted | only around the change | 106 | r16_eco, ac145d6 |
-| netlist differs from release 1.0 (own script) | only at the changed register | only at `u_alarm.set_underflow`, spare flops aside | make eco-diff, r16, ac145d6 |
-| setup and hold slack | release 1.0's margins kept (goals 38 ps, 7.5 ps) | +38.2 ps (func_a, SS), +7.5 ps (FF) | r16_eco, ac145d6 |
-| ECO stage's own timing, one corner a session | beside sign-off | setup +24.4 ps at SS, hold +7.8 ps at FF | make eco-timing, r16, ac145d6 |
-| spare cells (own script) | about 1 %, spread, dense areas included | 612 in 36 clusters, 1.04 % of 58,712 placed cells | make spare-check, r16, ac145d6 |
-| coverage, mutants on the 1.1 RTL | 90 %; 85 % and 70 % | 99.4 / 99.2 %; 93.3 % and 100 % | r16_eco, ac145d6 |
-| views against flat timing (own script) | as release 1.0 | each figure within 0.1 ps of release 1.0's; fast view's clock-to-output 301.4 ps against 494.0 ps slow | make eco-view-compare, r17, ef7a4d1 |
-| DRC | no marker in a judged rule | 0 in the default draw of 85 windows and in each of 6 further draws (seeds 2 to 7), 247 distinct windows of 425 | r16_eco; make drc-seeds, r17, 04cdbd5 |
-| IR drop, insertion, skew, scan shift, reset | as release 1.0 | 1.63 / 1.85 %; 222.3 to 240.3 ps; 16.7 ps; 8 chains; no X | r16_eco and make eco-layout-checks, ac145d6 |
+| aborted-command case (bench) | fails on the 1.1 RTL, passes on 1.2 | `ERROR irq 0 with IRQ_EN set while ABORTED is set` on 1.1; `BENCH PASS` on 1.2 | make metal-case-release, metal-case, r18, 8faa322 |
+| mutants of 1.1's and 1.2's new terms, planted by the sign-off command | each caught | 16 of 16 caught by the bench | r18_metal_fix, 8faa322 |
+| cells added, removed, moved, resized (frozen) | 0 | 0, 0, 0, 0 | r18_metal_fix, 8faa322 |
+| base layers, clock tree, pins, outline (frozen) | no change | no change | r18_metal_fix, 8faa322 |
+| masks V3, M4 and every one above (frozen `layers`) | no change | no change | r18_metal_fix, 8faa322 |
+| masks that differ from release 1.1 (own script, GDS XOR) | only those the fix needs | V1, M2, V2, M3 | make metal-masks, r18, 8faa322 |
+| nets rerouted | only the changed nets | 5 | r18_metal_fix, 8faa322 |
+| netlist differs from release 1.1 (own script) | only at the `irq` register | only at `u_regs.irq` | make metal-diff, r18, 8faa322 |
+| setup and hold slack | release 1.1's margins kept (goals 38 ps, 7.5 ps) | +38.2 ps (func_a, SS), +7.5 ps (FF) | r18_metal_fix, 8faa322 |
+| new path through the spare, one corner a session | beside sign-off | setup +9,782.3 ps at SS, hold +39.5 ps at FF (pclk, 10 ns) | make metal-timing, r18, 8faa322 |
+| spare cells left (own script) | listed in the hand-off and kept there | 575 of 576 in the spare file, each kept by `set_dont_touch` in the hand-off constraints | make metal-spare-check, metal-handoff, r18, 8faa322 |
+| coverage, mutants on the 1.2 RTL | 90 %; 85 % and 70 % | 99.4 / 99.2 %; 93.3 % and 100 % | r18_metal_fix, 8faa322 |
+| views against flat timing (own script) | as release 1.1 | fast view's clock-to-output 301.4 ps against 494.0 ps slow, release 1.1's figures | make metal-view-compare, r18, 8faa322 |
+| IR drop, insertion, skew, scan shift, reset | as release 1.1 | 1.85 % worst rail; 222.3 to 240.3 ps; 16.7 ps; 8 chains; no X | r18_metal_fix and make metal-layout-checks, 8faa322 |
+| DRC | no marker in a judged rule | 0 in the default draw of 85 windows | r18_metal_fix, 8faa322 |
+
+Release 1.1 made deprovisioning raise neither `ALARM` nor `irq` and added 612 spare and tie cells, as an ECO on the routed layout of release 1.0 (specification section Release 1.1, runs/r16_eco.rst and runs/r17_release.rst, which give its figures).
+It was rebuilt from committed files for release 1.2, and the fix's sign-off figures equal its own.
 
 ## Targets and results
 
@@ -64,17 +71,18 @@ The own scripts were run on the routed layout of 7cb8a62 as run r14: `make hando
 
 ## Status
 
-Release 1.1 is signed off on its ECO layout: SIGNOFF PASS from the whole run of `signoff/eutin_es_eco.toml` and every own ECO check passing (runs/r16_eco.rst), and again from a clean rebuild with the release bars (runs/r17_release.rst).
-Release 1.0 (commit 0bca280) is signed off: SIGNOFF PASS from the whole run and from the release bars on a clean rebuild, every own script passing, and nothing in `signoff/pending` (runs/r15_release.rst). The figures come from the same layout, run r14_signoff at commit 7cb8a62.
+Release 1.2 is signed off on its metal fix: SIGNOFF PASS from the whole run of `signoff/eutin_es_metal.toml` with sixteen planted mutants caught, and every own check of the fix passing (runs/r18_metal_fix.rst).
+Release 1.1 is signed off on its ECO layout (runs/r16_eco.rst, runs/r17_release.rst), and release 1.0 (commit 0bca280) on its own layout (runs/r15_release.rst); the figures of the table below come from run r14_signoff at commit 7cb8a62.
 
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
 
-`signoff/pending` holds no row, because no check of the sign-off command fails on either release; the open items below are not failing checks.
+`signoff/pending` holds no row, because no check of the sign-off command fails on any release; the open items below are not failing checks.
 Two mutants of the first draw and two of the second survive because no port shows them; the reasoning is in runs/r04_forwarding.rst and runs/r13_neighbour_switch.rst, and the mutant bars pass.
 Thin margins: hold is +7.5 ps at FF, and the VSS drop is 1.85 % of 2 %, which holds only with the bump pattern given in doc/integration.rst.
 The DRC deck has checked only the windows that its draws reached (DRC row); the rest of the die is unchecked.
 Figures through the SRAMs are estimates, because their timing views are typical only.
-Release 1.1's spare cells were not tried for a metal-only change, and their do-not-touch mark lives only in the database, not in the netlist and DEF handed on (runs/r16_eco.rst).
+Release 1.2 used one spare; the other 575 were not tried for any fix, and their do-not-touch mark in the hand-off constraints was not read into a top-level optimization.
+The sign-off command counts a via onto a cell pin as M1 wiring, so release 1.2's frozen table cannot hold M1; the own GDS comparison shows M1 unchanged.
 
 ## Using it
 
@@ -82,11 +90,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, the same for release 1.1's patched RTL and bench with its deprovisioning case on both RTLs and the failing case of the ECO netlist comparison, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, release 1.1's deprovisioning case on both RTLs and the failing case of the ECO netlist comparison, the same sign-off checks on release 1.2's patched RTL and bench with its aborted-command case on both RTLs, then synthesis, floorplan and placement with the floorplan check (and its failing case), equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
 
-Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures, in `build/handoff/`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), `make eco` (release 1.1 on the routed layout of release 1.0, with its timing), `make eco-handoff` (the views of release 1.1 with the spare listing, in `build/eco/handoff/`), `make eco-view-compare` (those views against flat timing), `make drc-seeds` and `make drc-windows` (further DRC draws on the layout of release 1.1 and the windows they checked; `make drc-windows-bad` is its failing case), `make eco-checks` and `make eco-checks-bad`, and `make signoff`, which rebuilds everything from an empty build folder, runs the sign-off command and the project's own checks for release 1.0, then builds the ECO of release 1.1 and does the same for it.
+Each release builds from the same checkout: `make handoff` builds release 1.0 and its hand-off in `build/handoff/`, `make eco-layout` and `make eco-handoff` release 1.1 on top of it in `build/eco/`, and `make metal-layout` and `make metal-handoff` release 1.2 on top of that in `build/metal/`.
+`make signoff` rebuilds all three from an empty build folder, runs the sign-off command and the project's own checks for each, and with `METAL_SIGNOFF_FLAGS=--release` applies the release bars to release 1.2's run.
 
-Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, Python 3, Tcl (tclsh), GNU patch (the ECO's patches), the model checker rumur (Debian package `rumur`; `make model`, which `make signoff` runs after the sign-off run, stops without it), and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
+Other targets: `make place`, `make gds`, `make insertion`, `make handoff` (GDS, LEF, a Liberty model for each of func_a, func_b and shift at the slow, typical and fast corners with their comparison against flat timing, scan-inserted netlist with its chain order, SPEF, the three modes' constraints and the insertion figures), `make final` (the final stage and hold at the fast corner in a session of its own, `build/final/eutin_es.fast.rpt`), `make checks` (scan shift, four-state reset, Vt share), `make scan-enable`, `make clock-switch`, `make clock-switch-timed`, `make model` (needs the Debian package rumur), `make picture` and `make picture-final` (need ImageMagick), `make eco` (release 1.1 with its timing), `make eco-view-compare`, `make eco-checks` and `make eco-checks-bad`, `make metal` (release 1.2 with its timing), `make metal-checks` (timing, netlist comparison, masks, spares, scan, reset and insertion on the fix, with the failing cases of the mask and spare checks), `make metal-view-compare` (release 1.2's views against flat timing), `make metal-picture`, and `make drc-seeds` and `make drc-windows` (further DRC draws on release 1.2's layout, the windows they checked and the sorting of those never checked; `make drc-windows-bad` is its failing case).
+
+Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, Python 3, Tcl (tclsh), GNU patch (the ECOs' patches), the model checker rumur (Debian package `rumur`; `make model`, which `make signoff` runs after the sign-off run, stops without it), and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
 ImageMagick is needed only for the pictures.
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
 `build/` holds every generated file and is not committed.
