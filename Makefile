@@ -19,7 +19,7 @@ export NETLIST SDC
 OPENROAD = openroad
 SIGNOFF = signoff
 
-.PHONY: signoff-release-run signoff-eco-run signoff-release-checks synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad bench equiv-placed \
+.PHONY: synth floorplan pdn place picture early flow-ci check-floorplan check-floorplan-bad bench equiv-placed \
   model cts route gds ci handoff signoff picture-final clean-layout FORCE
 
 # stage inputs
@@ -164,25 +164,17 @@ OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad c
   clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad neighbour-switch-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 
-# The sign-off runs of releases 1.0 and 1.1 go side by side, as memory allows
-# two; release 1.2's runs beside the own checks of the first two.
+# The whole sign-off runs go one at a time: two side by side ran out of memory
+# on a 48 GB machine.
 signoff:
 	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff build/eco \
 	  build/metal
 	$(MAKE) handoff
 	$(MAKE) eco-layout metal-layout
-	$(MAKE) -j 2 --output-sync=target signoff-release-run signoff-eco-run
-	$(MAKE) -j 2 --output-sync=target signoff-release-checks metal-signoff
-
-signoff-release-run:
 	$(SIGNOFF) run signoff/$(DESIGN).toml
-
-signoff-eco-run:
-	$(SIGNOFF) run $(ECO_SIGNOFF)
-
-signoff-release-checks:
 	$(MAKE) $(OWN_CHECKS) $(FINAL_CHECK_FILES)
-	$(MAKE) eco-checks eco-checks-bad eco-case eco-case-release eco-view-compare
+	$(MAKE) eco-signoff
+	$(MAKE) metal-signoff
 
 clean-layout:
 	rm -rf build/floorplan build/place

@@ -133,16 +133,18 @@ def macro_region(def_path, lef_paths):
     """Boxes of the DEF's macros (masters with a CLASS BLOCK in the LEF files)
     and the die's lower left corner, in um."""
     sizes = {}
+    blocks = set()
     for path in lef_paths:
-        master = block = None
+        master = None
         for line in open(path):
             words = line.replace(";", " ").split()
             if len(words) >= 2 and words[0] == "MACRO":
-                master, block = words[1], False
-            elif words[:2] == ["CLASS", "BLOCK"]:
-                block = True
-            elif len(words) >= 4 and words[0] == "SIZE" and block:
+                master = words[1]
+            elif words[:2] == ["CLASS", "BLOCK"] and master:
+                blocks.add(master)
+            elif len(words) >= 4 and words[0] == "SIZE" and master:
                 sizes[master] = (float(words[1]), float(words[3]))
+    sizes = {master: size for master, size in sizes.items() if master in blocks}
     if not sizes:
         raise WindowError("no block macro in the LEF files")
     text = open(def_path).read()
