@@ -178,3 +178,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - one spare NAND2 serves the new ``irq`` term; only V1, M2, V2 and M3 change
+   * - r19_release
+     - clean rebuild of release commit 368de36, whole runs of ``eutin_es-1v1`` and of ``eutin_es-1v2`` with ``--release``, DRC draws on release 1.2, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - all three layouts rebuild byte for byte; release 1.0's whole run not repeated
