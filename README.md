@@ -25,7 +25,7 @@ Release 1.2 is commit 368de36. A clean checkout of it rebuilt all three layouts 
 | cells added, removed, moved, resized (frozen) | 0 | 0, 0, 0, 0 | r18_metal_fix, 8faa322 |
 | base layers, clock tree, pins, outline (frozen) | no change | no change | r18_metal_fix, 8faa322 |
 | masks V3, M4 and every one above (frozen `layers`) | no change | no change | r18_metal_fix, 8faa322 |
-| masks that differ from release 1.1 (own script, GDS XOR) | only those the fix needs | V1, M2, V2, M3 | make metal-masks, r18, 8faa322 |
+| masks that differ from release 1.1 (own script, GDS XOR) | only those the fix needs | V1, M2, V2, M3 | make metal-masks, r18, 368de36 |
 | nets rerouted | only the changed nets | 5 | r18_metal_fix, 8faa322 |
 | netlist differs from release 1.1 (own script) | only at the `irq` register | only at `u_regs.irq` | make metal-diff, r18, 8faa322 |
 | setup and hold slack | release 1.1's margins kept (goals 38 ps, 7.5 ps) | +38.2 ps (func_a, SS), +7.5 ps (FF) | r18_metal_fix, 8faa322 |
@@ -35,6 +35,8 @@ Release 1.2 is commit 368de36. A clean checkout of it rebuilt all three layouts 
 | views against flat timing (own script) | as release 1.1 | fast view's clock-to-output 301.4 ps against 494.0 ps slow, release 1.1's figures | make metal-view-compare, r18, 8faa322 |
 | IR drop, insertion, skew, scan shift, reset | as release 1.1 | 1.85 % worst rail; 222.3 to 240.3 ps; 16.7 ps; 8 chains; no X | r18_metal_fix and make metal-layout-checks, 8faa322 |
 | DRC | no marker in a judged rule | 0 in the default draw of 85 windows and in each of 5 further draws (seeds 2 to 6), 238 distinct windows of 425; of the 187 never checked, 44 lie wholly over a macro and 143 reach standard cells, routing or the core margin outside the macros | r18_metal_fix; make drc-seeds, drc-windows, r19, cf094ee |
+| clean rebuild with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS (31 checks), 16 of 16 faults caught; release 1.1's whole run also passes with its figures; release 1.0's whole run not repeated | r19_release, 368de36 |
+| flow's final report, hold at FF in a session of its own | labelled for what it is | +7.8 ps at FF (`eutin_es.fast.rpt`); the +30.4 ps of `eutin_es.slack.rpt` is the slow corner's | make final, r18, 56ef07d |
 
 Release 1.1 made deprovisioning raise neither `ALARM` nor `irq` and added 612 spare and tie cells, as an ECO on the routed layout of release 1.0 (specification section Release 1.1, runs/r16_eco.rst and runs/r17_release.rst, which give its figures).
 It was rebuilt from committed files for release 1.2, and the fix's sign-off figures equal its own.
