@@ -187,3 +187,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - all three layouts rebuild byte for byte; release 1.0's whole run not repeated
+   * - r20_release
+     - one ``make signoff METAL_SIGNOFF_FLAGS=--release`` on a clean clone of release commit 92a7382: whole runs of ``eutin_es``, ``eutin_es-1v1`` and ``eutin_es-1v2`` (release bars) with every own check, SIGNOFF PASS for each; DRC seed 7 on release 1.2
+     - +38.2
+     - 0
+     - +7.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - all three layouts rebuild byte for byte; 3 h 8 min, exit 0

@@ -16,7 +16,7 @@ Release 1.2 was made in metal alone on the routed layout of release 1.1, whose s
 The spare `spare_10_05_nand2x1` of cluster 10 now serves as the OR of `ALARM` and `aborted`: it is fed from the two flops' inverted outputs and drives the `ALARM` input of the `AND3x1` ahead of the `irq` register.
 Only the masks V1, M2, V2 and M3 changed: V1 for the cuts onto the spare's and the gate's pins, M2 and M3 for the new and the cut branches, and V2 for the turns between them; M1's drawn shapes are unchanged, because the new vias' M1 enclosures lie inside the cells' pins.
 Its own sign-off configuration, `signoff/eutin_es_metal.toml`, with a frozen table on release 1.1's DEF that keeps the base layers, clock tree, pins, outline and every mask from V3 up, goals of no added, removed, moved or resized cell and release 1.1's margins, and sixteen planted mutants, gave SIGNOFF PASS (runs/r18_metal_fix.rst).
-Release 1.2 is commit 368de36. A clean checkout of it rebuilt all three layouts byte for byte, and there release 1.1's whole run gave SIGNOFF PASS with its recorded figures and `signoff run signoff/eutin_es_metal.toml --release` gave SIGNOFF PASS with nothing open and all sixteen mutants caught (runs/r19_release.rst); release 1.0's whole run was not repeated there, because running it beside release 1.1's ran out of memory.
+Release 1.2 is commit 92a7382. One `make signoff METAL_SIGNOFF_FLAGS=--release` on a clean checkout of it rebuilt all three layouts byte for byte and gave SIGNOFF PASS for release 1.0's whole run (29 checks), release 1.1's (30 checks) and release 1.2's with the release bars (31 checks, nothing open, all sixteen mutants caught), each with the figures of the tables below, and every own check of each release passed (runs/r20_release.rst). The earlier clean rebuild of commit 368de36 is runs/r19_release.rst.
 
 | release 1.2 target | limit | measured | run, commit |
 |---|---|---|---|
@@ -34,8 +34,8 @@ Release 1.2 is commit 368de36. A clean checkout of it rebuilt all three layouts 
 | coverage, mutants on the 1.2 RTL | 90 %; 85 % and 70 % | 99.4 / 99.2 %; 93.3 % and 100 % | r18_metal_fix, 8faa322 |
 | views against flat timing (own script) | as release 1.1 | fast view's clock-to-output 301.4 ps against 494.0 ps slow, release 1.1's figures | make metal-view-compare, r18, 8faa322 |
 | IR drop, insertion, skew, scan shift, reset | as release 1.1 | 1.85 % worst rail; 222.3 to 240.3 ps; 16.7 ps; 8 chains; no X | r18_metal_fix and make metal-layout-checks, 8faa322 |
-| DRC | no marker in a judged rule | 0 in the default draw of 85 windows and in each of 5 further draws (seeds 2 to 6), 238 distinct windows of 425; of the 187 never checked, 44 lie wholly over a macro and 143 reach standard cells, routing or the core margin outside the macros | r18_metal_fix; make drc-seeds, drc-windows, r19, cf094ee |
-| clean rebuild with the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS (31 checks), 16 of 16 faults caught; release 1.1's whole run also passes with its figures; release 1.0's whole run not repeated | r19_release, 368de36 |
+| DRC | no marker in a judged rule | 0 in the default draw of 85 windows and in each of 6 further draws (seeds 2 to 7, as on release 1.1), 247 distinct windows of 425; of the 178 never checked, 43 lie wholly over a macro and 135 reach standard cells, routing or the core margin outside the macros | r18_metal_fix; make drc-seeds, drc-windows, r19 and r20, cf094ee |
+| clean rebuild with the release bars | SIGNOFF PASS, nothing open | one `make signoff` from a clean checkout: SIGNOFF PASS (31 checks) with the release bars, 16 of 16 faults caught; releases 1.0 and 1.1's whole runs also pass with their figures | r20_release, 92a7382 |
 | flow's final report, hold at FF in a session of its own | labelled for what it is | +7.8 ps at FF (`eutin_es.fast.rpt`); the +30.4 ps of `eutin_es.slack.rpt` is the slow corner's | make final, r18, 56ef07d |
 
 Release 1.1 made deprovisioning raise neither `ALARM` nor `irq` and added 612 spare and tie cells, as an ECO on the routed layout of release 1.0 (specification section Release 1.1, runs/r16_eco.rst and runs/r17_release.rst, which give its figures).
@@ -74,7 +74,7 @@ The own scripts were run on the routed layout of 7cb8a62 as run r14: `make hando
 
 ## Status
 
-Release 1.2 (commit 368de36) is signed off on its metal fix: SIGNOFF PASS from the whole run of `signoff/eutin_es_metal.toml` with sixteen planted mutants caught, and every own check of the fix passing (runs/r18_metal_fix.rst), and again from a clean rebuild with the release bars (runs/r19_release.rst).
+Release 1.2 (commit 92a7382) is signed off on its metal fix: SIGNOFF PASS from the whole run of `signoff/eutin_es_metal.toml` with sixteen planted mutants caught, and every own check of the fix passing (runs/r18_metal_fix.rst), and again, with the release bars, from one `make signoff` on a clean checkout that also signed off releases 1.0 and 1.1 (runs/r20_release.rst).
 Release 1.1 is signed off on its ECO layout (runs/r16_eco.rst, runs/r17_release.rst), and release 1.0 (commit 0bca280) on its own layout (runs/r15_release.rst); the figures of the table below come from run r14_signoff at commit 7cb8a62.
 
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
@@ -82,10 +82,10 @@ Closed: the specification and interface, the protocol models (`make model`), the
 `signoff/pending` holds no row, because no check of the sign-off command fails on any release; the open items below are not failing checks.
 Two mutants of the first draw and two of the second survive because no port shows them; the reasoning is in runs/r04_forwarding.rst and runs/r13_neighbour_switch.rst, and the mutant bars pass.
 Thin margins: hold is +7.5 ps at FF, and the VSS drop is 1.85 % of 2 %, which holds only with the bump pattern given in doc/integration.rst.
-The DRC deck has checked only the windows that its draws reached (DRC rows); on release 1.2, 143 windows outside the macros and 44 over them were never checked. A draw picks the same windows on every release, so further seeds add ever fewer (85, 54, 35, 25, 21, 18 new windows for the first six), and seed 7 was not finished on release 1.2.
+The DRC deck has checked only the windows that its draws reached (DRC rows); on release 1.2, 135 windows outside the macros and 43 over them were never checked. A draw picks the same windows on every release, so further seeds add ever fewer (85, 54, 35, 25, 21, 18, 9 new windows for the first seven); seeds 8 to 13, which release 1.0 had, were not run on release 1.2.
 Figures through the SRAMs are estimates, because their timing views are typical only.
 Release 1.2 used one spare; the other 575 were not tried for any fix, and their do-not-touch mark in the hand-off constraints was not read into a top-level optimization.
-The sign-off command counts a via onto a cell pin as M1 wiring, so release 1.2's frozen table cannot hold M1; the own GDS comparison shows M1 unchanged.
+The sign-off command counts a via onto a cell pin as M1 wiring, so release 1.2's frozen table cannot hold M1; tried again with the command's version 1.6d (r20), M1 still reads three via changes, and the own GDS comparison shows the M1 mask unchanged.
 
 ## Using it
 
