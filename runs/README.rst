@@ -188,7 +188,7 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 38,457 (die)
      - all three layouts rebuild byte for byte; release 1.0's whole run not repeated
    * - r20_release
-     - one ``make signoff METAL_SIGNOFF_FLAGS=--release`` on a clean clone of release commit 92a7382: whole runs of ``eutin_es``, ``eutin_es-1v1`` and ``eutin_es-1v2`` (release bars) with every own check, SIGNOFF PASS for each; DRC seed 7 on release 1.2
+     - one ``make signoff METAL_SIGNOFF_FLAGS=--release`` on a clean clone of release commit 92a7382: whole runs of ``eutin_es``, ``eutin_es-1v1`` and ``eutin_es-1v2`` (release bars) with every own check, SIGNOFF PASS for each; DRC seeds 7 to 13 on release 1.2 (283 windows)
      - +38.2
      - 0
      - +7.5 (FF)

@@ -49,7 +49,7 @@ The lock check passes in this clone, because the clone sits beside the folder wh
 DRC draws on release 1.2
 ------------------------
 
-Seed 7, which r19 left unfinished, was run on the working build of the same layout (``make drc-seeds DRC_SEEDS=7``, then ``make drc-windows``), so release 1.2 now has the draws that release 1.1 had:
+Seed 7, which r19 left unfinished, and then seeds 8 to 13, which release 1.0 had (r17), were run on the working build of the same layout as drc-only runs of the sign-off command, each in its own folder (``make drc-seeds DRC_SEEDS=7``; seeds 8 to 13 with the same command in two loops side by side, after the clean run had ended), and ``make drc-windows DRC_SEEDS="2 3 4 5 6 7 8 9 10 11 12 13"`` counted them:
 
 .. code-block:: text
 
@@ -61,11 +61,18 @@ Seed 7, which r19 left unfinished, was run on the working build of the same layo
    drc_seed5                                pass         85     21           0         52214
    drc_seed6                                pass         85     18           0         53003
    drc_seed7                                pass         85      9           0         52432
-   distinct windows checked: 247 of 425 (58.1 %)
-   windows never checked: 178, wholly over a macro 43, with cells or routing outside the macros 135
+   drc_seed8                                pass         85      5           0         54217
+   drc_seed9                                pass         85     10           0         48775
+   drc_seed10                               pass         85      5           0         51279
+   drc_seed11                               pass         85      5           0         52512
+   drc_seed12                               pass         85      3           0         54433
+   drc_seed13                               pass         85      8           0         50357
+   distinct windows checked: 283 of 425 (66.6 %)
+   windows never checked: 142, wholly over a macro 37, with cells or routing outside the macros 105
 
-The draw took 17 minutes with eight workers.
-Seeds 8 to 13, which release 1.0 had (283 windows, r17), were not run on release 1.2.
+With seeds 2 to 7, as on release 1.1, the count was 247 windows, and of the 178 never checked 43 lay wholly over a macro and 135 reached cells or routing.
+Release 1.2 now has the draws of release 1.0 and reaches the same 283 windows.
+Each draw took 14 to 20 minutes with five to eight workers.
 
 The frozen table and M1
 -----------------------

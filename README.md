@@ -34,7 +34,7 @@ Release 1.2 is commit 92a7382. One `make signoff METAL_SIGNOFF_FLAGS=--release` 
 | coverage, mutants on the 1.2 RTL | 90 %; 85 % and 70 % | 99.4 / 99.2 %; 93.3 % and 100 % | r18_metal_fix, 8faa322 |
 | views against flat timing (own script) | as release 1.1 | fast view's clock-to-output 301.4 ps against 494.0 ps slow, release 1.1's figures | make metal-view-compare, r18, 8faa322 |
 | IR drop, insertion, skew, scan shift, reset | as release 1.1 | 1.85 % worst rail; 222.3 to 240.3 ps; 16.7 ps; 8 chains; no X | r18_metal_fix and make metal-layout-checks, 8faa322 |
-| DRC | no marker in a judged rule | 0 in the default draw of 85 windows and in each of 6 further draws (seeds 2 to 7, as on release 1.1), 247 distinct windows of 425; of the 178 never checked, 43 lie wholly over a macro and 135 reach standard cells, routing or the core margin outside the macros | r18_metal_fix; make drc-seeds, drc-windows, r19 and r20, cf094ee |
+| DRC | no marker in a judged rule | 0 in the default draw of 85 windows and in each of 12 further draws (seeds 2 to 13, as on release 1.0), 283 distinct windows of 425; of the 142 never checked, 37 lie wholly over a macro and 105 reach standard cells, routing or the core margin outside the macros | r18_metal_fix; make drc-seeds, drc-windows, r19 and r20, cf094ee |
 | clean rebuild with the release bars | SIGNOFF PASS, nothing open | one `make signoff` from a clean checkout: SIGNOFF PASS (31 checks) with the release bars, 16 of 16 faults caught; releases 1.0 and 1.1's whole runs also pass with their figures | r20_release, 92a7382 |
 | flow's final report, hold at FF in a session of its own | labelled for what it is | +7.8 ps at FF (`eutin_es.fast.rpt`); the +30.4 ps of `eutin_es.slack.rpt` is the slow corner's | make final, r18, 56ef07d |
 
@@ -82,7 +82,7 @@ Closed: the specification and interface, the protocol models (`make model`), the
 `signoff/pending` holds no row, because no check of the sign-off command fails on any release; the open items below are not failing checks.
 Two mutants of the first draw and two of the second survive because no port shows them; the reasoning is in runs/r04_forwarding.rst and runs/r13_neighbour_switch.rst, and the mutant bars pass.
 Thin margins: hold is +7.5 ps at FF, and the VSS drop is 1.85 % of 2 %, which holds only with the bump pattern given in doc/integration.rst.
-The DRC deck has checked only the windows that its draws reached (DRC rows); on release 1.2, 135 windows outside the macros and 43 over them were never checked. A draw picks the same windows on every release, so further seeds add ever fewer (85, 54, 35, 25, 21, 18, 9 new windows for the first seven); seeds 8 to 13, which release 1.0 had, were not run on release 1.2.
+The DRC deck has checked only the windows that its draws reached (DRC rows); on release 1.2, 105 windows outside the macros and 37 over them were never checked. A draw picks the same windows on every release, so further seeds add ever fewer (85, 54, 35, 25, 21, 18, 9 new windows for the first seven, and 3 to 10 for each of seeds 8 to 13).
 Figures through the SRAMs are estimates, because their timing views are typical only.
 Release 1.2 used one spare; the other 575 were not tried for any fix, and their do-not-touch mark in the hand-off constraints was not read into a top-level optimization.
 The sign-off command counts a via onto a cell pin as M1 wiring, so release 1.2's frozen table cannot hold M1; tried again with the command's version 1.6d (r20), M1 still reads three via changes, and the own GDS comparison shows the M1 mask unchanged.
