@@ -44,7 +44,7 @@ Results
      - ``make metal-checks metal-case metal-case-release metal-view-compare``
      - as in r18 and r19: the netlists differ only at ``u_regs.irq``; only V1, M2, V2 and M3 change, and the failing case (M4 changed) fails; the spare check passes and its failing case fails; 8 chains shift, no X after reset; insertion 222.3 to 240.3 ps, skew 16.7 ps; the case fails on the 1.1 RTL (``ERROR irq 0 with IRQ_EN set while ABORTED is set``) and passes on 1.2; the path through the spare +9,782.3 ps at SS and +39.5 ps at FF, one corner a session; the views as in r18 (fast clock-to-output 301.4 ps against 494.0 ps slow)
 
-The lock check passes in this clone, because the clone sits beside the folder whose lock it compares; in r19 it was not applicable.
+The lock check ran and passed in this clone; in r19 it was not applicable.
 
 DRC draws on release 1.2
 ------------------------
