@@ -79,7 +79,7 @@ Release 1.1 is signed off on its ECO layout (runs/r16_eco.rst, runs/r17_release.
 
 Closed: the specification and interface, the protocol models (`make model`), the full-size RTL (frozen, `WQ_DEPTH` = 4) with its testbench (twelve runs, among them neighbour clock muxes and test mode), coverage and mutants, the constraints of the three modes (scan_en timed in shift), synthesis, floorplan, power grid, scan insertion and the scan-enable tree, clock tree, routing, GDS, and the hand-off views (`make handoff`: a timing model for each mode and corner, the scan chain order, stand-alone constraints), and both results of the requirements: the clock-switch simulation, with SDF delays too, and the insertion figures from the routed, extracted database.
 
-`signoff/pending` holds no row, because no check of the sign-off command fails on any release; the open items below are not failing checks.
+`signoff/pending` holds no row under a check of the sign-off command, because none fails on any release; its project rows list the open items below with their figures, and the M1 row starts with 'tool:' because the frozen check cannot hold that mask for this fix.
 Two mutants of the first draw and two of the second survive because no port shows them; the reasoning is in runs/r04_forwarding.rst and runs/r13_neighbour_switch.rst, and the mutant bars pass.
 Thin margins: hold is +7.5 ps at FF, and the VSS drop is 1.85 % of 2 %, which holds only with the bump pattern given in doc/integration.rst.
 The DRC deck has checked only the windows that its draws reached (DRC rows); on release 1.2, 105 windows outside the macros and 37 over them were never checked. A draw picks the same windows on every release, so further seeds add ever fewer (85, 54, 35, 25, 21, 18, 9 new windows for the first seven, and 3 to 10 for each of seeds 8 to 13).
