@@ -392,6 +392,7 @@ module eutin_es
     .drop_overflow(drop_overflow),
     .drop_queue_full(drop_queue_full),
     .read_trib(r_stage_trib),
+    .read_enable(r_enable),
     .underflow(underflow),
     .cmd_op(cmd_op),
     .cmd_trib(cmd_trib),

@@ -450,19 +450,29 @@ package es_ref_pkg;
         return response;
       settle_returns(trib, clock_edge);
       if (beat_seq[trib].size() == 0) begin
+        bit on = enabled[trib];
+        bit either = 0;
         response.kind = RESP_UNDERFLOW;
         count(COUNT_UNDERFLOW);
-        set_alarm(trib, 0);
+        if (setting_pending(trib)) begin
+          bit after_on;
+          int after_limit;
+          setting_after(trib, after_on, after_limit);
+          either = after_on != on;
+        end
+
+        // the alarm is raised for an enabled tributary only, and left open while its ENABLE or DISABLE is in flight
+        if (either) begin
+          if (!underflow[trib])
+            underflow_open[trib] = 1;
+        end else if (on) begin
+          set_alarm(trib, 0);
+        end
+
         if (page_fill[trib].size() != 0) begin
-          bit on = enabled[trib];
-          if (setting_pending(trib)) begin
-            bit after_on;
-            int after_limit;
-            setting_after(trib, after_on, after_limit);
-            if (after_on != on) begin
-              response.ambiguous = 1;
-              last_note = $sformatf("empty read of tributary %0d during its command, page return depends on the order", trib);
-            end
+          if (either) begin
+            response.ambiguous = 1;
+            last_note = $sformatf("empty read of tributary %0d during its command, page return depends on the order", trib);
           end
           if (!on) begin
             page_fill[trib] = {};

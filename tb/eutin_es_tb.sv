@@ -256,6 +256,7 @@ module eutin_es_tb;
   bit cut_seen = 0;
   int max_latency = 0;
   longint responses = 0;
+  int underflows_seen[TRIBS];
 
   longint window_first[$];
   longint window_last[$];
@@ -353,6 +354,8 @@ module eutin_es_tb;
       head = expected.pop_front();
       latency = int'(edge_count - head.clock_edge);
       responses++;
+      if (rd_underflow === 1'b1)
+        underflows_seen[rd_trib]++;
       if (latency > max_latency)
         max_latency = latency;
       if (latency != READ_LATENCY)
@@ -810,7 +813,9 @@ module eutin_es_tb;
     end
   endtask
 
+  // irq follows IRQ_EN and (ALARM or ABORTED) one pclk cycle behind, and all three are steady here
   task automatic check_alarm_summary();
+    logic [31:0] ctrl;
     logic [31:0] status;
     bit known;
     bit any;
@@ -818,9 +823,13 @@ module eutin_es_tb;
     any = model.alarm_any(known);
     if (!known)
       return;
+    reg_read(ADDR_CTRL, ctrl);
     reg_read(ADDR_STATUS, status);
     if (status[BIT_ALARM] !== any)
       fail($sformatf("STATUS.ALARM %0b, model %0b", status[BIT_ALARM], any));
+    if (irq !== (ctrl[1] && (status[BIT_ALARM] || status[BIT_ABORTED])))
+      fail($sformatf("irq %b with IRQ_EN %0b, ALARM %0b and ABORTED %0b", irq, ctrl[1], status[BIT_ALARM],
+                     status[BIT_ABORTED]));
   endtask
 
   task automatic wait_ready();
@@ -1064,7 +1073,7 @@ module eutin_es_tb;
     command(OP_DISABLE, trib);
     put(-1, trib);
     settle();
-    expect_status(trib, 0, 0, 0, 1, 1);
+    expect_status(trib, 0, 0, 0, 1, 0);
     command(OP_CLEAR, trib);
     trib_used[trib] = 0;
   endtask
@@ -1615,7 +1624,7 @@ module eutin_es_tb;
     expect_status(leaving, 0, 1, 0, 0, 0);
     put(leaving, leaving);
     quiet();
-    expect_status(leaving, 0, 0, 0, 0, 1);
+    expect_status(leaving, 0, 0, 0, 0, 0);
     put(-1, leaving);
     quiet();
     command(OP_ENABLE, leaving, 4);
@@ -1623,7 +1632,7 @@ module eutin_es_tb;
     repeat (3) put(-1, leaving);
     put(leaving, leaving);
     quiet();
-    expect_status(leaving, 0, 1, 1, 0, 1);
+    expect_status(leaving, 0, 1, 1, 0, 0);
 
     // read empty at a page's second beat while the next beat arrives, at three alignments
     for (int offset = -1; offset <= 1; offset++) begin
@@ -1666,7 +1675,7 @@ module eutin_es_tb;
     expect_status(twice, 0, 1, 0, 0, 0);
     put(-1, twice);
     quiet();
-    expect_status(twice, 0, 0, 0, 0, 1);
+    expect_status(twice, 0, 0, 0, 0, 0);
     command(OP_ENABLE, twice, 2);
     put(twice, -1);
     put(-1, twice);
@@ -1706,10 +1715,176 @@ module eutin_es_tb;
     check_counters();
     clear_all_alarms();
     check_alarm_summary();
+
+    deprovision_case(48, 96);
+  endtask
+
+  // irq is watched in every pclk cycle of the deprovisioning case, and may rise only once the
+  // case has read an enabled tributary empty
+  bit irq_watch = 0;
+  bit irq_allowed = 0;
+  longint irq_rose_at = -1;
+
+  initial forever begin
+    @(negedge pclk);
+    if (irq_watch && irq !== 1'b0 && irq_rose_at < 0) begin
+      irq_rose_at = edge_count;
+      if (!irq_allowed)
+        fail("irq rose during the deprovisioning, with no alarm to raise it");
+    end
+  end
+
+  // Tributaries are deprovisioned with the background calendar running. Each is disabled and
+  // read until it underflows, which returns its last page and counts the response but raises no
+  // alarm. The background tributaries must still be enabled.
+  task automatic deprovision_case(int length, int lag);
+    int leaving[3];
+    int never;
+    int alarmed;
+    int seen[3];
+    int left;
+    int first_count;
+    int count;
+    longint model_first;
+    bit known;
+    bit in_flight;
+
+    clear_all_alarms();
+    if (model.alarm_any(known) || !known)
+      fail("bench: an alarm is left before the deprovisioning case");
+    reg_expect(ADDR_STATUS, 0, 32'h10);
+    reg_write(ADDR_CTRL, {30'd0, 1'b1, mode_b});
+    irq_allowed = 0;
+    irq_rose_at = -1;
+    irq_watch = 1;
+
+    foreach (leaving[i])
+      leaving[i] = pick_trib();
+    never = pick_trib();
+    alarmed = pick_trib();
+    foreach (leaving[i])
+      command(OP_ENABLE, leaving[i], 4);
+    command(OP_ENABLE, alarmed, 2);
+    build_calendar(length, background, background_shares, 0);
+    build_calendar(length, background, background_shares, 1);
+    write_slot = 0;
+    read_slot = 0;
+    read_lag = lag;
+    calendar_on = 1;
+    cycles(lag + length);
+
+    // three pages, two full pages, and a half page with every beat read
+    repeat (5) put(leaving[0], -1);
+    repeat (4) put(leaving[1], -1);
+    repeat (3) put(leaving[2], -1);
+    put(-1, leaving[0]);
+    repeat (3) put(-1, leaving[2]);
+    quiet();
+    counter_value(COUNT_UNDERFLOW, first_count);
+    model_first = model.events[COUNT_UNDERFLOW];
+
+    // DISABLE, then reads to the underflow, which gives the last page back; beats written after
+    // the DISABLE are dropped, one of them in the cycle of the empty read
+    foreach (leaving[i]) begin
+      seen[i] = underflows_seen[leaving[i]];
+      command(OP_DISABLE, leaving[i]);
+      put(leaving[i], -1);
+      left = model.occupancy(leaving[i]);
+      repeat (left) put(-1, leaving[i]);
+      quiet();
+      expect_status(leaving[i], 0, 1, 0, 0, 0);
+      if (i == 1)
+        put(leaving[i], leaving[i]);
+      else
+        put(-1, leaving[i]);
+      quiet();
+      expect_status(leaving[i], 0, 0, 0, 0, 0);
+      if (underflows_seen[leaving[i]] != seen[i] + 1)
+        fail($sformatf("tributary %0d answered %0d underflows to its deprovisioning, expected 1",
+                       leaving[i], underflows_seen[leaving[i]] - seen[i]));
+    end
+
+    // a deprovisioned tributary read again, and one that was never enabled
+    put(-1, leaving[2]);
+    put(-1, never);
+    idle(3);
+    put(-1, never);
+    quiet();
+    expect_status(leaving[2], 0, 0, 0, 0, 0);
+    expect_status(never, 0, 0, 0, 0, 0);
+    if (underflows_seen[leaving[2]] != seen[2] + 2 || underflows_seen[never] != 2)
+      fail($sformatf("%0d and %0d underflows for a deprovisioned tributary read twice and a new one read twice",
+                     underflows_seen[leaving[2]] - seen[2], underflows_seen[never]));
+    if (model.events[COUNT_UNDERFLOW] != model_first + 6)
+      fail("bench: the background traffic underflowed in the deprovisioning case");
+    counter_value(COUNT_UNDERFLOW, count);
+    if (count != first_count + 6)
+      fail($sformatf("COUNTER 3 went from %0d to %0d over 6 underflow responses", first_count, count));
+    reg_expect(ADDR_STATUS, 0, 32'h10);
+
+    // an enabled tributary read empty still raises its alarm and irq
+    repeat (2) put(alarmed, -1);
+    repeat (2) put(-1, alarmed);
+    quiet();
+    irq_allowed = 1;
+    put(-1, alarmed);
+    quiet();
+    expect_status(alarmed, 0, 1, 1, 0, 1);
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1 || irq_rose_at < 0)
+      fail($sformatf("irq %b after an enabled tributary was read empty", irq));
+    reg_expect(ADDR_STATUS, 32'h10, 32'h10);
+    counter_value(COUNT_UNDERFLOW, count);
+    if (count != first_count + 7)
+      fail($sformatf("COUNTER 3 went from %0d to %0d over 7 underflow responses", first_count, count));
+    $display("deprovisioning: COUNTER 3 from %0d to %0d, irq rose at edge %0d after the enabled tributary's underflow",
+             first_count, count, irq_rose_at);
+
+    // reads while an ENABLE and then a DISABLE of a tributary with no page are in flight, each free
+    // to raise the alarm or not
+    for (int pass = 0; pass < 2; pass++) begin
+      command(OP_CLEAR, leaving[2]);
+      in_flight = 1;
+      fork
+        begin
+          if (pass == 0)
+            command(OP_ENABLE, leaving[2], 2);
+          else
+            command(OP_DISABLE, leaving[2]);
+          in_flight = 0;
+        end
+        begin
+          while (in_flight) begin
+            put(-1, leaving[2]);
+            idle(4);
+            flush();
+          end
+        end
+      join
+      quiet();
+      command(OP_STATUS, leaving[2]);
+    end
+
+    clear_all_alarms();
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("irq still set after every alarm was cleared");
+    irq_watch = 0;
+    reg_write(ADDR_CTRL, {31'd0, mode_b});
+    drain_background();
+    census();
+    check_counters();
+    check_alarm_summary();
+  endtask
+
+  task automatic test_deprovision();
+    background_setup(12, 48, 96);
+    deprovision_case(48, 96);
   endtask
 
   // delay counts edges from the access phase of the CMD write to an underflow request. The
   // smallest delay at which the CLEAR no longer sees the alarm puts the set and the clear in one cycle.
+  // The tributary must be enabled, since an empty read of any other raises no alarm.
   task automatic clear_meets_set(int trib, int delay, output bit cleared_set, output bit kept_set);
     bit [1:0] over;
     bit [1:0] under;
@@ -1859,10 +2034,15 @@ module eutin_es_tb;
     drain(order);
     check_counters();
 
-    // interrupt
-    put(-1, spare[0]);
-    settle();
+    // interrupt, raised by an enabled tributary read empty and not by one that was never enabled
     reg_write(ADDR_CTRL, 32'h2);
+    put(-1, spare[1]);
+    settle();
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("irq set by a read of a tributary that was never enabled");
+    put(-1, order[0]);
+    settle();
     repeat (6) @(posedge pclk);
     if (irq !== 1'b1)
       fail("irq not set with IRQ_EN and an alarm");
@@ -1877,15 +2057,15 @@ module eutin_es_tb;
     // an alarm set in the cycle of its CLEAR
     low = 0;
     high = 160;
-    clear_meets_set(spare[1], low, cleared_set, kept_set);
+    clear_meets_set(order[0], low, cleared_set, kept_set);
     if (!cleared_set)
       fail("bench: the underflow right after the CLEAR write came before the clear");
-    clear_meets_set(spare[1], high, cleared_set, kept_set);
+    clear_meets_set(order[0], high, cleared_set, kept_set);
     if (cleared_set)
       fail("bench: the underflow long after the CLEAR write came before the clear");
     while (high - low > 1) begin
       middle = (low + high) / 2;
-      clear_meets_set(spare[1], middle, cleared_set, kept_set);
+      clear_meets_set(order[0], middle, cleared_set, kept_set);
       if (cleared_set)
         low = middle;
       else
@@ -1975,8 +2155,7 @@ module eutin_es_tb;
     drain(one(trib));
     put(-1, trib);
     settle();
-    expect_status(trib, 0, 0, 0, 0, 1);
-    command(OP_CLEAR, trib);
+    expect_status(trib, 0, 0, 0, 0, 0);
   endtask
 
   task automatic test_restart();
@@ -2019,7 +2198,7 @@ module eutin_es_tb;
       foreach (lists[i])
         put(-1, lists[i]);
       settle();
-      expect_status(lists[0], 0, 0, 0, 0, 1);
+      expect_status(lists[0], 0, 0, 0, 0, 0);
       foreach (lists[i])
         command(OP_ENABLE, lists[i], 2);
     end
@@ -2143,6 +2322,153 @@ module eutin_es_tb;
     trib_used[unused] = 0;
   endtask
 
+  // irq edges in the abort case, sampled at the falling edge of pclk
+  bit irq_track = 0;
+  logic irq_before = 0;
+  int irq_rises = 0;
+  int irq_falls = 0;
+  realtime irq_rose_time = 0;
+  realtime irq_fell_time = 0;
+
+  initial forever begin
+    @(negedge pclk);
+    if (irq_track) begin
+      if (irq !== 1'b0 && irq !== 1'b1)
+        fail("irq unknown in the abort case");
+      if (irq === 1'b1 && irq_before !== 1'b1) begin
+        irq_rises++;
+        irq_rose_time = $realtime;
+      end
+      if (irq === 1'b0 && irq_before === 1'b1) begin
+        irq_falls++;
+        irq_fell_time = $realtime;
+      end
+    end
+    irq_before = irq;
+  end
+
+  // The STATUS command is cut off one clk_es edge after its CMD write. Its acknowledge needs
+  // several pclk cycles to come back, so ABORTED is always set.
+  task automatic cut_command(int trib, output realtime fell_time);
+    bit err;
+    command_start(OP_STATUS, trib, 0, err, 0);
+    if (err)
+      fail("STATUS refused before the cut");
+    @(edge_done);
+    es_reset_assert();
+    fell_time = $realtime;
+    #(RESET_NS);
+    if (mode_b)
+      @(edge_done);
+    es_reset_release();
+    wait_ready();
+  endtask
+
+  // commands cut off by es_rst_n with IRQ_EN clear and set, then an underflow alarm
+  task automatic irq_abort_case();
+    int trib;
+    realtime fell_time;
+    realtime written_time;
+
+    stop_traffic();
+    clear_all_alarms();
+    trib = pick_trib();
+    reg_write(ADDR_CTRL, {31'd0, mode_b});
+    command(OP_STATUS, trib);
+    reg_expect(ADDR_STATUS, 0, 32'h30);
+    irq_rises = 0;
+    irq_falls = 0;
+    irq_track = 1;
+
+    // IRQ_EN clear, then set and cleared again while ABORTED holds
+    cut_command(trib, fell_time);
+    reg_expect(ADDR_STATUS, 32'h20, 32'h30);
+    repeat (4) @(posedge pclk);
+    if (irq_rises != 0)
+      fail("irq rose after a command cut off by es_rst_n with IRQ_EN clear");
+    reg_write(ADDR_CTRL, {30'd0, 1'b1, mode_b});
+    repeat (3) @(posedge pclk);
+    if (irq !== 1'b1)
+      fail($sformatf("irq %b with IRQ_EN set while ABORTED is set", irq));
+    reg_write(ADDR_CTRL, {31'd0, mode_b});
+    repeat (3) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail($sformatf("irq %b after IRQ_EN was cleared with ABORTED set", irq));
+    command(OP_STATUS, trib);
+    reg_expect(ADDR_STATUS, 0, 32'h30);
+
+    // IRQ_EN set: irq rises within the reset and holds until the next CMD write
+    reg_write(ADDR_CTRL, {30'd0, 1'b1, mode_b});
+    repeat (3) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail($sformatf("irq %b with IRQ_EN set before the cut, no alarm and ABORTED clear", irq));
+    irq_rises = 0;
+    irq_falls = 0;
+    cut_command(trib, fell_time);
+    if (irq_rises != 1)
+      fail($sformatf("irq rose %0d times after the cut with IRQ_EN set, expected once", irq_rises));
+    else if (irq_rose_time > fell_time + 3.0 * PCLK_NS)
+      fail($sformatf("irq rose %0.1f ns after es_rst_n cut the command", irq_rose_time - fell_time));
+    reg_expect(ADDR_STATUS, 32'h20, 32'h30);
+    repeat (20) @(posedge pclk);
+    if (irq !== 1'b1 || irq_falls != 0)
+      fail($sformatf("irq %b and %0d falls before the next command, ABORTED still set", irq, irq_falls));
+    check_alarm_summary();
+    command(OP_STATUS, trib);
+    written_time = command_written_at;
+    repeat (3) @(posedge pclk);
+    if (irq_falls != 1)
+      fail($sformatf("irq fell %0d times at the next command, expected once", irq_falls));
+    else if (irq_fell_time < written_time || irq_fell_time > written_time + 2.0 * PCLK_NS)
+      fail($sformatf("irq fell %0.1f ns after the next CMD write", irq_fell_time - written_time));
+    else
+      $display("irq rose %0.1f ns after es_rst_n cut a command and fell %0.1f ns after the next CMD write",
+               irq_rose_time - fell_time, irq_fell_time - written_time);
+    reg_expect(ADDR_STATUS, 0, 32'h30);
+
+    // an underflow alarm raises irq with IRQ_EN set, and it holds through a command until the CLEAR
+    command(OP_ENABLE, trib, 2);
+    irq_rises = 0;
+    irq_falls = 0;
+    put(-1, trib);
+    settle();
+    expect_status(trib, 0, 0, 1, 0, 1);
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1 || irq_rises != 1)
+      fail($sformatf("irq %b after an underflow alarm with IRQ_EN set", irq));
+    check_alarm_summary();
+    command(OP_CLEAR, trib);
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0 || irq_falls != 1)
+      fail($sformatf("irq %b after the CLEAR of the only alarm", irq));
+
+    // and none with IRQ_EN clear
+    reg_write(ADDR_CTRL, {31'd0, mode_b});
+    put(-1, trib);
+    settle();
+    repeat (6) @(posedge pclk);
+    if (irq_rises != 1)
+      fail("irq rose for an underflow alarm with IRQ_EN clear");
+    check_alarm_summary();
+    irq_track = 0;
+    clear_all_alarms();
+    command(OP_DISABLE, trib);
+    trib_used[trib] = 0;
+  endtask
+
+  task automatic test_irq_abort();
+    background_setup(8, 32, 64);
+    calendar_on = 1;
+    cycles(300);
+    irq_abort_case();
+    provision_background(32, 64);
+    calendar_on = 1;
+    cycles(200);
+    drain_background();
+    check_counters();
+    check_alarm_summary();
+  endtask
+
   task automatic test_reset_es();
     int held;
     background_setup(8, 32, 64);
@@ -2157,6 +2483,7 @@ module eutin_es_tb;
     calendar_on = 1;
     cycles(200);
     es_reset_with_accesses();
+    irq_abort_case();
 
     provision_background(32, 64);
     command(OP_ENABLE, held, 8);
@@ -2332,7 +2659,7 @@ module eutin_es_tb;
       settle();
       wait_ready();
       reg_read(ADDR_STATUS, status);
-      if (status[5:0] !== 6'b010110)
+      if (status[5:0] !== 6'b000110)
         fail($sformatf("STATUS %h after power-on", status));
       reg_expect(ADDR_CMD_ARG, 0);
       reg_expect(ADDR_CMD, 0);
@@ -2822,6 +3149,7 @@ module eutin_es_tb;
       returned[t] = 0;
       last_outcome[t] = OUT_IGNORED;
       trib_used[t] = 0;
+      underflows_seen[t] = 0;
     end
     foreach (outcome_count[i])
       outcome_count[i] = 0;
@@ -2853,9 +3181,11 @@ module eutin_es_tb;
       "odu4": test_odu4();
       "overflow": test_overflow();
       "underflow_deprov": test_underflow_deprov();
+      "deprovision": test_deprovision();
       "provision": test_provision();
       "restart": test_restart();
       "reset_es": test_reset_es();
+      "irq_abort": test_irq_abort();
       "reset_p": test_reset_p();
       "reset_both": test_reset_both();
       "clock_switch": test_clock_switch();
