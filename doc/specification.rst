@@ -452,6 +452,73 @@ No transfer is therefore defined during a switch, and software switches every bl
 
 Stored beats, contexts, alarms and counters are kept through a switch.
 
+Clock gates
+~~~~~~~~~~~
+
+From release 2.0 the registers that hold data between loads are clock gated, because in release 1.2 every one of the 11,237 registers was clocked in every cycle.
+9,595 of them loaded through an enable, which synthesis built as a recirculating mux, and sign-off's per-instance power at the workload put 11.7 mW of flop power in the four units below.
+A gated group is exactly the set of flops that load on one enable, and its enable is every condition under which they change, the synchronous reset included where they have one, because a synchronous reset passes only an open gate.
+Flops that load on any other condition stay outside the group.
+The alarm bits are the one exception to that grain: eight tributaries share a gate, its enable is the OR of their sixteen bits' conditions, and each bit keeps its own set and clear inside the group.
+Each gate is one ``es_clock_gate`` (the kit's ``ICGx2``, SLVT) instantiated in the RTL, and synthesis infers none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 38 20
+
+   * - group
+     - gates
+     - flops
+     - enable
+     - loads at full load
+   * - write-queue entry ``i`` of pair ``p`` (``rows[i]``, ``beats[i]``)
+     - 16
+     - 264 each, 4,224
+     - ``load && room && tail == i``: the W2 beat for pair ``p`` goes to the queue and entry ``i`` is its tail
+     - at most 1 of 16 a cycle, and only while a read holds the pair
+   * - bank write data of pair ``p`` (``u_sched.bank_wdata[p]``)
+     - 4
+     - 256 each, 1,024
+     - ``drain[p] || beat_load[p] && direct_ok[p]``
+     - at most 1 of 4 a cycle
+   * - tributary table entry ``t`` (``u_trib.entries[t]``)
+     - 256
+     - 14 each, 3,584
+     - ``rst``, or W2, R3 or a command names ``t``
+     - at most 3 of 256 a cycle
+   * - alarm bits of tributaries ``8g`` to ``8g+7`` (``overflow``, ``underflow_alarm``)
+     - 32
+     - 16 each, 512
+     - ``rst``, or an overflow set, an underflow set or an alarm clear for a tributary of the group
+     - at most 3 of 32 a cycle
+   * - total
+     - 308
+     - 9,344
+     -
+     -
+
+The registered copies of table entries (``w_entry``, ``r_hold_entry``, ``r_entry``), the queue pointers, counts and valid bits, the bank address and enables, the ingress and egress pipelines, the context engines and the allocator load in every cycle at full load, or are too small to repay a gate, and stay free-running.
+The ingress and egress pipelines move one beat each way in every cycle of the workload, so a gate there would stay open and only add its own power.
+The write-queue entries and the bank write data have no reset, because their valid bits, counts and bank enables are outside the groups and are reset.
+
+Each gate's test enable is ``scan_en``.
+In ``shift`` (``scan_en`` = 1) every gate is open, so every gated flop shifts on every ``scan_clk`` edge and the chains do not depend on the groups.
+With ``test_mode`` = 1 and ``scan_en`` = 0 (capture), and in the functional modes, each gate follows its functional enable.
+In ``shift`` the path from the ``scan_en`` port to every gate's test-enable pin is timed with its 4.0 ns input budget, like the scan flops' own scan-enable pins.
+
+Each gate is a sink of the ``clk_es`` tree and drives a subtree of its own.
+It is placed at the centre of its flops after global placement, and the tree is built with every gated net, so that the branches behind the gates are balanced against the free-running flops.
+The insertion limits of Clock tree hold at every flop behind a gate, and the insertion script walks through the gates to those flops.
+A gate's clock pin is therefore earlier than its flops by the delay of the gate and its subtree, at most about 120 ps for a write-queue entry of 264 flops and about 30 ps for a table entry of 14.
+The enable must settle at the gate that much earlier, less the gate's own setup time.
+The deepest enables are those of the write queues and the bank write data, which come from the W2 decision after the ``u_wctx`` read (240 ps, estimate) and the bypass, about 550 ps into the cycle, so they keep about 300 ps at 1.0 GHz.
+The table and alarm enables come from registered tributary numbers through an 8-bit or 5-bit decode.
+
+The gates sit downstream of the clock mux, so a clock switch reaches every gate the same way and a closed gate simply passes nothing.
+The gate's latch takes its enable only while its clock is low, so an open gate passes whole ``clk_es`` phases, and a gate that opens or closes during a switch cuts no phase short.
+Either reset alone leaves ``clk_es`` running, and ``es_reset`` opens every gate of a group with a reset, so the tables are cleared at the reset edge of Resets whatever their gates held before.
+``presetn`` resets only the APB clock's registers, none of which is gated.
+
 Resets
 ------
 
@@ -810,6 +877,50 @@ The first whole sign-off run measured 104 mW at the workload, twice the planned 
 With the first grid (0.8 um M9 straps, M8 straps that stopped short of the macros) the drop reached 6.4 % on VDD and 9.3 % on VSS at the two-port macros, whose current came down one or two M9 straps from one end.
 The M8 straps across the macros and the wider M9 straps brought it to 1.51 % and 1.71 % (the power grid run record), and breaking the M8 straps cleanly around the other net's stacks, which cleared the M8 length and spacing markers, left 1.63 % and 1.85 % (the run record of the clean M8 straps and SIGNOFF PASS).
 The split between mesh and stacks was not measured against the 1.3 % and 0.5 % shares.
+
+Power
+-----
+
+The workload of the testbench (``test=workload,seed=1``) gives the activity, and sign-off computes the power of the final netlist with extracted parasitics at the typical corner, in ``func_a`` at 1.0 GHz.
+Sign-off adds the specification's 3.0 mW a bank and 1.5 mW a two-port macro to each macro's own Liberty power, so the macros count about 75.5 mW, and logic power is the rest, ``power_mw - macro_power_mw``.
+Release 1.2 drew 104.08 mW, 28.57 mW of it in logic: 14.92 mW sequential, 7.10 mW clock tree and 6.54 mW combinational.
+Standard-cell leakage at that corner is 0.09 mW, so threshold swaps save nothing worth a change.
+The target of release 2.0 is at most 19.0 mW of logic power at the same workload, with ``WQ_DEPTH`` still 4.
+
+The saving is budgeted from release 1.2's per-instance flop power and the loads of Clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - group
+     - flop power, release 1.2
+     - flops gated
+     - saving (estimate)
+   * - write-queue entries
+     - 4.79 mW
+     - 4,224 of 4,224
+     - 4.49 mW
+   * - tributary table entries
+     - 4.58 mW
+     - 3,584 of 3,624
+     - 4.49 mW
+   * - bank write data
+     - 1.48 mW
+     - 1,024 of 1,064
+     - 1.07 mW
+   * - alarm bits
+     - 0.82 mW
+     - 512 of 631
+     - 0.67 mW
+   * - total
+     - 11.67 mW
+     - 9,344
+     - 10.72 mW
+
+The leaf buffers of the tree below the gates stop with them, which saves part of the 7.10 mW of clock power, and the 308 gates add their own clock pins and enable logic.
+The recirculating muxes of the gated flops go, which takes about 9,300 cells out of the netlist.
+With 10.7 mW of flop power and about 1.5 mW of leaf buffers saved and about 1 mW spent on the gates, logic power comes to about 18 mW (estimate), under the 19.0 mW target.
 
 Size and write-queue depth
 --------------------------
