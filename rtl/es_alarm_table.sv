@@ -3,6 +3,7 @@ module es_alarm_table
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
 
   // events
   input  logic [TRIB_W-1:0] write_trib,
@@ -36,6 +37,8 @@ module es_alarm_table
   logic [TRIBS-1:0]                 underflow_alarm;
   logic [3:0][COUNTER_W-1:0]        counter;
   logic [31:0]                      status;
+  logic [ALARM_GROUPS-1:0]          group_load;
+  logic [ALARM_GROUPS-1:0]          group_clk;
 
   // events are registered first to keep the decision stages short
   always_ff @(posedge clk) begin
@@ -57,22 +60,37 @@ module es_alarm_table
     underflow_trib <= read_trib;
   end
 
-  // sticky alarms; a set wins over a clear at the same edge
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TRIBS; t++) begin
-      if (rst) begin
-        overflow[t] <= 1'b0;
-        underflow_alarm[t] <= 1'b0;
-      end else begin
-        if (set_overflow && overflow_trib == TRIB_W'(t)) begin
-          overflow[t] <= 1'b1;
-        end else if (cmd_alarm_clear && cmd_trib == TRIB_W'(t)) begin
-          overflow[t] <= 1'b0;
-        end
-        if (set_underflow && underflow_trib == TRIB_W'(t)) begin
-          underflow_alarm[t] <= 1'b1;
-        end else if (cmd_alarm_clear && cmd_trib == TRIB_W'(t)) begin
-          underflow_alarm[t] <= 1'b0;
+  // sticky alarms, one gate for eight tributaries; a set wins over a clear at the same edge
+  // The reset is part of every group's enable, because a synchronous clear passes only an open gate.
+  for (genvar g = 0; g < ALARM_GROUPS; g++) begin : g_group
+    assign group_load[g] = rst
+      || set_overflow && overflow_trib[TRIB_W-1:ALARM_GROUP_W] == (TRIB_W-ALARM_GROUP_W)'(g)
+      || set_underflow && underflow_trib[TRIB_W-1:ALARM_GROUP_W] == (TRIB_W-ALARM_GROUP_W)'(g)
+      || cmd_alarm_clear && cmd_trib[TRIB_W-1:ALARM_GROUP_W] == (TRIB_W-ALARM_GROUP_W)'(g);
+
+    es_clock_gate u_gate (
+      .clk(clk),
+      .en(group_load[g]),
+      .test_en(test_en),
+      .gclk(group_clk[g])
+    );
+
+    always_ff @(posedge group_clk[g]) begin
+      for (int m = 0; m < ALARM_GROUP; m++) begin
+        if (rst) begin
+          overflow[g * ALARM_GROUP + m] <= 1'b0;
+          underflow_alarm[g * ALARM_GROUP + m] <= 1'b0;
+        end else begin
+          if (set_overflow && overflow_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
+            overflow[g * ALARM_GROUP + m] <= 1'b1;
+          end else if (cmd_alarm_clear && cmd_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
+            overflow[g * ALARM_GROUP + m] <= 1'b0;
+          end
+          if (set_underflow && underflow_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
+            underflow_alarm[g * ALARM_GROUP + m] <= 1'b1;
+          end else if (cmd_alarm_clear && cmd_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
+            underflow_alarm[g * ALARM_GROUP + m] <= 1'b0;
+          end
         end
       end
     end

@@ -3,6 +3,7 @@ module es_bank_sched
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               test_en,
 
   // read grant from the read context, for the bank edge after the next
   input  logic                               grant_valid,
@@ -36,6 +37,8 @@ module es_bank_sched
   logic [PAIRS-1:0] read;
   logic [PAIRS-1:0] direct_ok;
   logic [PAIRS-1:0] direct;
+  logic [PAIRS-1:0] wdata_load;
+  logic [PAIRS-1:0] wdata_clk;
 
   // The grant is known a cycle before its bank edge, so every bank pin comes from a register
   // and a drained beat leaves its queue one edge before it is written. A beat for an empty
@@ -75,13 +78,19 @@ module es_bank_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PAIRS; p++) begin
-      if (drain[p]) begin
-        bank_wdata[p] <= head_data[p];
-      end else if (beat_load[p] && direct_ok[p]) begin
-        bank_wdata[p] <= beat_data;
-      end
+  // write data, one gate a pair
+  for (genvar p = 0; p < PAIRS; p++) begin : g_wdata
+    assign wdata_load[p] = drain[p] || beat_load[p] && direct_ok[p];
+
+    es_clock_gate u_gate (
+      .clk(clk),
+      .en(wdata_load[p]),
+      .test_en(test_en),
+      .gclk(wdata_clk[p])
+    );
+
+    always_ff @(posedge wdata_clk[p]) begin
+      bank_wdata[p] <= drain[p] ? head_data[p] : beat_data;
     end
   end
 

@@ -46,6 +46,11 @@ package es_pkg;
   localparam int PREFETCH = 3;
   localparam int FIFO_COUNT_W = 8;
 
+  // alarm bits, eight tributaries a clock gate
+  localparam int ALARM_GROUP = 8;
+  localparam int ALARM_GROUP_W = 3;
+  localparam int ALARM_GROUPS = TRIBS / ALARM_GROUP;
+
   // drop and underflow counters
   localparam int COUNTER_W = 16;
 

@@ -3,6 +3,7 @@ module es_trib_table
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
 
   // write side: read at the port stage, decision in the next
   input  logic [TRIB_W-1:0] w_read_trib,
@@ -51,6 +52,12 @@ module es_trib_table
   logic               w_tail_new;
   logic [OCC_W+1:0]   w_new;
   logic [OCC_W:0]     r_new;
+  logic [TRIBS-1:0]   w_match;
+  logic [TRIBS-1:0]   r_match;
+  logic [TRIBS-1:0]   set_match;
+  logic [TRIBS-1:0]   clear_match;
+  logic [TRIBS-1:0]   entry_load;
+  logic [TRIBS-1:0]   entry_clk;
 
   // Both sides' updates of one edge are merged here and applied to the table and to every
   // registered copy of an entry, so a copy never lags the table.
@@ -113,19 +120,27 @@ module es_trib_table
   assign w_new = {w_tail_new, w_open_new, w_occ_new};
   assign r_new = {r_open_new, r_occ_new};
 
-  // table
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TRIBS; t++) begin
+  // table, one gate an entry
+  // The reset is part of every entry's enable, because a synchronous clear passes only an open gate.
+  for (genvar t = 0; t < TRIBS; t++) begin : g_entry
+    assign w_match[t] = w_valid && w_trib == TRIB_W'(t);
+    assign r_match[t] = r_valid && r_trib == TRIB_W'(t);
+    assign set_match[t] = c_enable_set && c_trib == TRIB_W'(t);
+    assign clear_match[t] = c_enable_clear && c_trib == TRIB_W'(t);
+    assign entry_load[t] = rst || w_match[t] || r_match[t] || set_match[t] || clear_match[t];
+
+    es_clock_gate u_gate (
+      .clk(clk),
+      .en(entry_load[t]),
+      .test_en(test_en),
+      .gclk(entry_clk[t])
+    );
+
+    always_ff @(posedge entry_clk[t]) begin
       if (rst) begin
         entries[t] <= '0;
       end else begin
-        entries[t] <= next_entry(entries[t],
-                                 w_valid && w_trib == TRIB_W'(t),
-                                 w_new,
-                                 r_valid && r_trib == TRIB_W'(t),
-                                 r_new,
-                                 c_enable_set && c_trib == TRIB_W'(t),
-                                 c_enable_clear && c_trib == TRIB_W'(t));
+        entries[t] <= next_entry(entries[t], w_match[t], w_new, r_match[t], r_new, set_match[t], clear_match[t]);
       end
     end
   end

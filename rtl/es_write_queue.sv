@@ -3,6 +3,7 @@ module es_write_queue
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_en,
 
   // push from the decision stage
   input  logic                load,
@@ -33,6 +34,8 @@ module es_write_queue
   logic                room;
   logic [WQ_PTR_W-1:0] head_next;
   logic [WQ_PTR_W-1:0] tail_next;
+  logic [WQ_DEPTH-1:0] entry_load;
+  logic [WQ_DEPTH-1:0] entry_clk;
 
   assign room = count != WQ_PTR_W'(WQ_DEPTH) || drain;
   assign head_next = head == WQ_PTR_W'(WQ_DEPTH - 1) ? '0 : head + 1'b1;
@@ -41,12 +44,19 @@ module es_write_queue
   // The beat is loaded into the tail slot before the quota check settles, and only the push
   // makes the entry valid. A full queue that drains this cycle frees its head slot at the same
   // edge.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WQ_DEPTH; i++) begin
-      if (load && room && tail == WQ_PTR_W'(i)) begin
-        rows[i] <= push_row;
-        beats[i] <= push_data;
-      end
+  for (genvar i = 0; i < WQ_DEPTH; i++) begin : g_entry
+    assign entry_load[i] = load && room && tail == WQ_PTR_W'(i);
+
+    es_clock_gate u_gate (
+      .clk(clk),
+      .en(entry_load[i]),
+      .test_en(test_en),
+      .gclk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      rows[i] <= push_row;
+      beats[i] <= push_data;
     end
   end
 

@@ -9,8 +9,8 @@ module eutin_es
   input  logic              es_rst_n,
   input  logic              presetn,
   input  logic              test_mode,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic              scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]        scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]        scan_out,
@@ -358,6 +358,7 @@ module eutin_es
   es_trib_table u_trib (
     .clk(clk_es),
     .rst(es_reset),
+    .test_en(scan_en),
     .w_read_trib(w_port_trib),
     .w_valid(w_stage_valid),
     .w_trib(w_stage_trib),
@@ -387,6 +388,7 @@ module eutin_es
   es_alarm_table u_alarm (
     .clk(clk_es),
     .rst(es_reset),
+    .test_en(scan_en),
     .write_trib(w_stage_trib),
     .drop_disabled(drop_disabled),
     .drop_overflow(drop_overflow),
@@ -411,6 +413,7 @@ module eutin_es
     es_write_queue u_wq (
       .clk(clk_es),
       .rst(es_reset),
+      .test_en(scan_en),
       .load(queue_load[p]),
       .push(queue_push[p]),
       .push_row(queue_row),
@@ -447,6 +450,7 @@ module eutin_es
   es_bank_sched u_sched (
     .clk(clk_es),
     .rst(es_reset),
+    .test_en(scan_en),
     .grant_valid(resp_hit),
     .grant_pair(resp_pair),
     .grant_row(resp_row),
