@@ -9,8 +9,6 @@ export PLATFORM_DIR
 -include scripts/checks.mk
 -include tests/clock_switch/clock_switch.mk
 -include tb/bench.mk
--include eco/eco.mk
--include eco/metal.mk
 
 NETLIST = build/synth/$(DESIGN).v
 SDC = constraints/func_a.sdc
@@ -30,8 +28,8 @@ FLOORPLAN_INPUTS = $(NETLIST) $(wildcard constraints/*.sdc) tools/pnr.mk flow/co
   flow/floorplan.tcl flow/scan_swap.tcl
 PDN_INPUTS = flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/pdn.tcl flow/pdn.tcl
 PLACE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl \
-  flow/settings/scan.tcl flow/settings/place.tcl flow/place.tcl flow/scan_stitch.tcl \
-  flow/report_layout.tcl
+  flow/settings/scan.tcl flow/settings/place.tcl flow/settings/spares.tcl flow/place.tcl flow/scan_stitch.tcl \
+  flow/gate_place.tcl flow/spares.tcl flow/report_layout.tcl
 
 stamp = mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
@@ -111,8 +109,7 @@ equiv-placed: build/place/$(DESIGN).odb
 	$(MAKE) equiv
 	$(MAKE) equiv-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
-ci: bench neighbour-switch-bad eco-case eco-case-release eco-diff-bad metal-bench metal-case metal-case-release \
-  flow-ci equiv-placed early
+ci: bench neighbour-switch-bad flow-ci equiv-placed early
 
 # model checking, from its own include
 model: model/model.mk
@@ -141,10 +138,15 @@ handoff: final gds views view-compare insertion
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	cp build/final/$(DESIGN).gds build/final/$(DESIGN).v build/final/$(DESIGN).spef build/handoff/
-	cp build/views/$(DESIGN).lef $(VIEW_LIBS) build/views/$(DESIGN)_scan_chains.txt build/handoff/
+	cp build/views/$(DESIGN).lef $(VIEW_LIBS) build/views/$(DESIGN)_scan_chains.txt build/final/$(DESIGN)_spares.txt \
+	  build/handoff/
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode $(call backend_stage,flow/handoff_sdc.tcl,build/views/sdc_$$mode.log); \
+	  HANDOFF_MODE=$$mode HANDOFF_SPARES=build/final/$(DESIGN)_spares.txt \
+	    $(call backend_stage,flow/handoff_sdc.tcl,build/views/sdc_$$mode.log); \
 	  grep -q "^create_clock" build/handoff/$(DESIGN)_$$mode.sdc || { echo "$(DESIGN)_$$mode.sdc has no clock"; exit 1; }; \
+	  test "$$(grep -c '^set_dont_touch ' build/handoff/$(DESIGN)_$$mode.sdc)" -eq \
+	    "$$(grep -vc '^#' build/final/$(DESIGN)_spares.txt)" || { \
+	    echo "$(DESIGN)_$$mode.sdc does not keep every spare"; exit 1; }; \
 	done
 	@if grep -nE '$(HANDOFF_OUTSIDE)' build/handoff/*.sdc; then \
 	  echo "a hand-off constraint file reads or names a file outside build/handoff"; exit 1; \
@@ -157,24 +159,18 @@ handoff: final gds views view-compare insertion
 	ls -l build/handoff
 
 # Every stage from an empty build folder, the whole sign-off run, and the
-# project's own checks of what sign-off does not measure, for release 1.0,
-# then for the ECO of release 1.1 on its routed layout, and then for the metal
-# fix of release 1.2 on 1.1's.
+# project's own checks of what sign-off does not measure.
 OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad checks checks-bad scan-enable \
-  clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad neighbour-switch-bad model
+  spare-check spare-check-bad clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed \
+  clock-switch-glitch-bad neighbour-switch-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
+SIGNOFF_FLAGS ?=
 
-# The whole sign-off runs go one at a time: two side by side ran out of memory
-# on a 48 GB machine.
 signoff:
-	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff build/eco \
-	  build/metal
+	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff
 	$(MAKE) handoff
-	$(MAKE) eco-layout metal-layout
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS) $(FINAL_CHECK_FILES)
-	$(MAKE) eco-signoff
-	$(MAKE) metal-signoff
 
 clean-layout:
 	rm -rf build/floorplan build/place

@@ -62,9 +62,9 @@ eco: build/route/$(DESIGN).eco.odb
 
 # The final stage times the slow corner. Hold at the fast corner needs that
 # corner's own clock latency, so it is timed in a session of its own.
-build/final/$(DESIGN).fast.rpt: build/final/$(DESIGN).odb build/final/$(DESIGN).spef flow/eco_timing.tcl
+build/final/$(DESIGN).fast.rpt: build/final/$(DESIGN).odb build/final/$(DESIGN).spef flow/timing.tcl
 	TIMING_CORNER=fast TIMING_LAYOUT=$< TIMING_SPEF=build/final/$(DESIGN).spef TIMING_REPORT=$@ \
-	  $(call backend_stage,flow/eco_timing.tcl,build/final/fast.log)
+	  $(call backend_stage,flow/timing.tcl,build/final/fast.log)
 	cat $@
 
 final: build/final/$(DESIGN).odb build/final/$(DESIGN).fast.rpt

@@ -55,7 +55,17 @@ puts "[llength $macro_pins] macro clock pins taken off their nets"
 # as they are, so the two modes differ by nothing but their own cells.
 set es_root [get_nets -of_objects [get_pins u_clk.u_es_sel.u_cell/Y]]
 set apb_root [get_nets -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]]
-clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $apb_root]] \
+
+# The register clock gates each drive a net of their own, which gets a tree
+# only when it is listed, and is then balanced against the free-running flops.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clk.* [$inst getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "[llength $gated_nets] gated clock nets"
+clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $apb_root] {*}$gated_nets] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_ndr \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 report_cts -out_file build/cts/$design.cts.rpt
@@ -67,9 +77,26 @@ report_cts -out_file build/cts/$design.cts.rpt
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# Only leaves of the free-running clk_es tree qualify, never one behind a
+# register clock gate or on the APB tree.
+proc tree_root {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return [tree_root [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  return [$net getName]
+}
+set es_root_name [get_full_name $es_root]
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  if {[tree_root [[$inst findITerm A] getNet]] ne $es_root_name} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
@@ -192,6 +219,17 @@ report_checks -path_delay min -group_path_count $report_paths -endpoint_path_cou
 report_clock_skew -digits 1 > build/cts/$design.skew.rpt
 report_cell_usage -verbose > build/cts/$design.cells.rpt
 report_design_area
+
+# The spare flops are kept from optimization only now, because the tree
+# builder stops on a marked flop.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "$spare_flops spare flops kept from optimization"
 
 write_db build/cts/$design.odb
 write_def build/cts/$design.def

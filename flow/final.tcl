@@ -25,6 +25,19 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 
+# spare listing for the hand-off
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set listing [open build/final/${design}_spares.txt w]
+puts $listing "# spare cells: cluster, instance, cell, x and y of the lower left corner in um"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    lassign [$inst getLocation] x y
+    puts $listing [format "%2d %-24s %-22s %8.3f %8.3f" [scan $cluster %d] [$inst getName] \
+      [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+close $listing
+
 # database, layout and netlist
 write_db build/final/$design.odb
 write_def build/final/$design.def

@@ -16,6 +16,10 @@ global_placement -timing_driven -density $place_density {*}[router_options globa
 source flow/scan_stitch.tcl
 read_constraints $::env(SDC)
 
+# clock gates and spare clusters
+source flow/gate_place.tcl
+source flow/spares.tcl
+
 # port buffers
 # Every port that meets logic gets a buffer of its own. The resizer leaves
 # out clocks and inputs under case analysis, which get theirs here, but for
@@ -145,8 +149,20 @@ detailed_placement
 check_placement -verbose -report_file_name build/place/$design.check_placement.rpt
 
 # checks
+# The spare flops' clock pins are tied low until a metal fix uses them, so
+# they are the only unclocked register pins allowed.
 check_setup -verbose > build/place/$design.check_setup.rpt
-if {[file size build/place/$design.check_setup.rpt] > 0} {
+set channel [open build/place/$design.check_setup.rpt]
+set gaps {}
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [regexp {^\s+spare_\d+_\d+_dffhqnx1/CLK$} $line]
+      || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    continue
+  }
+  lappend gaps $line
+}
+close $channel
+if {[llength $gaps]} {
   error "the constraints leave gaps, see build/place/$design.check_setup.rpt"
 }
 set faults [supply_faults]

@@ -41,54 +41,6 @@ foreach mode $timing_modes {
   }
 }
 
-# changed registers
-if {[info exists ::env(TIMING_ENDPOINTS)]} {
-  set listing [open $::env(TIMING_ENDPOINTS)]
-  foreach line [split [read $listing] \n] {
-    if {[llength $line] != 2 || [string match #* $line]} {
-      continue
-    }
-    lassign $line register pin
-    set target [get_pins -quiet [string map {[ \\[ ] \\]} $register]/$pin]
-    if {[llength $target] == 0} {
-      set target [get_pins $register/$pin]
-    }
-    foreach mode $timing_modes {
-      foreach {check delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -to $target -path_delay $delay -scenes $mode] 0]
-        if {$path eq ""} {
-          error "no $check path to $register/$pin in $mode"
-        }
-        puts $channel [format "%-6s %-5s %8.1f ps  %s (changed)" $mode $check [get_property $path slack] \
-          [get_full_name [get_property $path endpoint]]]
-      }
-    }
-  }
-  close $listing
-}
-
-# paths through the cells of a metal fix
-if {[info exists ::env(TIMING_THROUGH)]} {
-  set listing [open $::env(TIMING_THROUGH)]
-  foreach line [split [read $listing] \n] {
-    if {[llength $line] < 2 || [string match #* $line]} {
-      continue
-    }
-    lassign $line cell pin
-    set target [get_pins $cell/$pin]
-    foreach mode $timing_modes {
-      foreach {check delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -through $target -path_delay $delay -scenes $mode] 0]
-        if {$path eq ""} {
-          error "no $check path through $cell/$pin in $mode"
-        }
-        puts $channel [format "%-6s %-5s %8.1f ps  %s (through %s/%s)" $mode $check [get_property $path slack] \
-          [get_full_name [get_property $path endpoint]] $cell $pin]
-      }
-    }
-  }
-  close $listing
-}
 close $channel
 foreach mode $timing_modes {
   report_checks -path_delay max -scenes $mode -digits 1 >> $report.paths

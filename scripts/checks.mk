@@ -11,7 +11,8 @@ SLVT_LIMIT_PCT = 25
 # SIM_CHECK comes from the make include under tools/
 check_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)"
 
-.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad scan-enable
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad scan-enable \
+  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad
 
 # scan shift through every chain
 scan-shift:
@@ -85,9 +86,9 @@ scan-enable: build/final/scan_enable.rpt
 # then counts the distinct windows that the whole run and these draws checked
 # together, with each draw's markers, and sorts the windows that none checked
 # into those wholly over a macro and the rest.
-DRC_CONFIG ?= signoff/$(DESIGN)_metal.toml
-DRC_RUN ?= build/signoff/$(DESIGN)-1v2
-DRC_DEF ?= build/metal/layout/$(DESIGN).def
+DRC_CONFIG ?= signoff/$(DESIGN).toml
+DRC_RUN ?= build/signoff/$(DESIGN)
+DRC_DEF ?= build/final/$(DESIGN).def
 DRC_SEEDS ?= 2 3 4 5 6 7
 DRC_JOBS ?= 8
 DRC_SEED_RUNS = $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
@@ -103,7 +104,7 @@ drc-seeds:
 
 drc-windows:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/drc_windows.py --def $(DRC_DEF) $(ECO_LEFS) $(DRC_RUN) $(DRC_SEED_RUNS) > $(CHECKS_DIR)/drc_windows.txt; \
+	python3 scripts/drc_windows.py --def $(DRC_DEF) $(CHECK_LEFS) $(DRC_RUN) $(DRC_SEED_RUNS) > $(CHECKS_DIR)/drc_windows.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/drc_windows.txt; exit $$status
 
 # the same count on a copy of the whole run with one window clip taken out,
@@ -125,10 +126,26 @@ drc-windows-bad:
 	done
 	@grep -q "window clips, the report says" $(CHECKS_DIR)/drc_windows_bad/missing.log || { echo "the missing case failed for another reason"; exit 1; }
 	@grep -q "is placed twice" $(CHECKS_DIR)/drc_windows_bad/twice.log || { echo "the twice case failed for another reason"; exit 1; }
-	@if python3 scripts/drc_windows.py --def tests/cases/drc_no_macro.def $(ECO_LEFS) $(DRC_RUN) \
+	@if python3 scripts/drc_windows.py --def tests/cases/drc_no_macro.def $(CHECK_LEFS) $(DRC_RUN) \
 	  > $(CHECKS_DIR)/drc_windows_bad/no_macro.log 2>&1; then \
 	  cat $(CHECKS_DIR)/drc_windows_bad/no_macro.log; echo "drc_windows.py sorted windows of a layout without macros"; exit 1; \
 	fi
 	@grep -q "places no macro" $(CHECKS_DIR)/drc_windows_bad/no_macro.log || { \
 	  cat $(CHECKS_DIR)/drc_windows_bad/no_macro.log; echo "the no-macro case failed for another reason"; exit 1; }
 	@echo "drc_windows.py failed on a missing and on a doubled window clip, and on a layout without macros, as it must"
+
+# count, mix, ties and open outputs of the spare cells
+spare-check: build/final/$(DESIGN).def
+	python3 scripts/spare_check.py $< flow/settings/spares.tcl $(CHECK_LEFS)
+
+spare-check-bad: build/final/$(DESIGN).def
+	@mkdir -p $(CHECKS_DIR)
+	@sed -f tests/cases/spare_output_used.sed $< > $(CHECKS_DIR)/spare_output_used.def
+	@if python3 scripts/spare_check.py $(CHECKS_DIR)/spare_output_used.def flow/settings/spares.tcl $(CHECK_LEFS) \
+	  > $(CHECKS_DIR)/spare_check_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/spare_check_bad.log; echo "spare_check.py passed a spare that drives a net"; exit 1; \
+	fi
+	@grep -q "drives net" $(CHECKS_DIR)/spare_check_bad.log || { cat $(CHECKS_DIR)/spare_check_bad.log; \
+	  echo "spare_check.py failed on the driven net for another reason"; exit 1; }
+	@grep "drives net\|FAIL" $(CHECKS_DIR)/spare_check_bad.log
+	@echo "spare_check.py failed on the spare that drives a net, as it must"

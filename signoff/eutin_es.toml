@@ -215,3 +215,76 @@ sources.VSS = [
   ["M9", 220.59, 136.55], ["M9", 220.59, 142.55], ["M9", 220.59, 148.55],
   ["M9", 225.99, 136.55], ["M9", 225.99, 142.55], ["M9", 225.99, 148.55],
 ]
+
+# faults planted in the RTL: the irq and underflow-alarm terms, and the register clock gates
+[[fault]]
+patch = "tests/cases/faults/alarm_and_as_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/alarm_read_enable_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/alarm_read_enable_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/alarm_read_enable_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/alarm_set_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/alarm_set_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/alarm_underflow_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_aborted_as_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_aborted_as_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_aborted_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_aborted_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_aborted_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_alarm_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_enable_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_enable_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_or_as_and.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/queue_entry_gate_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/trib_entry_gate_neighbour.patch"
+fails = "bench"
