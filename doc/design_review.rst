@@ -161,3 +161,75 @@ Changes of the architecture made during implementation were worked through in th
      - Every chain ends on a register with a synchronous reset, taken from another chain where a chain has none.
      - the four-state reset check on the final netlist
      - fixed
+
+Release 2.0: clock gating
+-------------------------
+
+The register clock gates of release 2.0 were worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The tributary table was gated on commands alone. Tributary 3 is written at cycle n while its entry gate stays closed, so a request at n + 10 reads ``rd_underflow`` and the beat is lost. The scheduler's ``bank_ce`` and ``bank_we``, held from a drain into the next read, failed the same way.
+     - serious
+     - A gated group is exactly the flops that load on one enable, and its enable is every condition under which they change.
+     - ``workload``, ``overflow`` and ``odu4``, with their pair conflicts, on the gated RTL
+   * - G2
+     - ``es_rst_n`` is low for 50 ns in mid-traffic while every entry gate is closed. The synchronous clear never reaches the entries, so tributary 7 keeps an occupancy of 5 and the alarm and ``irq`` of tributary 12 stay set.
+     - serious
+     - The reset is part of the enable of every gated group that has one.
+     - ``reset_es`` and ``reset_both`` in mid-traffic
+   * - G3
+     - The insertion script took the clock pin of an ``ICGx2`` for a register sink. A gate at 235 ps with a 120 ps subtree puts its flops at 355 ps with 130 ps of skew, and the script still passed.
+     - serious
+     - The script walks through the gates to their flops, and fails unless its sink count equals the ``clk_es`` registers plus the twelve macros.
+     - the script's failing case with a late gated flop (``make check-insertion-bad``)
+   * - G4
+     - One gate per unit saves little, because some entry of each large unit loads in every cycle. Logic power would stay near 27 mW against the 19.0 mW target.
+     - serious
+     - One gate per write-queue entry, per pair's bank write data and per tributary table entry, and one per eight tributaries for the alarm bits, as derived in the Eutin-ES specification, section Power.
+     - the power figures of sign-off and the per-instance power by group
+   * - G5
+     - The floorplan check held the fixed core at 54.0 +/- 0.5 % utilization. Removing about 9,400 hold muxes takes 411 um2 or more out of the cells, so the first gated build fails the check.
+     - minor
+     - The outline stays the one fixed at the RTL freeze of release 1.0. The check holds the core to that outline and judges the 54 % on the cell area of that freeze, and it prints the utilization of release 2.0 beside it.
+     - the floorplan check and its failing case (``make check-floorplan``, ``make check-floorplan-bad``)
+
+The detailed plan of the clock gates was reviewed in turn, with the requirements and the plan alone, and gave four more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G6
+     - The plan named the command terms of the table and alarm enables only as "a command names t". Taken from the APB command register, an ``ENABLE`` strobe of one cycle would meet a gate that nothing else opens, and the enable bit would stay 0; taken asynchronously, a ``CMD`` write or ``presetn`` would change a gate enable at any time against ``clk_es``.
+     - serious
+     - Every enable term is launched in ``clk_es``. The command terms are the sequencer strobes that also drive the flops' data, decoded with ``u_cdc.cmd_trib``, the ``clk_es`` copy of the tributary. The RTL was written so; the plan now says it.
+     - ``provision`` and ``underflow_deprov`` (commands on tributaries with and without traffic), ``reset_p``; the crossings check of sign-off, which finds no crossing into a gate
+   * - G7
+     - The enable budget subtracted the gate's setup time on the wrong side and left out the derates and the route to the farthest pair, so it overstated the write-queue margin by about 80 ps.
+     - minor
+     - The required time is the flops' edge less the gate's lead, its setup time and the 30 ps uncertainty; the margin is quoted with derate and route.
+     - the clock-gating setup checks of sign-off in every mode and corner
+   * - G8
+     - Calling the gates' clock pins sinks of the tree puts a pin that is 120 ps ahead of its flops into the 80 ps skew and the 350 ps insertion limits, which either fails skew or, balanced as a sink, puts its flops at about 380 ps.
+     - minor
+     - The sinks are the register and macro clock pins, those behind the gates included; a gate's clock pin is a clock-gating check point.
+     - the insertion script, its sink count and its failing case with a late gated flop
+   * - G9
+     - The bank write data can load in 3 of 4 pairs in one cycle while queues drain, and a write-queue entry loads for any beat that finds its queue not empty, not only while a read holds the pair.
+     - minor
+     - The loads are stated as they are; the power estimate, which rests on average activity, is unchanged.
+     - sign-off's power at the workload and its per-instance power by group

@@ -4,15 +4,13 @@ Eutin-ES integration notes
 Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mux, so the chip sees a block clocked from ``clk_sys`` or ``clk_otl`` at its south edge.
 These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
-Every figure below was measured on the routed layout of commit 7cb8a62 (run r14_signoff), the layout that the README reports and release 1.0 rebuilds.
-Release 1.1 is an ECO on that layout (Eutin-ES specification, section Release 1.1), and its sign-off run r16_eco gave the same slack, drop, power and clock figures, so they hold for both releases.
+The measured figures below are marked as release 1.2's and will be replaced by release 2.0's once it is signed off.
+Release 1.2 repeated the drop, power and clock figures of run r14_signoff (run r18_metal_fix), and the Eutin-ES release notes give its history.
 
 Views
 -----
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff/`` from the routed layout, with a listing of their checksums (``eutin_es_listing.txt``) whose first line names the run and commit.
-``make eco-handoff`` writes the same views of release 1.1 into ``build/eco/handoff/`` from the ECO layout, and adds ``eutin_es_spares.txt``, which lists every spare cell with its cluster, cell and place.
-``make eco-view-compare`` times each of them against flat timing of the ECO layout in its own mode and corner; in run r17_release every figure lay within 0.1 ps of release 1.0's.
+``make handoff`` writes the views into ``build/handoff/`` from the routed layout, with a listing of their checksums (``eutin_es_listing.txt``) whose first line names the run and commit.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +30,16 @@ Views
    * - parasitics
      - ``eutin_es.spef``
    * - constraints
-     - ``eutin_es_func_a.sdc``, ``eutin_es_func_b.sdc``, ``eutin_es_shift.sdc``, as read on the routed layout with the clock tree built; each stands alone and reads no other file
+     - ``eutin_es_func_a.sdc``, ``eutin_es_func_b.sdc``, ``eutin_es_shift.sdc``, as read on the routed layout with the clock tree built, each with a ``set_dont_touch`` for every spare and tie cell. Each file stands alone and reads no other file.
    * - clock insertion
      - ``eutin_es_insertion.txt``, the insertion of every ``clk_es`` sink in ``func_a`` and ``func_b`` and their difference
+   * - spare cells
+     - ``eutin_es_spares.txt``, every spare and tie cell with its cluster, cell and place
 
 The timing models were compared with the block's own flat timing on its SPEF for each mode at SS (run r12_handoff_views).
 Their setup arcs equal flat timing without the block's 30 ps setup uncertainty, to 0.1 ps, because a model carries the derates but not the uncertainty, which the top applies.
 Their clock-to-output arcs carry no derate and lie within 0.5 ps of flat timing without derates.
-A model includes the internal clock tree (about 225 ps), so the top must time it with propagated clocks.
+A model includes the internal clock tree (about 225 ps, release 1.2), so the top must time it with propagated clocks.
 The models leave out the exceptions that end inside the block, so the top must keep its own: the maximum delay and false hold path of ``scan_out`` in the functional modes, and the asynchronous reset pins.
 
 What the top must provide
@@ -54,15 +54,15 @@ What the top must provide
    * - bumps
      - VDD bumps centred at x = 20.1 + 50 i um (i = 0 to 4) and y = 17.55 + 50 j um (j = 0 to 2), VSS bumps at the same x and y = 42.55 + 50 j um, each with a footprint of at least 16 um square landing on the block's M9 straps. The drop figure below holds only with this pattern or a denser one.
    * - drop in the chip grid
-     - The block uses 1.85 % of the 2 % limit, counted from the bump footprints, so 0.15 % (0.9 mV) is left for anything between the bumps and the block. With bumps landing on the block, the chip grid carries none of its current.
+     - The block uses 1.85 % of the 2 % limit (release 1.2), counted from the bump footprints, so 0.15 % (0.9 mV) is left for anything between the bumps and the block. With bumps landing on the block, the chip grid carries none of its current.
    * - clock balance point
-     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 222.3 to 240.3 ps after those pins.
+     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 222.3 to 240.3 ps after those pins (release 1.2).
    * - clock switch
      - Every block on the same ``CTRL.CLK_SEL`` is switched together with the procedure of the Eutin-ES interface, section Clock switch: traffic stopped, reads drained, and ``STATUS.SWITCH_DONE`` read as 1 in every block before traffic resumes.
    * - deprovisioning
-     - Software deprovisions a tributary by sending ``DISABLE`` and letting the mapper read the tributary until it returns ``rd_underflow``, which gives its last page back. From release 1.1 that empty read raises no alarm and no ``irq``, so an underflow alarm means that an enabled tributary was read empty. Counter 3 still counts every underflow response, deprovisioning and reads of tributaries never enabled included, so it cannot tell the two apart. A deprovisioning that overlaps an ``ENABLE`` of the same tributary may raise the alarm (Eutin-ES interface, section Read port).
+     - Software deprovisions a tributary by sending ``DISABLE`` and letting the mapper read the tributary until it returns ``rd_underflow``, which gives its last page back. That empty read raises no alarm and no ``irq``, because the tributary is disabled, so an underflow alarm means that an enabled tributary was read empty. Counter 3 still counts every underflow response, deprovisioning and reads of tributaries never enabled included, so it cannot tell the two apart. A deprovisioning that overlaps an ``ENABLE`` of the same tributary may raise the alarm (Eutin-ES interface, section Read port).
    * - spare cells
-     - Release 1.1 carries 576 spare cells and 36 tie cells, named ``spare_*``, listed in ``eutin_es_spares.txt``. Their inputs are tied low and their outputs are open. The top's flow must keep them: the do-not-touch mark stands in the block's database only, and the DEF and netlist do not carry it.
+     - The block carries 576 spare cells and 36 tie cells in 36 clusters, named ``spare_*`` and listed in ``eutin_es_spares.txt``. Their inputs are tied low and their outputs are open. The hand-off constraints keep each of them with ``set_dont_touch``, and the top's flow must read those lines into any optimization of the block's netlist, because the DEF and netlist carry no mark.
    * - test mode
      - ``test_mode`` changes only while ``clk_sys``, ``clk_otl``, ``pclk`` and ``scan_clk`` are stopped, because it selects the clock and no mode times it.
    * - resets
@@ -75,33 +75,39 @@ What the top must provide
 Interrupts
 ----------
 
-``irq`` is a level output in the ``pclk`` domain, and from release 1.2 an alarm or a command cut off by ``es_rst_n`` raises it (Eutin-ES interface, section Registers).
+``irq`` is a level output in the ``pclk`` domain, and an alarm or a command cut off by ``es_rst_n`` raises it (Eutin-ES interface, section Registers).
 On ``irq`` software reads ``STATUS``.
 When ``ALARM`` is 1, it finds the tributaries with alarms by ``STATUS`` commands and clears them with ``CLEAR``.
 When ``ABORTED`` is 1, it waits until ``BUSY`` reads 0 after the data path reset and then starts the next command, or sends the cut-off command again, which is safe because every command is idempotent.
 Starting a command clears ``ABORTED``, and ``irq`` falls once no alarm is left.
 Clearing ``CTRL.IRQ_EN`` drops ``irq`` whatever ``STATUS`` holds.
-Releases 1.0 and 1.1 raised ``irq`` on alarms only, so software had to poll ``STATUS`` after every data path reset to learn whether a command had been cut off.
 
 Clocks
 ------
 
-Measured on the routed, extracted layout at SS (``make insertion``), every ``clk_es`` sink lies 222.3 to 240.3 ps after its clock pin, the modes differ by 1.3 to 1.4 ps at every sink, and the skew is 16.7 ps.
+Measured on the routed, extracted layout of release 1.2 at SS (``make insertion``), every ``clk_es`` sink lies 222.3 to 240.3 ps after its clock pin, the modes differ by 1.3 to 1.4 ps at every sink, and the skew is 16.7 ps.
 The limits are 350 ps, 25 ps between modes at a sink, and 80 ps of skew.
 Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF (run r11_clock_switch_timed).
 
 In ``shift`` (``test_mode`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,399 or 1,400 shifts.
-``scan_en`` is timed in ``shift`` with its 4.0 ns budget; its tree reaches the last scan-enable pin 455.5 ps after the port at SS.
+``scan_en`` is timed in ``shift`` with its 4.0 ns budget, and its tree reaches the last scan-enable pin 455.5 ps after the port at SS (release 1.2).
 The scan outputs end on registers with a synchronous reset, so they are known after reset in functional mode.
 
 Power
 -----
 
-The block's static drop is 1.63 % on VDD and 1.85 % on VSS at 104.1 mW, the workload's power as sign-off counts it, fed from the bump pattern above.
+The block's static drop is 1.63 % on VDD and 1.85 % on VSS at 104.1 mW, the workload's power as sign-off counts it, fed from the bump pattern above (release 1.2).
 The 2 % limit is the block's alone because it is flat.
 Supplies are VDD and VSS on M9 straps 1.6 um wide, each net every 5.4 um, and the block has no other supply.
 
 Estimates
 ---------
 
-The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.5 mW of 104.1 mW), and the drop that follows from that power.
+The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.5 mW of 104.1 mW in release 1.2), and the drop that follows from that power.
+
+Changes at the boundary from release 1.2
+----------------------------------------
+
+Release 2.0 keeps the outline, pins and macro placement of release 1.2, so the abstract, the pin positions and the bump pattern stand as they were.
+The register clock gates change only the logic and the clock tree inside the block, so only the timing models and the power should differ, and their figures will follow from the sign-off of release 2.0.
+The spare clusters are placed with the logic, so the places in ``eutin_es_spares.txt`` change with the layout, and every one of the 576 spares is free.

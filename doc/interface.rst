@@ -183,7 +183,6 @@ A request that finds the tributary empty returns ``rd_underflow`` and is counted
 It sets the tributary's underflow alarm only if the tributary is enabled, judged by the same enable that decides the page return for that request (Pages and the pool).
 While an ``ENABLE`` or ``DISABLE`` for the tributary is in flight, the alarm may or may not be set.
 A tributary that was never enabled therefore raises no alarm when it is read, and its empty reads show only in counter 3.
-Release 1.0 set the alarm at every empty read, enabled or not.
 A request for a tributary that is not enabled still returns its remaining beats.
 Requests sampled during the reset or the initialization sweep are ignored and get no response.
 
@@ -255,7 +254,7 @@ A read or write of an address not listed returns ``pslverr`` and reads 0.
      - ``STATUS``
      - RO
      - see fields
-     - bit 0 ``CLK_ACTIVE``, the input now driving ``clk_es``; bit 1 ``SWITCH_DONE``, 1 when ``CLK_ACTIVE`` equals ``CLK_SEL`` and the mux is not switching; bit 2 ``READY``, data path out of reset and initialized; bit 3 ``BUSY``, a command in flight or ``READY`` 0; bit 4 ``ALARM``, OR of every alarm bit; bit 5 ``ABORTED``, the last command was cut off by ``es_rst_n``, an ``irq`` source from release 1.2
+     - bit 0 ``CLK_ACTIVE``, the input now driving ``clk_es``; bit 1 ``SWITCH_DONE``, 1 when ``CLK_ACTIVE`` equals ``CLK_SEL`` and the mux is not switching; bit 2 ``READY``, data path out of reset and initialized; bit 3 ``BUSY``, a command in flight or ``READY`` 0; bit 4 ``ALARM``, OR of every alarm bit; bit 5 ``ABORTED``, the last command was cut off by ``es_rst_n``, an ``irq`` source
    * - 0x008
      - ``CMD_ARG``
      - RW
@@ -307,9 +306,8 @@ Every command is idempotent, so a command cut off by a reset can simply be sent 
 
 A ``QUOTA`` or ``ENABLE`` command completes within 300 ``clk_es`` cycles even under one write every cycle, plus the handshake of about four ``pclk`` and four ``clk_es`` cycles each way.
 The alarm bits are sticky until ``CLEAR``.
-``irq`` is ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), registered on ``pclk``.
+``irq`` is ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), registered on ``pclk``, so a command cut off by ``es_rst_n`` raises it as an alarm does.
 It stays 1 until the next command is started and the alarms are cleared, or until ``IRQ_EN`` is cleared.
-Releases 1.0 and 1.1 registered ``IRQ_EN`` and ``ALARM`` alone, so a command cut off by ``es_rst_n`` raised no ``irq``.
 
 Clock switch
 ------------

@@ -282,7 +282,8 @@ Without it, a request that meets a tributary's first beat, or trails its writer 
 For the same reason an entry of ``u_free`` is counted readable only from the cycle after its write.
 
 A request that finds its tributary empty returns ``rd_underflow``, counts in the underflow counter, and gives the head page back under the rule in Pages and the pool.
-It sets the underflow alarm only when the ``enable`` bit that R3 reads for it is 1, which is the bit that the give-back rule reads, so a deprovisioning raises no alarm (from release 1.1, see Release 1.1).
+It sets the underflow alarm only when the ``enable`` bit that R3 reads for it is 1, which is the bit that the give-back rule reads, so a deprovisioning raises no alarm.
+The alarm event ``set_underflow`` of ``u_alarm`` is therefore the R3 underflow ANDed with that bit, while counter 3 counts every underflow response.
 A request for a beat still in a write queue gets it from the queue, the youngest entry for the row if there are two.
 
 Write queues and bank scheduler
@@ -332,7 +333,7 @@ From the 260-cycle bound above, a quota command completes within 300 ``clk_es`` 
 Alarm set events are registered one cycle before they reach the sticky bits, and a set wins over a ``CLEAR`` of the same bit in the same cycle.
 Counter events are registered in the same way, and ``CLEAR_COUNTERS`` wins over an increment in the same cycle.
 The OR of all alarm bits is synchronized into the APB clock as ``ALARM``.
-``u_regs`` registers ``irq`` on the APB clock as ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), so a command cut off by the data path reset raises it as an alarm does (from release 1.2, see Release 1.2).
+``u_regs`` registers ``irq`` on the APB clock as ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), so a command cut off by the data path reset raises it as an alarm does.
 
 Loops that set the clock
 ------------------------
@@ -475,21 +476,21 @@ Each gate is one ``es_clock_gate`` (the kit's ``ICGx2``, SLVT) instantiated in t
      - 16
      - 264 each, 4,224
      - ``load && room && tail == i``: the W2 beat for pair ``p`` goes to the queue and entry ``i`` is its tail
-     - at most 1 of 16 a cycle, and only while a read holds the pair
+     - at most 1 of 16 a cycle, for a beat that finds its pair's queue not empty or its pair read
    * - bank write data of pair ``p`` (``u_sched.bank_wdata[p]``)
      - 4
      - 256 each, 1,024
      - ``drain[p] || beat_load[p] && direct_ok[p]``
-     - at most 1 of 4 a cycle
+     - 1 of 4 a cycle on average, because each beat passes once; up to 3 of 4 while queues drain
    * - tributary table entry ``t`` (``u_trib.entries[t]``)
      - 256
      - 14 each, 3,584
-     - ``rst``, or W2, R3 or a command names ``t``
+     - ``rst``, or W2, R3, or the sequencer's ``ENABLE`` or ``DISABLE`` strobe names ``t``
      - at most 3 of 256 a cycle
    * - alarm bits of tributaries ``8g`` to ``8g+7`` (``overflow``, ``underflow_alarm``)
      - 32
      - 16 each, 512
-     - ``rst``, or an overflow set, an underflow set or an alarm clear for a tributary of the group
+     - ``rst``, or an overflow set, an underflow set or the sequencer's ``CLEAR`` strobe for a tributary of the group
      - at most 3 of 32 a cycle
    * - total
      - 308
@@ -501,23 +502,28 @@ The registered copies of table entries (``w_entry``, ``r_hold_entry``, ``r_entry
 The ingress and egress pipelines move one beat each way in every cycle of the workload, so a gate there would stay open and only add its own power.
 The write-queue entries and the bank write data have no reset, because their valid bits, counts and bank enables are outside the groups and are reset.
 
+Every term of every enable is launched in ``clk_es``.
+The command terms are the strobes of the ``u_wce`` command sequencer that also drive the flops' data, decoded with the ``clk_es`` copy of the command's tributary (``u_cdc.cmd_trib``), never the APB register, so no crossing ends at a gate and a command's change reaches its entry in the cycle in which it is made.
+
 Each gate's test enable is ``scan_en``.
 In ``shift`` (``scan_en`` = 1) every gate is open, so every gated flop shifts on every ``scan_clk`` edge and the chains do not depend on the groups.
 With ``test_mode`` = 1 and ``scan_en`` = 0 (capture), and in the functional modes, each gate follows its functional enable.
 In ``shift`` the path from the ``scan_en`` port to every gate's test-enable pin is timed with its 4.0 ns input budget, like the scan flops' own scan-enable pins.
 
-Each gate is a sink of the ``clk_es`` tree and drives a subtree of its own.
+Each gate's clock pin is a clock-gating check point of the ``clk_es`` tree, not one of its sinks, and the gate drives a subtree of its own.
+The sinks of the tree are the register and macro clock pins, those behind the gates included.
 It is placed at the centre of its flops after global placement, and the tree is built with every gated net, so that the branches behind the gates are balanced against the free-running flops.
 The insertion limits of Clock tree hold at every flop behind a gate, and the insertion script walks through the gates to those flops.
 A gate's clock pin is therefore earlier than its flops by the delay of the gate and its subtree, at most about 120 ps for a write-queue entry of 264 flops and about 30 ps for a table entry of 14.
-The enable must settle at the gate that much earlier, less the gate's own setup time.
-The deepest enables are those of the write queues and the bank write data, which come from the W2 decision after the ``u_wctx`` read (240 ps, estimate) and the bypass, about 550 ps into the cycle, so they keep about 300 ps at 1.0 GHz.
+The enable is required at the flops' edge less that lead, less the gate's setup time and less the 30 ps setup uncertainty.
+The deepest enables are those of the write queues and the bank write data, which come from the W2 decision after the ``u_wctx`` read (240 ps, estimate) and the bypass, about 550 ps into the cycle.
+With the 120 ps lead, the uncertainty, the 5 % derate on the logic and on the launching clock path (about 30 ps) and the route of about 200 um from ``u_wce`` to the gates of pair 3, about 130 to 170 ps remain less the gate's setup time (estimate before placement).
 The table and alarm enables come from registered tributary numbers through an 8-bit or 5-bit decode.
 
 The gates sit downstream of the clock mux, so a clock switch reaches every gate the same way and a closed gate simply passes nothing.
 The gate's latch takes its enable only while its clock is low, so an open gate passes whole ``clk_es`` phases, and a gate that opens or closes during a switch cuts no phase short.
 Either reset alone leaves ``clk_es`` running, and ``es_reset`` opens every gate of a group with a reset, so the tables are cleared at the reset edge of Resets whatever their gates held before.
-``presetn`` resets only the APB clock's registers, none of which is gated.
+``presetn`` alone resets the APB registers and both halves of the command handshake, none of which is gated, and it reaches no gate enable.
 
 Resets
 ------
@@ -565,7 +571,7 @@ Each reset, alone, does the following.
      - what it does
    * - ``es_rst_n`` alone
      - 50 ns
-     - Clears the data path and both halves of the command handshake, so every stored beat, page, context, alarm and counter is lost. A command in flight is cut off and ``STATUS.ABORTED`` is set, which from release 1.2 raises ``irq`` while ``IRQ_EN`` is 1 (Commands). ``clk_es`` keeps running in its mode.
+     - Clears the data path and both halves of the command handshake, so every stored beat, page, context, alarm and counter is lost. A command in flight is cut off and ``STATUS.ABORTED`` is set, which raises ``irq`` while ``IRQ_EN`` is 1 (Commands). ``clk_es`` keeps running in its mode.
    * - ``presetn`` alone
      - 50 ns
      - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
@@ -791,6 +797,50 @@ They are estimates before routing, and the insertion script on the routed and ex
      - +64.6 ps
      - 0 ps
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 36 spare clusters for fixes made in metal alone.
+Each cluster holds 16 spare cells and a ``TIELOx1``, 612 cells in all.
+Every spare input, the flop's clock pin included, is tied low by its cluster's tie cell, and every output is left open.
+The kit has no 2:1 mux cell, so ``AO22x1`` with a spare inverter on the select serves as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell (LVT)
+     - per cluster
+     - for
+   * - ``INVx2``
+     - 3
+     - inversion, the mux select
+   * - ``BUFx2``
+     - 2
+     - buffering, a delay on a hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input gating
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or functions
+   * - ``AO22x1``
+     - 2
+     - a 2:1 mux with an inverter
+   * - ``DFFHQNx1``
+     - 1
+     - a register
+
+The core is divided into 10 um bins.
+A bin can take a cluster when it lies at least 4 um inside the core, 2 um clear of every macro, and at least 25 % covered by logic cells.
+The eight densest bins get clusters first, at least 25 um apart, and the other 28 go one by one to the bin farthest from every cluster placed so far.
+
+The clusters are created after global placement, so that the bins are judged on the placed logic, and detailed placement legalizes them together with the logic.
+Every spare cell, tie cell and tie net is marked do-not-touch in the database as it is created, except the spare flops, which are marked only from the clock tree stage on, because the tree builder stops at a marked flop.
+The spare flops' clock pins are the only unclocked register pins that the constraint check of placement accepts.
+The final stage lists every spare and tie cell with its cluster, cell and place in ``eutin_es_spares.txt``, and each hand-off constraint file keeps every listed cell with ``set_dont_touch``, because a top-level optimization would otherwise remove cells that drive nothing.
+The cluster centres move with the layout, so the listing, not this document, gives them.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -981,179 +1031,6 @@ Every ASAP7 flop has only an inverted output, so about 13,000 of the cells are i
    * - total
      - 58,184
 
-Release 1.1
------------
-
-Release 1.1 changes one rule of the underflow alarm and adds spare cells.
-It is made as an ECO on the routed layout of release 1.0 (commit 0bca280), which ``make`` still rebuilds, because the RTL, bench and layout scripts of release 1.0 stay as they are.
-The RTL and bench changes are patches in ``eco/``, applied to a copy of the sources.
-
-Change
-~~~~~~
-
-An empty read of a tributary that is not enabled no longer sets the tributary's underflow alarm (Eutin-ES interface, section Read port).
-In ``u_alarm`` the registered alarm event ``set_underflow`` becomes the R3 underflow ANDed with the ``enable`` bit that R3 reads for the same request, which is the bit that decides the give-back.
-The counter event is unchanged, so counter 3 still counts every underflow response.
-The bench's reference model leaves the alarm open while an ``ENABLE`` or ``DISABLE`` for the tributary is in flight, and the ``underflow_deprov`` run gains a deprovisioning case under traffic (Verification).
-
-ECO flow
-~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - step
-     - what it does
-   * - sources
-     - copies ``rtl/`` and ``tb/`` and applies the patches
-   * - synthesis
-     - synthesizes the patched RTL with the script and constraints of release 1.0
-   * - changed registers
-     - compares the two synthesized netlists register by register; the points that differ are the changed registers, here only the data input of ``u_alarm.set_underflow``
-   * - cones
-     - takes each changed register's fan-in cone from the new netlist back to registers, macros and ports, reading through buffers: 11 cells, an AND tree over the occupancy bits of the R3 entry with its ``enable`` bit, ``stage_valid`` and the data path reset
-   * - layout
-     - on release 1.0's routed database: adds the cone cells, takes each boundary signal from the net of its buffer tree nearest to the cell that reads it, moves each cell to the mean of its pins and legalizes it into free sites with every other cell locked, reconnects the register and removes logic left without a load (none here, because the old data net also feeds counter 3 and the R3 give-back), adds the spare cells, and routes only the changed nets, whose old wires are removed first; fill is taken out before placement and put back after routing
-   * - timing
-     - times setup at SS and hold at FF, each corner in a session of its own with extracted parasitics, so that neither corner takes clock latency from the other
-   * - comparison
-     - compares the routed netlists of both releases register by register; they must differ at exactly the changed registers, with the spare flops as the only registers without a partner
-
-Sign-off of release 1.1 uses the limits of release 1.0 and a frozen table on release 1.0's DEF that keeps placement, clock tree, pins and outline.
-Its own goals keep every cell of release 1.0 in place and at its size, the setup slack at 38 ps or more and the hold slack at 7.5 ps or more, which are release 1.0's margins.
-
-Spare cells
-~~~~~~~~~~~
-
-Release 1.0 had no spare cells, so no later fix could be made in metal alone.
-Release 1.1 adds 36 clusters, each of 16 spare cells and a ``TIELOx1``, 612 cells or 1.04 % of the 58,712 placed cells.
-Every spare input is tied low by its cluster's tie cell, every output is left open, and the cells are marked do-not-touch in the database.
-The kit has no 2:1 mux cell, so ``AO22x1`` with a spare inverter on the select serves as one.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - cell (LVT)
-     - per cluster
-     - for
-   * - ``INVx2``
-     - 3
-     - inversion, the mux select
-   * - ``BUFx2``
-     - 2
-     - buffering, a delay on a hold path
-   * - ``NAND2x1``, ``NOR2x1``
-     - 2 each
-     - two-input gating
-   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
-     - 1 each
-     - and-or functions
-   * - ``AO22x1``
-     - 2
-     - a 2:1 mux with an inverter
-   * - ``DFFHQNx1``
-     - 1
-     - a register
-
-The core is divided into 10 um bins.
-A bin can take a cluster when it is at least 4 um inside the core, 2 um clear of every macro, and at least 25 % covered by logic cells.
-The eight densest bins get clusters first, at least 25 um apart, and the other 28 go one by one to the bin farthest from every cluster placed so far.
-The centres below are from the routed layout of release 1.1 (run r16_eco), with each bin's logic density; the hand-off file ``eutin_es_spares.txt`` lists every spare cell with its place.
-
-.. csv-table::
-   :header: cluster, x (um), y (um), logic density
-
-   0, 188.4, 37.1, 0.66
-   1, 218.3, 47.2, 0.65
-   2, 88.3, 57.1, 0.65
-   3, 148.5, 77.1, 0.64
-   4, 58.3, 47.2, 0.64
-   5, 88.3, 137.0, 0.64
-   6, 27.9, 67.0, 0.63
-   7, 137.8, 27.0, 0.63
-   8, 28.1, 147.2, 0.34
-   9, 147.9, 147.2, 0.58
-   10, 98.1, 17.3, 0.40
-   11, 88.2, 97.2, 0.63
-   12, 27.9, 97.3, 0.36
-   13, 67.7, 17.1, 0.39
-   14, 118.3, 57.4, 0.58
-   15, 148.0, 107.2, 0.62
-   16, 158.2, 47.1, 0.63
-   17, 108.0, 37.1, 0.61
-   18, 178.5, 17.1, 0.62
-   19, 178.1, 57.2, 0.63
-   20, 208.0, 67.2, 0.52
-   21, 27.9, 127.2, 0.30
-   22, 37.9, 47.2, 0.50
-   23, 88.0, 77.1, 0.61
-   24, 88.2, 117.2, 0.30
-   25, 117.9, 17.1, 0.59
-   26, 138.3, 47.2, 0.60
-   27, 148.1, 127.2, 0.63
-   28, 218.2, 27.1, 0.42
-   29, 48.2, 57.0, 0.64
-   30, 58.2, 27.1, 0.26
-   31, 67.8, 37.3, 0.51
-   32, 68.3, 57.6, 0.59
-   33, 77.7, 47.1, 0.56
-   34, 98.2, 47.1, 0.51
-   35, 127.8, 37.3, 0.57
-
-Release 1.2
------------
-
-Release 1.2 changes the rule of ``irq``.
-It is made as a metal-only ECO on the routed layout of release 1.1, from the spare cells that release 1.1 placed.
-The RTL change is a patch in ``eco/1v2/``.
-
-Change
-~~~~~~
-
-A command that ``es_rst_n`` cuts off now raises ``irq`` as an alarm does (Eutin-ES interface, section Registers).
-Releases 1.0 and 1.1 registered ``irq`` as ``IRQ_EN`` and ``ALARM`` alone.
-In ``u_regs`` the data input of the ``irq`` register takes the ``aborted`` flag ORed with the synchronized alarm in place of the alarm alone.
-``ABORTED`` is set and cleared as before, and the registers, their fields and reset values and the other outputs are unchanged.
-
-Metal fix
-~~~~~~~~~
-
-In the layout of release 1.1, ``irq``'s register takes an ``AND3x1`` of ``IRQ_EN``, ``ALARM`` and the inverted APB reset, and ``ALARM`` reaches it through an inverter from the alarm synchronizer's inverted output.
-Both ``ALARM`` and ``aborted`` are held in flops that give only an inverted output, so the OR of the two is one ``NAND2x1`` of those outputs.
-The fix takes the nearest free spare ``NAND2x1``, by the sum of its distances to the two flops and the ``AND3x1``, feeds it from the two flops' outputs and moves the ``AND3x1``'s ``ALARM`` input to its output.
-No other cell is touched, and no cell is left without a load.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - step
-     - what it does
-   * - sources, synthesis, changed registers
-     - as for release 1.1, on the RTL of release 1.1 with the patch of release 1.2; the only changed register is ``u_regs.irq``
-   * - netlist edit
-     - on release 1.1's routed DEF: checks that the ``AND3x1`` ahead of the register reads ``ALARM`` through one inverter, picks the spare, takes its inputs off the cluster's tie net, and reconnects the five nets that change
-   * - pruning
-     - cuts each changed net's wiring that no longer leads to one of its pins, piece by piece from the free ends, and keeps the rest
-   * - routing
-     - in a scratch session, every unchanged net and each net that only lost pins becomes a special net whose shapes the router cannot move; the nets that gain a pin keep their wiring, and obstructions on M4 to M7 around the fix, with holes over that wiring, keep new wiring on M2 and M3
-   * - splice
-     - copies the routing of the changed nets into release 1.1's DEF, whose other lines stay as they are, and reads the result back for the checks, the netlist and the extraction
-   * - timing, comparison, masks
-     - timing as for release 1.1 with the paths through the spare, the routed netlists compared register by register, and the GDS of both releases compared mask by mask
-
-Sign-off of release 1.2 uses a frozen table on release 1.1's DEF that keeps the base layers (every cell and fill cell in its place), the clock tree, the pins and the outline, and proves every metal and via mask from V3 and M4 up unchanged.
-Its goals allow no cell to be added, removed, moved or resized, and keep release 1.1's margins of 38 ps of setup and 7.5 ps of hold.
-
-Spare cells left
-~~~~~~~~~~~~~~~~
-
-Release 1.2 uses ``spare_10_05_nand2x1`` of cluster 10 (98.1, 17.3 um) as the OR of ``ALARM`` and ``aborted``.
-The other 575 spare cells and all 36 tie cells are as release 1.1 placed them, so every cluster keeps the mix of the table in section Release 1.1, but cluster 10, which has one free ``NAND2x1``.
-The hand-off file ``eutin_es_spares.txt`` of release 1.2 lists the spares left, and its constraints mark each of them do-not-touch.
-
 Verification
 ------------
 
@@ -1174,13 +1051,13 @@ The self-checking testbench is written from this specification by an author othe
    * - ``overflow``
      - quota overflow, the pool filled to a quota sum of 508 with no pool drop and then beyond it, a run of ``WQ_DEPTH`` reads of one pair absorbed and a longer one dropping with an alarm
    * - ``underflow_deprov``
-     - underflow, disable and drain under traffic on other tributaries, a disabled tributary read empty while beats for it arrive, re-enable; from release 1.1 also three tributaries deprovisioned under traffic with ``IRQ_EN`` set, checking ``rd_underflow`` at the port, the page return, counter 3 and that neither an alarm bit nor ``irq`` rises, a tributary never enabled read empty, and an enabled one read empty, which raises both
+     - Underflow, disable and drain under traffic on other tributaries, a disabled tributary read empty while beats for it arrive, and re-enable. Three tributaries are deprovisioned under traffic with ``IRQ_EN`` set, checking ``rd_underflow`` at the port, the page return, counter 3 and that neither an alarm bit nor ``irq`` rises. A tributary never enabled and an enabled one are read empty, and only the enabled one raises both.
    * - ``provision``
      - ``ENABLE``, ``QUOTA`` and ``DISABLE`` under one write every cycle, with the command latency checked against 300 cycles
    * - ``restart``
      - many tributaries restarted at their start links back to back at full rate, each first beat met by a request
    * - ``reset_es``
-     - ``es_rst_n`` alone at its minimum length in mid-traffic, in modes A and B, with a command in flight, and a beat, a request and a command at the first accepted cycle; from release 1.2 also a command cut off by ``es_rst_n`` with ``IRQ_EN`` clear and set, checking that ``irq`` rises only with ``IRQ_EN`` set, falls when the next command starts, and still follows an alarm (alone as ``+test=irq_abort``)
+     - ``es_rst_n`` alone at its minimum length in mid-traffic, in modes A and B, with a command in flight, and a beat, a request and a command at the first accepted cycle. A command is cut off by ``es_rst_n`` with ``IRQ_EN`` clear and set, checking that ``irq`` rises only with ``IRQ_EN`` set, falls when the next command starts, and still follows an alarm (alone as ``+test=irq_abort``).
    * - ``reset_p``
      - ``presetn`` alone at its minimum length in the same way, with ``clk_es`` phases and ``CLK_ACTIVE`` checked in mode B
    * - ``reset_both``

@@ -1,0 +1,437 @@
+Eutin-ES release notes
+======================
+
+Release 2.0
+-----------
+
+Release 2.0 gates the clocks of the registers that hold data between loads, in the write queues, the bank write data, the tributary table and the alarm bits (Eutin-ES specification, section Clock gates).
+The rules of releases 1.1 and 1.2 are part of its RTL and testbench, and the spare clusters are built by the main flow after global placement (Eutin-ES specification, section Spare cells).
+The outline, the pins and the macro placement are those of release 1.2.
+Release 2.0 is built from the current sources by ``make signoff``, and its figures are given in the README.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 92a7382.
+It changed the rule of ``irq`` and was made in metal alone on the routed layout of release 1.1, from one of the spare cells that release 1.1 had placed.
+The sources and scripts of release 1.1 were kept as they were, and the RTL and bench changes were patches in ``eco/1v2/`` of the release commit, applied to copies of the sources.
+
+Change
+~~~~~~
+
+A command that ``es_rst_n`` cuts off raises ``irq`` as an alarm does (Eutin-ES interface, section Registers).
+Releases 1.0 and 1.1 registered ``irq`` as ``IRQ_EN`` and ``ALARM`` alone, so software had to poll ``STATUS`` after every data path reset to learn whether a command had been cut off.
+In ``u_regs`` the data input of the ``irq`` register took the ``aborted`` flag ORed with the synchronized alarm in place of the alarm alone.
+``ABORTED`` was set and cleared as before, and the registers, their fields and reset values and the other outputs did not change.
+
+Metal fix
+~~~~~~~~~
+
+In the layout of release 1.1, ``irq``'s register takes an ``AND3x1`` of ``IRQ_EN``, ``ALARM`` and the inverted APB reset, and ``ALARM`` reaches it through an inverter from the alarm synchronizer's inverted output.
+Both ``ALARM`` and ``aborted`` are held in flops that give only an inverted output, so the OR of the two is one ``NAND2x1`` of those outputs.
+The fix took the free spare ``NAND2x1`` nearest to the two flops and the ``AND3x1``, by the sum of the distances, fed it from the two flops' outputs and moved the ``AND3x1``'s ``ALARM`` input to its output.
+No other cell was touched, and no cell was left without a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it did
+   * - sources, synthesis, changed registers
+     - as for release 1.1, on the RTL of release 1.1 with the patch of release 1.2. The only changed register was ``u_regs.irq``.
+   * - netlist edit
+     - On release 1.1's routed DEF, it checked that the ``AND3x1`` ahead of the register reads ``ALARM`` through one inverter, picked the spare, took its inputs off the cluster's tie net and reconnected the five nets that change.
+   * - pruning
+     - cut the wiring of each changed net that no longer led to one of its pins, piece by piece from the free ends, and kept the rest
+   * - routing
+     - In a scratch session, every unchanged net and each net that only lost pins became a special net whose shapes the router could not move. The nets that gained a pin kept their wiring, and obstructions on M4 to M7 around the fix, with holes over that wiring, kept the new wiring on M2 and M3.
+   * - splice
+     - copied the routing of the changed nets into release 1.1's DEF, whose other lines stayed as they were, and read the result back for the checks, the netlist and the extraction
+   * - timing, comparison, masks
+     - timing as for release 1.1 with the paths through the spare, the routed netlists compared register by register, and the GDS of both releases compared mask by mask
+
+Only the masks V1, M2, V2 and M3 changed.
+V1 changed for the cuts onto the spare's and the gate's pins, M2 and M3 for the new and the cut branches, and V2 for the turns between them.
+M1 kept its drawn shapes, because the new vias' M1 enclosures lie inside the cells' pins.
+
+Sign-off of release 1.2 (``signoff/eutin_es_metal.toml``, level ``eutin_es-1v2``) used a frozen table on release 1.1's DEF that kept the base layers (every cell and fill cell in its place), the clock tree, the pins and the outline, and proved every metal and via mask from V3 and M4 up unchanged.
+Its goals allowed no cell to be added, removed, moved or resized and kept release 1.1's margins of 38 ps of setup and 7.5 ps of hold, and the command planted sixteen mutants of the new terms of releases 1.1 and 1.2.
+
+Spare cells left
+~~~~~~~~~~~~~~~~
+
+Release 1.2 used ``spare_10_05_nand2x1`` of cluster 10, at (98.1, 17.3) um, as the OR of ``ALARM`` and ``aborted``.
+The other 575 spare cells and all 36 tie cells stayed where release 1.1 had placed them, so every cluster kept the mix of release 1.1 except cluster 10, which had one free ``NAND2x1`` left.
+The hand-off file ``eutin_es_spares.txt`` of release 1.2 listed the spares left, and each of its constraint files kept them with ``set_dont_touch``.
+
+Sign-off and rebuild
+~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of the metal fix gave SIGNOFF PASS with all sixteen planted mutants caught, and every own check of the fix passed (run r18_metal_fix).
+A clean rebuild of commit 368de36 repeated all three layouts byte for byte, and the whole runs of releases 1.1 and 1.2 passed with the release bars (run r19_release).
+One ``make signoff METAL_SIGNOFF_FLAGS=--release`` on a clean clone of commit 92a7382 then rebuilt all three layouts byte for byte and gave SIGNOFF PASS for the whole runs of release 1.0 (29 checks), release 1.1 (30 checks) and release 1.2 with the release bars (31 checks, nothing open), and every own check of each release passed (run r20_release).
+
+At that commit ``make handoff`` builds release 1.0 and its hand-off in ``build/handoff/``, ``make eco-layout`` and ``make eco-handoff`` build release 1.1 on top of it in ``build/eco/``, and ``make metal-layout`` and ``make metal-handoff`` build release 1.2 on top of that in ``build/metal/``.
+All three releases are rebuilt and signed off from an empty build folder by the following commands, which took 3 hours 8 minutes in run r20_release:
+
+.. code-block:: text
+
+   git checkout 92a7382
+   make signoff METAL_SIGNOFF_FLAGS=--release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 36 20
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - aborted-command case (bench)
+     - fails on the 1.1 RTL, passes on 1.2
+     - ``ERROR irq 0 with IRQ_EN set while ABORTED is set`` on 1.1, ``BENCH PASS`` on 1.2
+     - ``make metal-case-release``, ``metal-case``, r18, 8faa322
+   * - mutants of the new terms of 1.1 and 1.2, planted by the sign-off command
+     - each caught
+     - 16 of 16 caught by the bench
+     - r18_metal_fix, 8faa322
+   * - cells added, removed, moved, resized (frozen)
+     - 0
+     - 0, 0, 0, 0
+     - r18_metal_fix, 8faa322
+   * - base layers, clock tree, pins, outline (frozen)
+     - no change
+     - no change
+     - r18_metal_fix, 8faa322
+   * - masks V3, M4 and every one above (frozen ``layers``)
+     - no change
+     - no change
+     - r18_metal_fix, 8faa322
+   * - masks that differ from release 1.1 (own script, GDS XOR)
+     - only those the fix needs
+     - V1, M2, V2, M3
+     - ``make metal-masks``, r18, 368de36
+   * - nets rerouted
+     - only the changed nets
+     - 5
+     - r18_metal_fix, 8faa322
+   * - netlist differences from release 1.1 (own script)
+     - only at the ``irq`` register
+     - only at ``u_regs.irq``
+     - ``make metal-diff``, r18, 8faa322
+   * - setup and hold slack
+     - release 1.1's margins (goals 38 ps and 7.5 ps)
+     - +38.2 ps (func_a, SS), +7.5 ps (FF)
+     - r18_metal_fix, 8faa322
+   * - new path through the spare, one corner a session
+     - beside sign-off
+     - setup +9,782.3 ps at SS, hold +39.5 ps at FF (``pclk``, 10 ns)
+     - ``make metal-timing``, r18, 8faa322
+   * - spare cells left (own script)
+     - listed in the hand-off and kept there
+     - 575 of 576 in the spare file, each kept by ``set_dont_touch`` in the hand-off constraints
+     - ``make metal-spare-check``, ``metal-handoff``, r18, 8faa322
+   * - coverage and mutants on the 1.2 RTL
+     - 90 % lines and branches, mutants 85 % and 70 %
+     - 99.4 and 99.2 %, mutants 93.3 % and 100 %
+     - r18_metal_fix, 8faa322
+   * - views against flat timing (own script)
+     - as release 1.1
+     - fast view's clock-to-output 301.4 ps against 494.0 ps in the slow view, release 1.1's figures
+     - ``make metal-view-compare``, r18, 8faa322
+   * - IR drop, insertion, skew, scan shift, reset
+     - as release 1.1
+     - 1.85 % worst rail, 222.3 to 240.3 ps, 16.7 ps, 8 chains, no X
+     - r18_metal_fix and ``make metal-layout-checks``, 8faa322
+   * - DRC
+     - no marker in a judged rule
+     - 0 in the default draw of 85 windows and in each of 12 further draws (seeds 2 to 13, as on release 1.0), 283 distinct windows of 425. Of the 142 never checked, 37 lie wholly over a macro and 105 reach standard cells, routing or the core margin outside the macros.
+     - r18_metal_fix, ``make drc-seeds``, ``drc-windows``, r19 and r20, cf094ee
+   * - clean rebuild with the release bars
+     - SIGNOFF PASS, nothing open
+     - SIGNOFF PASS (31 checks) with the release bars from one ``make signoff`` on a clean checkout, 16 of 16 faults caught, and the whole runs of releases 1.0 and 1.1 passing with their figures
+     - r20_release, 92a7382
+   * - hold at FF in a session of its own, flow's final report
+     - labelled for what it is
+     - +7.8 ps at FF (``eutin_es.fast.rpt``), while the +30.4 ps of ``eutin_es.slack.rpt`` is the slow corner's
+     - ``make final``, r18, 56ef07d
+
+Open points
+~~~~~~~~~~~
+
+At the release commit ``signoff/pending`` holds no row under a check of the sign-off command, because none fails on any release.
+Its project rows list the open points below with their figures.
+The sign-off command counts a via onto a cell pin as M1 wiring, so the frozen table of release 1.2 cannot hold M1, and the M1 row of the pending list starts with ``tool:``.
+With version 1.6d of the command M1 still read three via changes, while the own GDS comparison found the M1 mask unchanged (run r20_release).
+The DRC deck checked only the windows that its draws reached, and 105 windows outside the macros and 37 over them were never checked.
+A draw picks the same windows on every release, so further seeds add fewer and fewer windows (85, 54, 35, 25, 21, 18 and 9 new windows for the first seven, and 3 to 10 for each of seeds 8 to 13, runs r17_release and r20_release).
+Release 1.2 used one spare, and the other 575 were not tried for any fix.
+Their ``set_dont_touch`` lines in the hand-off constraints were not read into a top-level optimization.
+
+Release 1.1
+-----------
+
+Release 1.1 changed one rule of the underflow alarm and added spare cells.
+It was made as an ECO on the routed layout of release 1.0 (commit 0bca280), whose RTL, bench and layout scripts were kept as they were.
+The RTL and bench changes were patches in ``eco/``, applied to a copy of the sources.
+
+Change
+~~~~~~
+
+An empty read of a tributary that is not enabled no longer set the tributary's underflow alarm (Eutin-ES interface, section Read port).
+It still returned ``rd_underflow`` and the tributary's last page and was still counted in counter 3, so a deprovisioning raised neither ``ALARM`` nor ``irq``.
+In ``u_alarm`` the registered alarm event ``set_underflow`` became the R3 underflow ANDed with the ``enable`` bit that R3 reads for the same request, which is the bit that decides the give-back.
+The bench's reference model left the alarm open while an ``ENABLE`` or ``DISABLE`` for the tributary was in flight, and the ``underflow_deprov`` run gained a deprovisioning case under traffic.
+
+ECO flow
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it did
+   * - sources
+     - copied ``rtl/`` and ``tb/`` and applied the patches
+   * - synthesis
+     - synthesized the patched RTL with the script and constraints of release 1.0
+   * - changed registers
+     - compared the two synthesized netlists register by register. The points that differed were the changed registers, here only the data input of ``u_alarm.set_underflow``.
+   * - cones
+     - took each changed register's fan-in cone from the new netlist back to registers, macros and ports, reading through buffers. The cone was 11 cells, an AND tree over the occupancy bits of the R3 entry with its ``enable`` bit, ``stage_valid`` and the data path reset.
+   * - layout
+     - On release 1.0's routed database, it added the cone cells and took each boundary signal from the net of its buffer tree nearest to the cell that reads it. Each cell was moved to the mean of its pins and legalized into free sites with every other cell locked. The register was reconnected, and logic left without a load was removed (none here, because the old data net also feeds counter 3 and the R3 give-back). The stage then added the spare cells and routed only the changed nets, whose old wires were removed first. Fill was taken out before placement and put back after routing.
+   * - timing
+     - timed setup at SS and hold at FF, each corner in a session of its own with extracted parasitics, so that neither corner took clock latency from the other
+   * - comparison
+     - compared the routed netlists of both releases register by register. They had to differ at exactly the changed registers, with the spare flops as the only registers without a partner.
+
+Sign-off of release 1.1 (``signoff/eutin_es_eco.toml``, level ``eutin_es-1v1``) used the limits of release 1.0 and a frozen table on release 1.0's DEF that kept placement, clock tree, pins and outline.
+Its goals kept every cell of release 1.0 in place and at its size, the setup slack at 38 ps or more and the hold slack at 7.5 ps or more, which are release 1.0's margins.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 had no spare cells, so no later fix could be made in metal alone.
+Release 1.1 added 36 clusters, each of 16 spare cells and a ``TIELOx1``, 612 cells or 1.04 % of its 58,712 placed cells (run r16_eco).
+The mix of a cluster and the rule that picks its bin are those that release 2.0 keeps (Eutin-ES specification, section Spare cells).
+In release 1.1 the spares were marked do-not-touch in the database only, and neither the DEF, the netlist nor the constraints handed on carried the mark.
+The centres below are from the routed layout of release 1.1 (run r16_eco), with the logic density of each bin.
+Releases 1.1 and 1.2 share them, and release 2.0 places its clusters anew.
+
+.. csv-table::
+   :header: cluster, x (um), y (um), logic density
+
+   0, 188.4, 37.1, 0.66
+   1, 218.3, 47.2, 0.65
+   2, 88.3, 57.1, 0.65
+   3, 148.5, 77.1, 0.64
+   4, 58.3, 47.2, 0.64
+   5, 88.3, 137.0, 0.64
+   6, 27.9, 67.0, 0.63
+   7, 137.8, 27.0, 0.63
+   8, 28.1, 147.2, 0.34
+   9, 147.9, 147.2, 0.58
+   10, 98.1, 17.3, 0.40
+   11, 88.2, 97.2, 0.63
+   12, 27.9, 97.3, 0.36
+   13, 67.7, 17.1, 0.39
+   14, 118.3, 57.4, 0.58
+   15, 148.0, 107.2, 0.62
+   16, 158.2, 47.1, 0.63
+   17, 108.0, 37.1, 0.61
+   18, 178.5, 17.1, 0.62
+   19, 178.1, 57.2, 0.63
+   20, 208.0, 67.2, 0.52
+   21, 27.9, 127.2, 0.30
+   22, 37.9, 47.2, 0.50
+   23, 88.0, 77.1, 0.61
+   24, 88.2, 117.2, 0.30
+   25, 117.9, 17.1, 0.59
+   26, 138.3, 47.2, 0.60
+   27, 148.1, 127.2, 0.63
+   28, 218.2, 27.1, 0.42
+   29, 48.2, 57.0, 0.64
+   30, 58.2, 27.1, 0.26
+   31, 67.8, 37.3, 0.51
+   32, 68.3, 57.6, 0.59
+   33, 77.7, 47.1, 0.56
+   34, 98.2, 47.1, 0.51
+   35, 127.8, 37.3, 0.57
+
+Sign-off and rebuild
+~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of the ECO layout gave SIGNOFF PASS with the frozen table and the new goals (run r16_eco).
+Releases 1.0 and 1.1 were then rebuilt together from a clean clone of commit 1ed0053, and release 1.1 passed the release bars on that build (run r17_release).
+Commit 92a7382 rebuilds it byte for byte together with releases 1.0 and 1.2, with the commands given for release 1.2 (run r20_release).
+The sign-off figures of the metal fix of release 1.2 equal those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - figure
+     - release 1.1
+     - run
+   * - deprovisioning case (bench)
+     - fails on the 1.0 RTL, ``BENCH PASS`` on 1.1
+     - r16_eco (``make eco-case-release``, ``eco-case``)
+   * - setup slack at SS
+     - +38.2 ps (func_a), +316.2 ps (func_b), +757.5 ps (shift)
+     - r16_eco, r17_release
+   * - hold slack at FF
+     - +7.5 ps
+     - r16_eco, r17_release
+   * - cells added, removed, resized, moved (frozen)
+     - 623 (11 patch, 576 spare, 36 tie), 0, 0, 0
+     - r16_eco
+   * - nets rerouted
+     - 106, of which 62 changed by the stage and the rest moved by the router beside them
+     - r16_eco
+   * - netlist differences from release 1.0 (own script)
+     - only at ``u_alarm.set_underflow``, and 36 spare flops without a partner
+     - r16_eco (``make eco-diff``)
+   * - placed cells, utilization
+     - 58,712, 58.7 %
+     - r16_eco
+   * - static drop, power at the workload
+     - 1.63 % VDD and 1.85 % VSS, 104.08 mW
+     - r16_eco
+   * - coverage and mutants
+     - 99.36 and 99.19 %, mutants 93.3 % and 100 %
+     - r16_eco
+   * - views against flat timing (own script)
+     - within 0.1 ps of release 1.0's
+     - r17_release (``make eco-view-compare``)
+   * - DRC in judged rules
+     - 0 in the default draw and in seeds 2 to 7, 247 windows of 425
+     - r17_release
+
+Release 1.1 was signed off on its ECO layout (runs r16_eco and r17_release).
+Its spare cells were not used for a fix until release 1.2.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 0bca280, the first signed-off layout of the block.
+Rebuilt from a clean checkout by ``make signoff``, its whole sign-off run gave SIGNOFF PASS in ``func_a``, ``func_b`` and ``shift`` at SS and FF (29 checks), ``signoff run --release`` on the same build gave SIGNOFF PASS with nothing open, and every own script passed (run r15_release).
+That build repeated the layout of commit 7cb8a62 exactly, so the figures below, recorded from that layout as run r14_signoff, are the release's.
+Release 1.0 alone is rebuilt and judged with the release bars by the following commands, and ``make signoff`` took 30 min 17 s in run r15_release:
+
+.. code-block:: text
+
+   git checkout 0bca280
+   make signoff
+   signoff run signoff/eutin_es.toml --release
+
+Figures from the sign-off command are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates.
+The own scripts are named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 36 20
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - setup slack, all modes, SS
+     - 0 or better
+     - +38.2 ps (func_a), +315.8 ps (func_b), +757.5 ps (shift)
+     - r14_signoff, 7cb8a62
+   * - hold slack, all modes, SS and FF
+     - 0 or better
+     - +7.5 ps (FF)
+     - r14_signoff, 7cb8a62
+   * - write and read throughput
+     - 1 beat a cycle each
+     - 1.0 and 1.0
+     - r14_signoff (bench ``workload``), 7cb8a62
+   * - read latency
+     - at most 6 cycles
+     - 6
+     - r14_signoff (bench, every run), 7cb8a62
+   * - queue-full drops in the workload
+     - 0
+     - 0
+     - r14_signoff (bench ``workload``), 7cb8a62
+   * - ``clk_es`` insertion delay, both modes (own script, routed and extracted)
+     - at most 350 ps
+     - 222.3 to 240.3 ps
+     - ``make insertion``, r14, 7cb8a62
+   * - insertion difference between modes at a sink (own script)
+     - at most 25 ps
+     - 1.4 ps
+     - ``make insertion``, r14, 7cb8a62
+   * - ``clk_es`` skew (own script)
+     - at most 80 ps
+     - 16.7 ps
+     - ``make insertion``, r14, 7cb8a62
+   * - static IR drop per rail (bumps as in the Eutin-ES integration notes)
+     - at most 2 %
+     - 1.63 % VDD, 1.85 % VSS
+     - r14_signoff, 7cb8a62
+   * - signal and supply layers
+     - M1 to M7, M8 and M9
+     - met, 0 router violations
+     - r14_signoff, 7cb8a62
+   * - DRC
+     - no marker in a judged rule
+     - 0 in the 85 of the die's 425 windows of 10 um that the sign-off command draws by its seed, and 0 in each of 12 further draws (seeds 2 to 13), 283 distinct windows with the first
+     - r14_signoff, 7cb8a62, and r17_release, 1ed0053
+   * - LVS
+     - clean
+     - clean (metal traced to the cells' pins, because the kit has no device deck)
+     - r14_signoff, 7cb8a62
+   * - outline (locked goal 38,450 to 38,465 um2)
+     - 3:2, 54 % at the floorplan
+     - 240.192 x 160.110 um die, 38,457.1 um2, 53.92 %
+     - r14_signoff, 7cb8a62 (fixed at RTL freeze, r05_placement)
+   * - SLVT share of cells (own script)
+     - at most 25 %
+     - 1.06 %
+     - ``make vt-share``, r14, 7cb8a62
+   * - placed cells
+     - about 50,000 planned
+     - 58,089 (taps and fill aside)
+     - r14_signoff, 7cb8a62
+   * - line and branch coverage
+     - at least 90 %
+     - 99.4 % and 99.2 %
+     - r14_signoff, 7cb8a62
+   * - mutants caught
+     - 85 % of 30, 70 % of 20 in control
+     - 93.3 % and 100 %
+     - r14_signoff, 7cb8a62
+   * - shortest ``clk_es`` phase in a clock switch (own script)
+     - at least 500 ps in zero delay, and with delays no window phase under the steady state
+     - 500 ps on the RTL and the routed netlist in zero delay. With SDF at SS, 509/491 ps at the mux and 518/482 ps at a leaf in steady state and in every switch window, 432 beats read back.
+     - ``make clock-switch``, ``clock-switch-netlist``, ``clock-switch-timed``, r14, 7cb8a62
+   * - scan shift through every chain (own script)
+     - 8 chains
+     - 8 chains of 1,399 or 1,400 flops pass
+     - ``make scan-shift`` on the routed netlist, r14, 7cb8a62
+   * - no control output unknown after reset (own script)
+     - none
+     - none, RTL and routed netlist
+     - ``make reset-x``, r14, 7cb8a62
+   * - ``scan_en`` tree in shift (own script, measured only)
+     - timed at 10 ns
+     - last pin 455.5 ps after the port, worst slew 165.5 ps
+     - ``make scan-enable``, r14, 7cb8a62
+
+Power at the workload was 104.1 mW, 75.5 mW of it in the macros, because the sign-off command adds the specification's macro power to each macro's own Liberty power (run r14_signoff).
+The IR figure holds at that power and only with the bump pattern of the Eutin-ES specification, section Bumps.
+The own scripts were run on the routed layout of 7cb8a62 as run r14: ``make handoff RUN=r14``, ``make insertion``, ``make checks`` (scan shift, four-state reset, Vt share), ``make scan-enable``, ``make clock-switch``, ``make clock-switch-netlist``, ``make clock-switch-timed``, ``make check-floorplan`` and ``make model``, each with its failing case.
+
+Open points
+~~~~~~~~~~~
+
+Two mutants of the first draw and two of the second survive, because no port shows them.
+The reasoning is in runs r04_forwarding and r13_neighbour_switch, and the mutant bars pass.
+Two margins are thin, the hold slack of +7.5 ps at FF and the VSS drop of 1.85 % against 2 %, and the drop holds only with the bump pattern of the Eutin-ES integration notes (run r14_signoff).
+Releases 1.1 and 1.2 kept both margins.
+Figures through the SRAMs are estimates, because their timing views are typical only.
