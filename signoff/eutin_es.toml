@@ -117,6 +117,12 @@ what = "unread_input"
 names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "No register has a field above bit 11, so the upper write data bits are not read."
 
+# release 2.0 power target: logic power at the workload, the macros' added power aside
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.0
+
 # feed points on the m9 straps under 16 um bumps, a 50 um grid for each rail, vdd and vss rows 25 um apart
 [power]
 mode = "func_a"
@@ -288,3 +294,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/trib_entry_gate_neighbour.patch"
 fails = "bench"
+
+# the gates' test enable cut from scan_en, found by the own scan shift simulation
+[[fault]]
+name = "gate_test_enable_cut"
+build = "python3 tests/cases/faults/cut_gate_test_enable.py build/final/eutin_es.v"
+command = "make scan-shift CHECK_NETLIST=build/final/eutin_es.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/final/eutin_es.v"]
