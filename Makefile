@@ -82,17 +82,24 @@ picture-final: build/final/$(DESIGN).png
 
 # checks
 check-floorplan: build/place/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --settings flow/settings \
+	python3 scripts/check_floorplan.py --settings flow/settings --kit $(PLATFORM_DIR) \
 	  --outline build/floorplan/$(DESIGN).outline.rpt --layout build/place/$(DESIGN).layout.rpt
 
-# The bank of pair 1 is turned away from its channel here, and the check must say so.
+# Each case must fail for its own reason and no other: the bank of pair 1 is
+# turned away from its channel, and the core is one row short of the grid fixed
+# at RTL freeze. Both are release 1.0's reports with that one change.
 check-floorplan-bad:
-	@if python3 scripts/check_floorplan.py --settings flow/settings \
-	  --outline tests/cases/flipped_bank.outline.rpt --layout tests/cases/flipped_bank.layout.rpt; then \
-	  echo "check_floorplan.py passed a layout with a flipped bank"; exit 1; \
-	else \
-	  echo "check_floorplan.py failed on the flipped bank, as it must"; \
-	fi
+	@for case in "flipped_bank:g_pair.*u_bank_a.u_macro has its pins to the west" \
+	    "core_row_short:core .* is 576.00 rows of 4328.00 sites"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  out=$$(python3 scripts/check_floorplan.py --settings flow/settings --kit $(PLATFORM_DIR) \
+	    --outline tests/cases/$$name.outline.rpt --layout tests/cases/$$name.layout.rpt 2>&1); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$$out"; echo "check_floorplan.py gave $$status on $$name, want 1"; exit 1; fi; \
+	  if ! echo "$$out" | grep -q "^FAIL $$reason" || ! echo "$$out" | grep -qx "1 failed"; then \
+	    echo "$$out" | grep -v "^PASS"; echo "check_floorplan.py failed on $$name for another reason"; exit 1; \
+	  fi; \
+	  echo "$$out" | grep "^FAIL"; echo "check_floorplan.py failed on $$name, as it must"; \
+	done
 
 flow-ci: synth place check-floorplan check-floorplan-bad
 

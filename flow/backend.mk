@@ -137,7 +137,10 @@ insertion: build/final/insertion.txt
 insertion-cts: build/cts/$(DESIGN).odb scripts/clock_insertion.tcl
 	$(call insertion_check,build/cts,)
 
-# Both cases must fail: one misses the limits, the other is cut short.
+# Every case must fail: one misses the limits, one is cut short, one has a
+# gated flop (a register behind a clock gate) late enough to miss the
+# insertion and skew limits, and one says that the tree walk found fewer
+# sinks than the registers and macro clock pins counted apart from it.
 check-insertion-bad:
 	@mkdir -p build/cts
 	@tclsh scripts/clock_insertion.tcl tests/cases/insertion_late_func_a.rpt tests/cases/insertion_late_func_b.rpt \
@@ -146,7 +149,21 @@ check-insertion-bad:
 	@tclsh scripts/clock_insertion.tcl tests/cases/insertion_late_func_a.rpt tests/cases/insertion_cut_func_b.rpt \
 	  build/cts/insertion_cut.txt; status=$$?; \
 	if [ $$status -ne 2 ]; then echo "clock_insertion.tcl gave $$status on a report cut short"; exit 1; fi
-	@echo "clock_insertion.tcl failed on both bad cases, as it must"
+	@tclsh scripts/clock_insertion.tcl tests/cases/insertion_gated_late_func_a.rpt \
+	  tests/cases/insertion_gated_late_func_b.rpt build/cts/insertion_gated_late.txt > build/cts/insertion_gated_late.log; \
+	status=$$?; tail -1 build/cts/insertion_gated_late.log; \
+	if [ $$status -ne 1 ]; then echo "clock_insertion.tcl gave $$status on a late gated flop"; exit 1; fi; \
+	for limit in "func_a insertion 355.0" "func_a skew" "func_b insertion 353.7" "func_b skew"; do \
+	  grep -q "^FAIL.*$$limit" build/cts/insertion_gated_late.log || { \
+	    echo "clock_insertion.tcl did not fail the late gated flop on $$limit"; exit 1; }; \
+	done
+	@tclsh scripts/clock_insertion.tcl tests/cases/insertion_gated_late_func_a.rpt \
+	  tests/cases/insertion_gated_missed_func_b.rpt build/cts/insertion_gated_missed.txt \
+	  > build/cts/insertion_gated_missed.log 2>&1; status=$$?; cat build/cts/insertion_gated_missed.log; \
+	if [ $$status -ne 2 ]; then echo "clock_insertion.tcl gave $$status on a walk that missed a sink"; exit 1; fi; \
+	grep -q "found 8 sinks where 9" build/cts/insertion_gated_missed.log || { \
+	  echo "clock_insertion.tcl failed on the missed sink for another reason"; exit 1; }
+	@echo "clock_insertion.tcl failed on all four bad cases, as it must"
 
 clean-backend:
 	rm -rf build/cts build/route build/final build/views

@@ -32,6 +32,10 @@ OUTLINE_LINES = {
 
 SETTINGS = ("common", "floorplan", "pdn", "scan", "place")
 
+# the cell LEFs that flow/common.tcl reads, one for each flavor in vt_flavors;
+# they define the placement site
+CELL_LEF = "lef/asap7sc7p5t_28_{vt}_1x_220121a.lef"
+
 TOLERANCE = 0.002
 
 
@@ -78,6 +82,28 @@ def read_settings(folder):
     return settings
 
 
+def read_site(kit, name, flavors):
+    """The size of the placement site from the kit's cell LEFs that the flow
+    reads. Each must define it, and all alike."""
+    if not kit or not os.path.isdir(kit):
+        raise SystemExit(f"FAIL no kit folder ({kit!r}) to read the site {name} from; set PLATFORM_DIR or --kit")
+    sizes = {}
+    for vt in flavors:
+        path = os.path.join(kit, CELL_LEF.format(vt=vt))
+        if not os.path.isfile(path):
+            raise SystemExit(f"FAIL missing cell LEF {path}")
+        with open(path) as handle:
+            text = handle.read()
+        match = re.search(rf"^SITE {re.escape(name)}\s*$(.*?)^END {re.escape(name)}\s*$", text, re.M | re.S)
+        size = match and re.search(rf"^\s*SIZE {NUMBER} BY {NUMBER} ;", match.group(1), re.M)
+        if not size:
+            raise SystemExit(f"FAIL {path} defines no site {name} with its size")
+        sizes[path] = (float(size.group(1)), float(size.group(2)))
+    if len(set(sizes.values())) != 1:
+        raise SystemExit(f"FAIL the cell LEFs give the site {name} different sizes: {sizes}")
+    return next(iter(sizes.values()))
+
+
 def layer_number(name):
     return int(name.lstrip("M"))
 
@@ -97,6 +123,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings")
     parser.add_argument("--outline", default="build/floorplan/eutin_es.outline.rpt")
     parser.add_argument("--layout", default="build/place/eutin_es.layout.rpt")
+    parser.add_argument("--kit", default=os.environ.get("PLATFORM_DIR"),
+                        help="the platform folder, for the site size (default $PLATFORM_DIR)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -114,12 +142,38 @@ def main():
           f"die {die_w:.3f} x {die_h:.3f} um is {die_w / die_h:.4f}:1, target {aspect}:1")
     check(abs(core_w / core_h - aspect) < 0.005 * aspect,
           f"core {core_w:.3f} x {core_h:.3f} um is {core_w / core_h:.4f}:1, target {aspect}:1")
+
+    # The core is the outline fixed at the RTL freeze of release 1.0, a grid of
+    # core_rows rows of core_sites sites, and the die adds the margins.
+    for name in ("core_rows", "core_sites", "margin_x", "margin_y", "frozen_cell_area", "site", "vt_flavors"):
+        if name not in settings:
+            raise SystemExit(f"FAIL the settings in {args.settings} set no {name}")
+    site_w, site_h = read_site(args.kit, settings["site"], settings["vt_flavors"])
+    rows, sites = int(settings["core_rows"]), int(settings["core_sites"])
+    margin_x, margin_y = float(settings["margin_x"]), float(settings["margin_y"])
+    check(abs(core_h - rows * site_h) <= TOLERANCE and abs(core_w - sites * site_w) <= TOLERANCE,
+          f"core {core_w:.3f} x {core_h:.3f} um is {core_h / site_h:.2f} rows of {core_w / site_w:.2f} sites"
+          f" ({site_w} x {site_h} um), frozen grid {rows} rows of {sites} sites"
+          f" ({sites * site_w:.3f} x {rows * site_h:.3f} um)")
+    check(abs(core[0] - die[0] - margin_x) <= TOLERANCE and abs(die[2] - core[2] - margin_x) <= TOLERANCE
+          and abs(core[1] - die[1] - margin_y) <= TOLERANCE and abs(die[3] - core[3] - margin_y) <= TOLERANCE,
+          f"die {die_w:.3f} x {die_h:.3f} um keeps {core[0] - die[0]:.3f} and {die[2] - core[2]:.3f} um"
+          f" west and east of the core, {core[1] - die[1]:.3f} and {die[3] - core[3]:.3f} um south and north,"
+          f" want {margin_x} and {margin_y}")
+
+    # Utilization is judged as at the freeze: the freeze netlist's recorded
+    # cell area with the macros over this core. A later netlist's own figure
+    # is shown beside it, not judged.
+    frozen = float(settings["frozen_cell_area"])
     cells = float(outline.one("netlist_cell_area")[0])
     macros = float(outline.one("netlist_macro_area")[0])
-    utilization = 100.0 * (cells + macros) / (core_w * core_h)
+    utilization = 100.0 * (frozen + macros) / (core_w * core_h)
     target = float(settings["core_utilization"])
     check(abs(utilization - target) <= float(settings["utilization_tolerance"]),
-          f"utilization at the floorplan {utilization:.2f} %, target {target} %")
+          f"utilization of the release 1.0 freeze's netlist ({frozen:.1f} um2 of cells and {macros:.1f} um2"
+          f" of macros) over this core {utilization:.2f} %, target {target} %")
+    print(f"INFO utilization of this netlist ({cells:.1f} um2 of cells, {round(cells - frozen, 1) + 0.0:+.1f} um2 against the"
+          f" freeze) at the floorplan {100.0 * (cells + macros) / (core_w * core_h):.2f} %, not judged")
 
     # macros
     placed = {}

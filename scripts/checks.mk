@@ -12,7 +12,7 @@ SLVT_LIMIT_PCT = 25
 check_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)"
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad scan-enable \
-  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad
+  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad lef-1v2 lef-compare lef-compare-bad
 
 # scan shift through every chain
 scan-shift:
@@ -149,3 +149,53 @@ spare-check-bad: build/final/$(DESIGN).def
 	  echo "spare_check.py failed on the driven net for another reason"; exit 1; }
 	@grep "drives net\|FAIL" $(CHECKS_DIR)/spare_check_bad.log
 	@echo "spare_check.py failed on the spare that drives a net, as it must"
+
+# The block abstract against release 1.2's. That LEF is built from a clean
+# checkout of release 1.2's commit, where metal-handoff builds releases 1.0,
+# 1.1 and 1.2 in its own build folder (about an hour). A checkout left from an
+# earlier run is used again only while it is at that commit and unchanged.
+RELEASE_1V2_COMMIT = 92a7382
+RELEASE_1V2_DIR = build/release_1v2
+LEF_1V2 ?= $(RELEASE_1V2_DIR)/build/metal/views/$(DESIGN).lef
+
+lef-1v2:
+	@if [ -e $(RELEASE_1V2_DIR) ]; then \
+	  test "$$(git -C $(RELEASE_1V2_DIR) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_1V2_COMMIT)^{commit})" || { \
+	    echo "$(RELEASE_1V2_DIR) is not a checkout of $(RELEASE_1V2_COMMIT); remove it with"; \
+	    echo "git worktree remove --force $(RELEASE_1V2_DIR)"; exit 1; }; \
+	  test -z "$$(git -C $(RELEASE_1V2_DIR) status --porcelain --untracked-files=no)" || { \
+	    echo "$(RELEASE_1V2_DIR) holds changes to release 1.2's files; remove it with"; \
+	    echo "git worktree remove --force $(RELEASE_1V2_DIR)"; exit 1; }; \
+	else \
+	  git worktree add --detach $(RELEASE_1V2_DIR) $(RELEASE_1V2_COMMIT) || exit 1; \
+	fi
+	$(MAKE) -C $(RELEASE_1V2_DIR) metal-handoff
+	@test -s $(RELEASE_1V2_DIR)/build/metal/views/$(DESIGN).lef || { \
+	  echo "$(RELEASE_1V2_DIR)/build/metal/views/$(DESIGN).lef was not written"; exit 1; }
+
+# It reads the hand-off's LEF and starts no stage; a missing LEF fails.
+lef-compare:
+	python3 scripts/lef_compare.py build/views/$(DESIGN).lef $(LEF_1V2)
+
+# The check must fail on a pin shape moved by one track (1), and on a LEF cut
+# short, a LEF with a line it can't read and a missing LEF (2).
+lef-compare-bad:
+	@mkdir -p $(CHECKS_DIR)/lef_compare_bad
+	@python3 scripts/lef_compare.py tests/cases/lef_compare_base.lef tests/cases/lef_compare_pin_moved.lef \
+	  > $(CHECKS_DIR)/lef_compare_bad/moved.log 2>&1; status=$$?; cat $(CHECKS_DIR)/lef_compare_bad/moved.log; \
+	if [ $$status -ne 1 ]; then echo "lef_compare.py gave $$status on a moved pin shape, want 1"; exit 1; fi
+	@grep -q "PIN wr_data\[1\] shape LAYER M4 RECT 0 40.548 0.084 40.572 only in the second" \
+	  $(CHECKS_DIR)/lef_compare_bad/moved.log || { echo "lef_compare.py did not name the moved shape"; exit 1; }
+	@head -n 40 tests/cases/lef_compare_base.lef > $(CHECKS_DIR)/lef_compare_bad/cut.lef
+	@sed 's/^    USE SIGNAL ;$$/    USE SIGNAL ;\n    USE_NOT_LEF 1 ;/' tests/cases/lef_compare_base.lef \
+	  > $(CHECKS_DIR)/lef_compare_bad/unread.lef
+	@rm -f $(CHECKS_DIR)/lef_compare_bad/missing.lef
+	@for case in cut:"cut short" unread:"unknown statement USE_NOT_LEF" missing:"No such file"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  python3 scripts/lef_compare.py tests/cases/lef_compare_base.lef $(CHECKS_DIR)/lef_compare_bad/$$name.lef \
+	    > $(CHECKS_DIR)/lef_compare_bad/$$name.log 2>&1; status=$$?; grep "^FAIL" $(CHECKS_DIR)/lef_compare_bad/$$name.log; \
+	  if [ $$status -ne 2 ]; then echo "lef_compare.py gave $$status on the $$name LEF, want 2"; exit 1; fi; \
+	  grep -q "$$reason" $(CHECKS_DIR)/lef_compare_bad/$$name.log || { \
+	    echo "lef_compare.py failed on the $$name LEF for another reason"; exit 1; }; \
+	done
+	@echo "lef_compare.py failed on a moved pin shape, and on a cut, an unreadable and a missing LEF, as it must"

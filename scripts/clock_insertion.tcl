@@ -1,6 +1,9 @@
 # Run in the router with INSERTION_MODE set, it writes that mode's arrivals at
 # every clk_es sink. Run in tclsh on the reports of both modes, it writes the
 # table and exits with 1 on a missed limit, 2 on a report it can't read.
+# The router side counts the clk_es registers and macro clock pins apart from
+# the tree walk and puts that count in the report's closing line; it fails, and
+# the tclsh side fails on its report (exit 2), when the walk found other sinks.
 
 set limit_insertion 350.0
 set limit_difference 25.0
@@ -9,6 +12,12 @@ set limit_skew 80.0
 set modes {func_a clk_sys func_b clk_otl}
 
 # measure one mode
+# The walk goes down from the mux output through buffers, inverters and hold
+# cells, and through every clock gate (a master named ICG*) from its CLK pin on
+# to the net of its GCLK pin, so that a flop behind a gate is a sink with its
+# own insertion delay. The gate's CLK pin is no sink. Every other input that
+# the walk meets is one.
+set gates_walked 0
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -17,7 +26,17 @@ proc tree_sinks {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    if {[string match ICG* $master]} {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name ne "CLK"} {
+        error "the clock tree reaches the clock gate [$inst getName] at $pin_name, not at CLK"
+      }
+      incr ::gates_walked
+      set gclk [$inst findITerm GCLK]
+      if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [$gclk getNet]]
+      }
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[tree_sinks [$output getNet]]
@@ -28,6 +47,40 @@ proc tree_sinks {net} {
     }
   }
   return $sinks
+}
+
+# The sinks that the walk must find, counted apart from it by the timer: the
+# clock pin of every register that clk_es clocks, less the clock gates (which
+# the timer counts among its registers as latches), and every clock pin of
+# each macro that clk_es clocks (a bank has clk, a register file wclk and
+# rclk). Returns a dict of the full pin names with their kind, and the numbers
+# of registers, gates, macros and macro clock pins.
+proc expected_sinks {} {
+  set expected {}
+  set registers 0
+  set gates 0
+  set macros 0
+  set macro_pins 0
+  foreach pin [all_registers -clock clk_es -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr gates
+    } elseif {[[$inst getMaster] isBlock]} {
+      incr macros
+      foreach macro_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $macro_pin is_clock]
+            && "clk_es" in [lmap clock [get_property $macro_pin clocks] {get_name $clock}]} {
+          dict set expected [get_full_name $macro_pin] macro
+          incr macro_pins
+        }
+      }
+    } else {
+      dict set expected [get_full_name $pin] register
+      incr registers
+    }
+  }
+  return [list $expected $registers $gates $macros $macro_pins]
 }
 
 # read one report
@@ -44,8 +97,12 @@ proc read_report {file mode} {
   if {$found ne $mode || $source ne [dict get $::modes $mode]} {
     error "$file: mode $found from $source where $mode from [dict get $::modes $mode] is wanted"
   }
-  if {![regexp {^sinks (\d+)$} [lindex $lines end] -> count]} {
-    error "$file: no closing count, the report was cut short"
+  if {![regexp {^sinks (\d+) expected (\d+) unmatched (\d+)$} [lindex $lines end] -> count expected unmatched]} {
+    error "$file: no closing count with the expected count, the report was cut short or is of an old form"
+  }
+  if {$count != $expected || $unmatched != 0} {
+    error "$file: the tree walk found $count sinks where $expected registers and macro clock pins\
+      of clk_es are counted apart from it, sinks in one count only: $unmatched"
   }
   set rows {}
   foreach line [lrange $lines 1 end-1] {
@@ -150,10 +207,14 @@ proc check {file_a file_b table} {
   lappend summary [format "limits  insertion %.0f ps, mode difference %.0f ps, skew %.0f ps" \
     $limit_insertion $limit_difference $limit_skew]
 
+  set count_line [format "clk_es sinks: %d (%d registers, %d macro clock pins), as many as counted apart from\
+    the tree walk; late arrival at SS with derates, ps" [llength $rows] \
+    [llength [lmap row $rows {if {[lindex $row 1] ne "register"} continue; set row}]] \
+    [llength [lmap row $rows {if {[lindex $row 1] ne "macro"} continue; set row}]]]
   set header [format "%-60s %-8s %9s %9s %9s" sink kind func_a func_b difference]
   set channel [open $table w]
   puts $channel [run_line]
-  puts $channel "clk_es sinks: [llength $rows], late arrival at SS with derates, ps"
+  puts $channel $count_line
   puts $channel [join $summary \n]
   puts $channel ""
   puts $channel $header
@@ -162,7 +223,7 @@ proc check {file_a file_b table} {
   }
   close $channel
 
-  puts "clk_es sinks: [llength $rows], late arrival at SS with derates, ps"
+  puts $count_line
   puts [join $summary \n]
   puts "\nlatest sinks"
   puts $header
@@ -201,21 +262,48 @@ if {[info exists ::env(INSERTION_MODE)]} {
 
   set source [dict get $modes $mode]
   set root [[sta::sta_to_db_pin [get_pins u_clk.u_es_sel.u_cell/Y]] getNet]
+  set walked [tree_sinks $root]
+  lassign [expected_sinks] expected registers gates macros macro_pins
+  set count [llength $walked]
+  set names {}
+  set extra {}
+  foreach iterm $walked {
+    set name [get_full_name [timing_pin $iterm]]
+    dict set names $name 1
+    if {![dict exists $expected $name]} {
+      lappend extra $name
+    }
+  }
+  set missed [lmap name [dict keys $expected] {if {[dict exists $names $name]} continue; set name}]
+  set unmatched [expr {[llength $extra] + [llength $missed]}]
+
   set report [open $::env(REPORT) w]
-  puts $report "mode $mode source $source clock clk_es parasitics $parasitics"
-  set count 0
-  foreach iterm [tree_sinks $root] {
+  puts $report "mode $mode source $source clock clk_es parasitics $parasitics gates $::gates_walked"
+  foreach iterm $walked {
     set inst [$iterm getInst]
     set pin [timing_pin $iterm]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     puts $report [format "%s %s %s %.2f %.2f" [get_full_name $pin] $kind [[$inst getMaster] getName] $late $early]
-    incr count
   }
-  puts $report "sinks $count"
+  puts $report "sinks $count expected [dict size $expected] unmatched $unmatched"
   close $report
-  puts "$mode: $count sinks of clk_es from $source written to $::env(REPORT)"
+  puts "$mode: $count sinks of clk_es from $source, through $::gates_walked clock gates, written to $::env(REPORT)"
+  puts "$mode: counted apart from the walk, $registers registers and $macro_pins clock pins of $macros macros,\
+    [dict size $expected] sinks ($gates clock gates clocked by clk_es are not counted)"
+  if {$count != [dict size $expected] || $unmatched} {
+    set first {}
+    if {[llength $extra]} {
+      lappend first "first found by the walk only [lindex $extra 0]"
+    }
+    if {[llength $missed]} {
+      lappend first "first missed by the walk [lindex $missed 0]"
+    }
+    error "the tree walk found $count sinks where [dict size $expected] are counted apart from it\
+      ($registers registers and $macro_pins macro clock pins), [llength $extra] found by the walk only,\
+      [llength $missed] missed by it[expr {[llength $first] ? ", [join $first {, }]" : ""}]"
+  }
 } else {
   if {[llength $argv] != 3} {
     puts stderr "usage: tclsh scripts/clock_insertion.tcl FUNC_A.rpt FUNC_B.rpt TABLE.txt"
