@@ -56,8 +56,11 @@ puts "[llength $macro_pins] macro clock pins taken off their nets"
 set es_root [get_nets -of_objects [get_pins u_clk.u_es_sel.u_cell/Y]]
 set apb_root [get_nets -of_objects [get_pins u_clk.u_apb_sel.u_cell/Y]]
 
-# The register clock gates each drive a net of their own, which gets a tree
-# only when it is listed, and is then balanced against the free-running flops.
+# The register clock gates each drive a net of their own. Built in one call
+# with the roots, their subtrees came on top of a tree balanced for the
+# free-running flops, and the write-queue flops were 170 ps late. Their
+# subtrees are built first, so that the tree from the roots then counts the
+# time behind each gate and hangs the gate that much earlier.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clk.* [$inst getName]]} {
@@ -65,7 +68,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $gated_nets] gated clock nets"
-clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $apb_root] {*}$gated_nets] \
+clock_tree_synthesis -clk_nets $gated_nets \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_ndr \
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $apb_root]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_ndr \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 report_cts -out_file build/cts/$design.cts.rpt
@@ -77,8 +83,9 @@ report_cts -out_file build/cts/$design.cts.rpt
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-# Only leaves of the free-running clk_es tree qualify, never one behind a
-# register clock gate or on the APB tree.
+# Only leaves of the free-running clk_es tree that drive registers qualify.
+# One behind a register clock gate or on the APB tree would gate or skew the
+# macro, and one that feeds gates stands far up the tree.
 proc tree_root {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -101,7 +108,7 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm Y] getNet]
   foreach load [$net getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK"} {
+    if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
       lappend leaves $inst {*}[center [$inst getBBox]]
       break
     }
