@@ -136,13 +136,19 @@ module es_trib_table
       .gclk(entry_clk[t])
     );
 
+    // Each entry is a register of its own, because an array written under
+    // 256 gated clocks would read as a memory with as many write clocks.
+    logic [ENTRY_W-1:0] entry;
+
     always_ff @(posedge entry_clk[t]) begin
       if (rst) begin
-        entries[t] <= '0;
+        entry <= '0;
       end else begin
-        entries[t] <= next_entry(entries[t], w_match[t], w_new, r_match[t], r_new, set_match[t], clear_match[t]);
+        entry <= next_entry(entry, w_match[t], w_new, r_match[t], r_new, set_match[t], clear_match[t]);
       end
     end
+
+    assign entries[t] = entry;
   end
 
   // registered copies

@@ -54,10 +54,18 @@ module es_write_queue
       .gclk(entry_clk[i])
     );
 
+    // Each entry is a register of its own, because an array written under
+    // sixteen gated clocks would read as a memory with as many write clocks.
+    logic [ROW_W-1:0]  row;
+    logic [BEAT_W-1:0] beat;
+
     always_ff @(posedge entry_clk[i]) begin
-      rows[i] <= push_row;
-      beats[i] <= push_data;
+      row <= push_row;
+      beat <= push_data;
     end
+
+    assign rows[i] = row;
+    assign beats[i] = beat;
   end
 
   // An older entry of the same row belongs to an earlier use of a page that has since been
