@@ -70,10 +70,10 @@ foreach inst [$block getInsts] {
 puts "[llength $gated_nets] gated clock nets"
 clock_tree_synthesis -clk_nets $gated_nets \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_ndr \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -sink_clustering_max_diameter $clock_cluster_diameter
 clock_tree_synthesis -clk_nets [list [get_full_name $es_root] [get_full_name $apb_root]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr $clock_ndr \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -sink_clustering_max_diameter $clock_cluster_diameter
 report_cts -out_file build/cts/$design.cts.rpt
 
 # macro clock pins onto the register tree

@@ -10,6 +10,9 @@ set clock_ndr full
 # balance
 set clock_max_skew 40
 set clock_sink_slew 60
+# A leaf cluster spread over 45 um left one write-data flop 45 ps behind its
+# leaf on the routed layout, so clusters are held to 30 um.
+set clock_cluster_diameter 30
 
 # macro clock pins
 set macro_clock_pins {clk wclk rclk}
