@@ -25,7 +25,7 @@ SIGNOFF = signoff
 # before it changes. The stamps hold checksums and are rewritten only then.
 FLOORPLAN_INPUTS = $(NETLIST) $(wildcard constraints/*.sdc) tools/pnr.mk flow/common.tcl tools/pnr_hooks.tcl \
   flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl \
-  flow/floorplan.tcl flow/scan_swap.tcl
+  flow/settings/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl
 PDN_INPUTS = flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl flow/settings/pdn.tcl flow/pdn.tcl
 PLACE_INPUTS = $(wildcard constraints/*.sdc) flow/common.tcl tools/pnr_hooks.tcl flow/settings/common.tcl \
   flow/settings/scan.tcl flow/settings/place.tcl flow/settings/spares.tcl flow/place.tcl flow/scan_stitch.tcl \
@@ -168,7 +168,8 @@ handoff: final gds views view-compare insertion
 # Every stage from an empty build folder, the whole sign-off run, and the
 # project's own checks of what sign-off does not measure.
 OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad checks checks-bad scan-enable \
-  spare-check spare-check-bad clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed \
+  spare-check spare-check-bad power-groups power-groups-bad lef-compare-bad clock-switch clock-switch-netlist \
+  clock-switch-bad clock-switch-timed \
   clock-switch-glitch-bad neighbour-switch-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 SIGNOFF_FLAGS ?=

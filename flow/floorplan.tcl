@@ -107,41 +107,27 @@ tapcell -distance $tap_distance \
   -halo_width_y $macro_halo
 
 # pins
-# The data buses keep to the edges below the banks, the rest to the middle of
-# the south edge between the inner two-port macros.
-set centre [expr {$die_width / 2.0}]
-set pin_top [expr {$bank_y - $macro_halo}]
-set south_low $core_x0
-set south_high $core_x1
-foreach regfile $regfiles {
-  set box [[$block findInst [get_full_name $regfile]] getBBox]
-  set left [expr {double([$box xMin]) / $dbu - $pin_edge_halo}]
-  set right [expr {double([$box xMax]) / $dbu + $pin_edge_halo}]
-  if {$right < $centre} {
-    set south_low [expr {max($south_low, $right)}]
-  } elseif {$left > $centre} {
-    set south_high [expr {min($south_high, $left)}]
+# The data buses keep to the edges below the banks, and the rest to the middle
+# of the south edge, with clk_sys and clk_otl on adjacent tracks at the centre.
+# The placer chose the tracks for release 1.0's netlist, and the top takes
+# each release in place of the last one, so every pin stands where release
+# 1.2 had it, from a table of that layout.
+source flow/settings/pins.tcl
+set placed {}
+foreach {name layer x y width height} $pin_table {
+  if {[llength [get_ports -quiet $name]] != 1} {
+    error "pin $name of the table is no port of the netlist"
   }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+    -force_to_die_boundary
+  lappend placed $name
 }
-
-# clk_sys and clk_otl on adjacent pins at the middle
-place_pin -pin_name clk_sys -layer $pin_layers_v -location [list [expr {$centre - $clock_pin_step / 2.0}] 0] -force_to_die_boundary
-place_pin -pin_name clk_otl -layer $pin_layers_v -location [list [expr {$centre + $clock_pin_step / 2.0}] 0] -force_to_die_boundary
-
-set west_ports [get_ports wr_*]
-set east_ports [get_ports {rq_* rd_*}]
-set south_ports {}
 foreach port [get_ports *] {
-  if {![string match {wr_*} [get_full_name $port]] && ![string match {r[qd]_*} [get_full_name $port]]
-      && [get_full_name $port] ni {clk_sys clk_otl}} {
-    lappend south_ports $port
+  if {[get_full_name $port] ni $placed} {
+    error "port [get_full_name $port] has no place in the pin table"
   }
 }
-
-set_io_pin_constraint -pin_names $west_ports -region left:$core_y0-$pin_top
-set_io_pin_constraint -pin_names $east_ports -region right:$core_y0-$pin_top
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$south_high
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+puts "pins: [llength $placed] placed from the table"
 
 # scan flops
 source flow/scan_swap.tcl

@@ -12,7 +12,7 @@ SLVT_LIMIT_PCT = 25
 check_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)"
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad scan-enable \
-  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad lef-1v2 lef-compare lef-compare-bad
+  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad power-groups power-groups-bad lef-1v2 lef-compare lef-compare-bad
 
 # scan shift through every chain
 scan-shift:
@@ -199,3 +199,18 @@ lef-compare-bad:
 	    echo "lef_compare.py failed on the $$name LEF for another reason"; exit 1; }; \
 	done
 	@echo "lef_compare.py failed on a moved pin shape, and on a cut, an unreadable and a missing LEF, as it must"
+
+# flop, gate and clock-buffer power by group from the whole run's per-instance
+# power, beside another run's table if POWER_REFERENCE names one (NAME=FILE)
+POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_REFERENCE ?=
+
+power-groups:
+	python3 scripts/power_groups.py 2.0=$(POWER_INSTANCES) $(POWER_REFERENCE)
+
+# a table with a line cut short must stop the script
+power-groups-bad:
+	@if python3 scripts/power_groups.py cut=tests/cases/power_instances_cut.tsv; then \
+	  echo "power_groups.py read a table with a line cut short"; exit 1; \
+	fi
+	@echo "power_groups.py failed on the cut line, as it must"

@@ -24,8 +24,3 @@ set regfile_slots {u_wctx 0.14 u_free 0.33 u_link 0.67 u_rctx 0.86}
 # taps
 set tap_distance 25
 
-# pins
-set pin_layers_h M4
-set pin_layers_v M5
-set clock_pin_step 0.096
-
