@@ -41,15 +41,15 @@ proc report_stage {file} {
 }
 report_stage build/route/$design.eco_before.rpt
 
-# A layout that meets timing in every mode and corner, has no slew or
-# capacitance over its limit by the margin and no routing violation passes
-# through unchanged.
+# A layout that meets setup, meets hold by the margin in every mode and
+# corner, has no slew or capacitance over its limit by the margin and no
+# routing violation passes through unchanged.
 check_routing build/route/$design.eco_drc_before.rpt
 set markers [regexp -all {violation type:} [read [set channel [open build/route/$design.eco_drc_before.rpt]]]]
 close $channel
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $markers routing markers, $electrical slew and capacitance violations"
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $markers == 0 && $electrical == 0} {
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin && $markers == 0 && $electrical == 0} {
   puts "eco: nothing to repair"
   write_db build/route/$design.eco.odb
   file copy -force build/route/$design.eco_before.rpt build/route/$design.eco_slack.rpt
@@ -69,7 +69,7 @@ global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
 set locked {}
 foreach inst [$block getInsts] {

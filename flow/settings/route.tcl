@@ -30,3 +30,7 @@ foreach vt $vt_flavors {
 
 # ECO electrical repair, in percent of the limit
 set eco_electrical_margin 20
+# The sign-off command read hold at FF 2.4 ps worse than the flow's own fast
+# session on the first gated layout (run r21), so the ECO stage repairs any
+# hold slack under this margin in ps.
+set eco_hold_margin 8
