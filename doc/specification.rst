@@ -9,7 +9,7 @@ The store sustains one 256-bit write and one 256-bit read in every cycle, for an
 
 The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at 1.0 GHz at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
 It was planned for about 50,000 placed cells and twelve SRAM macros.
-At ``WQ_DEPTH`` = 4, the smallest accepted write-queue depth, it places 58,089 cells besides the macros (taps and fill aside, run r14_signoff), because every ASAP7 flop has only an inverted output, which adds about 13,000 inverters, and the write queues and the tributary table are larger than planned (run record of the first synthesis).
+At ``WQ_DEPTH`` = 4, the smallest accepted write-queue depth, it places 57,745 cells besides the macros (taps and fill aside, run r22_gated), among them 612 spare and tie cells and 1,353 hold buffers of the final repair, because every ASAP7 flop has only an inverted output, which adds about 13,000 inverters, and the write queues and the tributary table are larger than planned (run record of the first synthesis).
 Everything seen at the ports and registers is specified in the Eutin-ES interface, which this document cites by section.
 
 Sizes
@@ -512,7 +512,9 @@ In ``shift`` the path from the ``scan_en`` port to every gate's test-enable pin 
 
 Each gate's clock pin is a clock-gating check point of the ``clk_es`` tree, not one of its sinks, and the gate drives a subtree of its own.
 The sinks of the tree are the register and macro clock pins, those behind the gates included.
-It is placed at the centre of its flops after global placement, and the tree is built with every gated net, so that the branches behind the gates are balanced against the free-running flops.
+It is placed at the centre of its flops after global placement.
+The subtrees behind the gates are built first, and the tree from the AO222 after them, so that the tree builder counts the time behind each gate and hangs the gate that much earlier; built together, the gated flops came 170 ps after the free-running ones (run r21).
+On the routed layout of run r22_gated every sink, gated flops included, lies 281.8 to 331.1 ps after its clock pin, with 49.4 ps of skew and the modes 0.2 ps apart.
 The insertion limits of Clock tree hold at every flop behind a gate, and the insertion script walks through the gates to those flops.
 A gate's clock pin is therefore earlier than its flops by the delay of the gate and its subtree, at most about 120 ps for a write-queue entry of 264 flops and about 30 ps for a table entry of 14.
 The enable is required at the flops' edge less that lead, less the gate's setup time and less the 30 ps setup uncertainty.
@@ -645,6 +647,11 @@ The netlist of the freeze has 7,272.6 um2 of standard cells, so the formula give
      - 53.92 %
 
 An RTL change after the freeze needs a reason from a report, a review or a failing test.
+
+The clock gates of release 2.0 are such a change, made for its power, and the outline stays the frozen one so that the top level can take release 2.0 in place of release 1.2.
+The gates take the recirculating muxes of about 9,300 flops away, so the 2.0 netlist has 6,596.2 um2 of standard cells at the floorplan, 676.4 um2 less than the freeze, and fills 52.06 % of the core.
+The floorplan check therefore holds the core to the frozen grid of 577 rows of 4,328 sites and judges the 54 % on the freeze's 7,272.6 um2 (53.92 %), and prints the 2.0 figure beside it.
+The pins stand where release 1.2 placed them, from a table of its routed layout, because the placer would choose other tracks for the new netlist.
 
 Macros
 ~~~~~~
@@ -971,6 +978,8 @@ The saving is budgeted from release 1.2's per-instance flop power and the loads 
 The leaf buffers of the tree below the gates stop with them, which saves part of the 7.10 mW of clock power, and the 308 gates add their own clock pins and enable logic.
 The recirculating muxes of the gated flops go, which takes about 9,300 cells out of the netlist.
 With 10.7 mW of flop power and about 1.5 mW of leaf buffers saved and about 1 mW spent on the gates, logic power comes to about 18 mW (estimate), under the 19.0 mW target.
+Sign-off measured 16.45 mW of logic power on the layout of run r22_gated (92.11 mW in all), with 5.51 mW sequential, 3.52 mW clock and 7.42 mW combinational.
+The write-queue entries kept 1.34 mW of flop power, more than budgeted, because an entry loads for every beat that finds its queue not empty (design review, G9); the run record gives the figures by group.
 
 Size and write-queue depth
 --------------------------

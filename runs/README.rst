@@ -196,3 +196,21 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - all three layouts rebuild byte for byte; 3 h 8 min, exit 0
+   * - r21_clock_gating
+     - release 2.0's first gated layout, whole sign-off run, 28 checks passed, ``rtl`` not run
+     - +94.1
+     - 0
+     - +3.5 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - gated subtrees built before the tree from the roots; one register a gated entry
+   * - r22_gated
+     - release 2.0 rebuilt with release 1.2's pins, 30 um leaf clusters and the 8 ps hold margin of the ECO stage; figures recorded
+     - +71.8
+     - 0
+     - +9.1 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - LEF equal to release 1.2's; logic power 16.45 mW
