@@ -184,7 +184,7 @@ proc scan_fanout {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_fanout [$output getNet]]

@@ -18,7 +18,7 @@ proc tree_pins {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       lappend inner $iterm
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

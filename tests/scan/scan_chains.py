@@ -10,7 +10,7 @@ INSTANCE = re.compile(rf"({IDENTIFIER})\s+({IDENTIFIER})\s*\((.*)\)", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s|[^()\\])*?)\s*\)")
 DECLARATION = re.compile(r"(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.+)", re.S)
 ASSIGN = re.compile(rf"assign\s+(.+?)\s*=\s*(.+)", re.S)
-BUFFER = re.compile(r"^(BUF|HB\d|INV)")
+BUFFER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 
 
 def fail(message):
@@ -140,7 +140,7 @@ class Netlist:
         return bool(BUFFER.match(self.cells[name]))
 
     def inverts(self, name):
-        return self.cells[name].startswith("INV")
+        return self.cells[name].startswith(("INV", "CKINV"))
 
     def sinks(self, net, inversion, depth=0):
         # loads of a net seen through buffers and inverters
