@@ -36,9 +36,41 @@ write_sdf -digits 1 {*}[router_options write_sdf] $sdf
 report_clock_latency -digits 1
 
 # leaf probe
-# The register that the port budgets count from, at the mean arrival of clk_es,
-# also gives the testbench its reference edge.
-set reference [lindex [at_mean_arrival clk_es] end]
+# The register nearest the mean arrival of clk_es gives the testbench its
+# reference edge. A flop behind a register clock gate sees only its group's
+# loads and would stall the testbench, so only free-running flops qualify.
+proc behind_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master] && ![string match u_clk.* [[$iterm getInst] getName]]} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return [behind_gate [[[$iterm getInst] findITerm A] getNet]]
+    }
+  }
+  return 0
+}
+set pins [all_registers -clock clk_es -clock_pins]
+set sum 0.0
+foreach pin $pins {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$sum / [llength $pins]}]
+set reference ""
+foreach pin $pins {
+  set distance [expr {abs([get_property $pin arrival_max_rise] - $mean)}]
+  if {($reference eq "" || $distance < $best) && ![behind_gate [[sta::sta_to_db_pin $pin] getNet]]} {
+    set reference $pin
+    set best $distance
+  }
+}
+if {$reference eq ""} {
+  error "no free-running clk_es register for the leaf probe"
+}
 set channel [open [file rootname $sdf].leaf w]
 puts $channel [get_full_name $reference]
 close $channel
