@@ -4,8 +4,8 @@ Eutin-ES integration notes
 Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mux, so the chip sees a block clocked from ``clk_sys`` or ``clk_otl`` at its south edge.
 These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
-The measured figures below are marked as release 1.2's and will be replaced by release 2.0's once it is signed off.
-Release 1.2 repeated the drop, power and clock figures of run r14_signoff (run r18_metal_fix), and the Eutin-ES release notes give its history.
+The measured figures below are release 2.0's, from the layout of run r22_gated, which the release run r23_release rebuilt from a clean checkout.
+The Eutin-ES release notes give the figures of releases 1.0 to 1.2.
 
 Views
 -----
@@ -39,7 +39,7 @@ Views
 The timing models were compared with the block's own flat timing on its SPEF for each mode at SS (run r12_handoff_views).
 Their setup arcs equal flat timing without the block's 30 ps setup uncertainty, to 0.1 ps, because a model carries the derates but not the uncertainty, which the top applies.
 Their clock-to-output arcs carry no derate and lie within 0.5 ps of flat timing without derates.
-A model includes the internal clock tree (about 225 ps, release 1.2), so the top must time it with propagated clocks.
+A model includes the internal clock tree (about 280 to 330 ps), so the top must time it with propagated clocks.
 The models leave out the exceptions that end inside the block, so the top must keep its own: the maximum delay and false hold path of ``scan_out`` in the functional modes, and the asynchronous reset pins.
 
 What the top must provide
@@ -54,9 +54,9 @@ What the top must provide
    * - bumps
      - VDD bumps centred at x = 20.1 + 50 i um (i = 0 to 4) and y = 17.55 + 50 j um (j = 0 to 2), VSS bumps at the same x and y = 42.55 + 50 j um, each with a footprint of at least 16 um square landing on the block's M9 straps. The drop figure below holds only with this pattern or a denser one.
    * - drop in the chip grid
-     - The block uses 1.85 % of the 2 % limit (release 1.2), counted from the bump footprints, so 0.15 % (0.9 mV) is left for anything between the bumps and the block. With bumps landing on the block, the chip grid carries none of its current.
+     - The block uses 1.75 % (VSS) of the 2 % limit, counted from the bump footprints, so 0.25 % (1.6 mV) is left for anything between the bumps and the block. With bumps landing on the block, the chip grid carries none of its current.
    * - clock balance point
-     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 222.3 to 240.3 ps after those pins (release 1.2).
+     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 281.8 to 331.1 ps after those pins.
    * - clock switch
      - Every block on the same ``CTRL.CLK_SEL`` is switched together with the procedure of the Eutin-ES interface, section Clock switch: traffic stopped, reads drained, and ``STATUS.SWITCH_DONE`` read as 1 in every block before traffic resumes.
    * - deprovisioning
@@ -85,29 +85,32 @@ Clearing ``CTRL.IRQ_EN`` drops ``irq`` whatever ``STATUS`` holds.
 Clocks
 ------
 
-Measured on the routed, extracted layout of release 1.2 at SS (``make insertion``), every ``clk_es`` sink lies 222.3 to 240.3 ps after its clock pin, the modes differ by 1.3 to 1.4 ps at every sink, and the skew is 16.7 ps.
+Measured on the routed, extracted layout at SS (``make insertion``), every ``clk_es`` sink, the flops behind the register clock gates included, lies 281.8 to 331.1 ps after its clock pin, the modes differ by 0.2 ps at every sink, and the skew is 49.4 ps.
 The limits are 350 ps, 25 ps between modes at a sink, and 80 ps of skew.
 Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF (run r11_clock_switch_timed).
 
 In ``shift`` (``test_mode`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,399 or 1,400 shifts.
-``scan_en`` is timed in ``shift`` with its 4.0 ns budget, and its tree reaches the last scan-enable pin 455.5 ps after the port at SS (release 1.2).
+``scan_en`` is timed in ``shift`` with its 4.0 ns budget, and its tree reaches the last scan-enable pin 1,031.4 ps after the port at SS.
 The scan outputs end on registers with a synchronous reset, so they are known after reset in functional mode.
 
 Power
 -----
 
-The block's static drop is 1.63 % on VDD and 1.85 % on VSS at 104.1 mW, the workload's power as sign-off counts it, fed from the bump pattern above (release 1.2).
+The block's static drop is 1.62 % on VDD and 1.75 % on VSS at 92.1 mW, the workload's power as sign-off counts it, fed from the bump pattern above. Logic power is 16.4 mW of that, and the rest is the macros' power as sign-off counts it.
 The 2 % limit is the block's alone because it is flat.
 Supplies are VDD and VSS on M9 straps 1.6 um wide, each net every 5.4 um, and the block has no other supply.
 
 Estimates
 ---------
 
-The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.5 mW of 104.1 mW in release 1.2), and the drop that follows from that power.
+The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.7 mW of 92.1 mW), and the drop that follows from that power.
 
 Changes at the boundary from release 1.2
 ----------------------------------------
 
 Release 2.0 keeps the outline, pins and macro placement of release 1.2, so the abstract, the pin positions and the bump pattern stand as they were.
-The register clock gates change only the logic and the clock tree inside the block, so only the timing models and the power should differ, and their figures will follow from the sign-off of release 2.0.
+The abstract compares equal to release 1.2's in size, pins, pin shapes and obstructions (``make lef-compare``).
+The register clock gates change only the logic and the clock tree inside the block, so only the timing models and the power differ.
+The clock tree is deeper, because the gated flops sit behind a gate and a subtree: every sink is 281.8 to 331.1 ps after the clock pins, against 222.3 to 240.3 ps, so the clock-to-output of ``rd_data`` in the slow ``func_a`` model grew from 494.0 to 550.5 ps and in the fast one from 301.4 to 327.3 ps, and the top's port budgets and balance must be taken from the new models.
+Power at the workload fell from 104.1 to 92.1 mW, and logic power from 28.6 to 16.4 mW.
 The spare clusters are placed with the logic, so the places in ``eutin_es_spares.txt`` change with the layout, and every one of the 576 spares is free.

@@ -7,7 +7,10 @@ Release 2.0
 Release 2.0 gates the clocks of the registers that hold data between loads, in the write queues, the bank write data, the tributary table and the alarm bits (Eutin-ES specification, section Clock gates).
 The rules of releases 1.1 and 1.2 are part of its RTL and testbench, and the spare clusters are built by the main flow after global placement (Eutin-ES specification, section Spare cells).
 The outline, the pins and the macro placement are those of release 1.2.
-Release 2.0 is built from the current sources by ``make signoff``, and its figures are given in the README.
+Release 2.0 is built from its sources by ``make signoff``, and the README gives its figures.
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ffd98fe gave SIGNOFF PASS with the release bars (run r23_release).
+Logic power at the workload fell from 28.57 mW to 16.45 mW (92.11 mW in all, against 104.08 mW), setup slack at SS is +71.8 ps and hold slack at FF +9.1 ps, and every clock sink lies 281.8 to 331.1 ps after the clock pins, against 222.3 to 240.3 ps in release 1.2.
+The abstract equals release 1.2's, and the timing models differ by the deeper clock tree (runs r21_clock_gating, r22_gated and r23_release).
 
 Release 1.2
 -----------
