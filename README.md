@@ -22,15 +22,15 @@ Every figure comes from the layout of run r22_gated (commit df6b879), which the 
 | setup slack, all modes, SS | 0 or better | +71.8 ps (func_a), +323 ps (func_b), +711 ps (shift) (r22) |
 | hold slack, all modes, SS and FF | 0 or better | +9.1 ps (FF, shift), +10 ps (FF, func_a and func_b) (r22) |
 | logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW (release 1.2: 28.57 mW) | 16.45 mW of 92.11 mW (r22); flop power 5.51 mW against 14.92 mW, clock tree 3.24 mW against 7.09 mW (make power-groups) |
-| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload) |
+| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r23) |
 | clk_es insertion delay at every sink, gated flops included (own script, routed and extracted) | at most 350 ps | 281.8 to 331.1 ps (make insertion, r22) |
 | insertion difference between modes at a sink (own script) | at most 25 ps | 0.2 ps (r22) |
 | clk_es skew (own script) | at most 80 ps | 49.4 ps (r22) |
-| clock-gating setup and hold at every gate | met in every mode and corner | met: slack passes 72 of 72 items, gating checks included (r22) |
+| clock-gating setup and hold at every gate | met in every mode and corner | met: slack passes 72 of 72 items, gating checks included (r22, r23) |
 | static IR drop per rail (bumps as in doc/integration.rst) | at most 2 % | 1.62 % VDD, 1.75 % VSS (r23) |
 | signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the sign-off draw, LVS clean (r23) |
-| outline, pins, macro placement | release 1.2's; die area 38,450 to 38,465 um2 | 240.192 x 160.110 um, 38,457.1 um2; LEF equal to release 1.2's (own script) |
-| utilization at the floorplan (own script) | 54 % of the frozen netlist | 53.92 % of the release 1.0 freeze's cells; this netlist fills 52.06 % |
+| outline, pins, macro placement | release 1.2's; die area 38,450 to 38,465 um2 | 240.192 x 160.110 um, 38,457.1 um2; LEF equal to release 1.2's (make lef-compare, r22) |
+| utilization at the floorplan (own script) | 54 % of the frozen netlist | 53.92 % of the release 1.0 freeze's cells; this netlist fills 52.06 % (make check-floorplan, r23) |
 | SLVT share of cells (own script) | at most 25 % | 4.00 % (make vt-share, r22) |
 | placed cells | about 50,000 planned | 57,745 placed (taps and fill aside, r22), with 612 spare and tie cells and 1,353 ECO hold buffers; 41,809 synthesized |
 | coverage; mutants caught | 90 %; 85 % and 70 % | 99.4 % and 99.2 %; passed (r23) |
