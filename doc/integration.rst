@@ -4,7 +4,7 @@ Eutin-ES integration notes
 Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mux, so the chip sees a block clocked from ``clk_sys`` or ``clk_otl`` at its south edge.
 These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
-The measured figures below are release 2.0's, from the layout of run r22_gated, which the release run r23_release rebuilt from a clean checkout.
+The measured figures below are release 2.0's, from the layout of run r22_gated, which the release runs r23_release and r24_release rebuilt from a clean checkout.
 The Eutin-ES release notes give the figures of releases 1.0 to 1.2.
 
 Views

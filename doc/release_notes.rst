@@ -8,9 +8,10 @@ Release 2.0 gates the clocks of the registers that hold data between loads, in t
 The rules of releases 1.1 and 1.2 are part of its RTL and testbench, and the spare clusters are built by the main flow after global placement (Eutin-ES specification, section Spare cells).
 The outline, the pins and the macro placement are those of release 1.2.
 Release 2.0 is built from its sources by ``make signoff``, and the README gives its figures.
-One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ffd98fe gave SIGNOFF PASS with the release bars (run r23_release).
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ffd98fe gave SIGNOFF PASS with the release bars (run r23_release), and stopped later at the timed clock switch, whose leaf probe then lay behind a clock gate.
+With the probe taken from the free-running registers, the whole ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit fe2cc20 gave SIGNOFF PASS with the release bars, ran every own check and ended with exit status 0 (run r24_release).
 Logic power at the workload fell from 28.57 mW to 16.45 mW (92.11 mW in all, against 104.08 mW), setup slack at SS is +71.8 ps and hold slack at FF +9.1 ps, and every clock sink lies 281.8 to 331.1 ps after the clock pins, against 222.3 to 240.3 ps in release 1.2.
-The abstract equals release 1.2's, and the timing models differ by the deeper clock tree (runs r21_clock_gating, r22_gated and r23_release).
+The abstract equals release 1.2's, and the timing models differ by the deeper clock tree (runs r21_clock_gating, r22_gated, r23_release and r24_release).
 
 Release 1.2
 -----------

@@ -223,3 +223,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - release 2.0's figures equal run r22's
+   * - r24_release
+     - one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit fe2cc20: release 2.0 rebuilt, whole run with the release bars SIGNOFF PASS (30 checks, 19 of 19 faults, record within 2 %), every own check, exit status 0; six further DRC draws
+     - +71.8
+     - 0
+     - +9.1 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - one ``make signoff`` from a clean checkout reproduces the README

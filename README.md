@@ -10,48 +10,48 @@ Release 2.0 gates the clocks of the registers that hold data between loads, with
 
 The specification is in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the design review in `doc/design_review.rst`, the notes for the top level in `doc/integration.rst`, and the history of releases 1.0 to 1.2 with their figures in `doc/release_notes.rst`.
 
-**Release 2.0 is signed off by the sign-off command.** One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit ffd98fe rebuilt it and gave SIGNOFF PASS with the release bars (30 checks, 19 of 19 faults caught, record within 2 %), and its figures equal those below (runs/r23_release.rst). Its own checks passed on that build, except the timed clock switch, whose leaf probe had landed behind a clock gate; with the probe fixed (commit b529e90) it passed at SS and FF in the same build folder, but the whole `make signoff` sequence was not repeated from a clean checkout after that fix.
+**Release 2.0 is signed off by the sign-off command.** One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit fe2cc20, with an empty build folder, rebuilt it, gave SIGNOFF PASS with the release bars (30 checks, 19 of 19 faults caught, record within 2 %), ran every own check with its failing cases, and ended with exit status 0 in 1 h 31 min (runs/r24_release.rst); its figures equal those below.
 
 ## Targets and results of release 2.0
 
 Sign-off figures are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates; the own scripts are named.
-Every figure comes from the layout of run r22_gated (commit df6b879), which the release run r23_release rebuilt with the same figures.
+Every figure comes from the layout of run r22_gated (commit df6b879), which the release runs r23_release and r24_release rebuilt with the same figures.
 
 | target | limit | measured |
 |---|---|---|
 | setup slack, all modes, SS | 0 or better | +71.8 ps (func_a), +323 ps (func_b), +711 ps (shift) (r22) |
 | hold slack, all modes, SS and FF | 0 or better | +9.1 ps (FF, shift), +10 ps (FF, func_a and func_b) (r22) |
 | logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW (release 1.2: 28.57 mW) | 16.45 mW of 92.11 mW (r22); flop power 5.51 mW against 14.92 mW, clock tree 3.24 mW against 7.09 mW (make power-groups) |
-| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r23) |
+| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r24) |
 | clk_es insertion delay at every sink, gated flops included (own script, routed and extracted) | at most 350 ps | 281.8 to 331.1 ps (make insertion, r22) |
 | insertion difference between modes at a sink (own script) | at most 25 ps | 0.2 ps (r22) |
 | clk_es skew (own script) | at most 80 ps | 49.4 ps (r22) |
-| clock-gating setup and hold at every gate | met in every mode and corner | met: slack passes 72 of 72 items, gating checks included (r22, r23) |
-| static IR drop per rail (bumps as in doc/integration.rst) | at most 2 % | 1.62 % VDD, 1.75 % VSS (r23) |
-| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the sign-off draw, LVS clean (r23) |
-| outline, pins, macro placement | release 1.2's; die area 38,450 to 38,465 um2 | 240.192 x 160.110 um, 38,457.1 um2; LEF equal to release 1.2's (make lef-compare, r22) |
-| utilization at the floorplan (own script) | 54 % of the frozen netlist | 53.92 % of the release 1.0 freeze's cells; this netlist fills 52.06 % (make check-floorplan, r23) |
+| clock-gating setup and hold at every gate | met in every mode and corner | met: slack passes 72 of 72 items, gating checks included (r22, r24) |
+| static IR drop per rail (bumps as in the integration notes, What the top must provide) | at most 2 % | 1.62 % VDD, 1.75 % VSS (r24) |
+| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the sign-off draw and in six further draws (244 of 425 windows), LVS clean (r24) |
+| outline, pins, macro placement | release 1.2's; die area 38,450 to 38,465 um2 | 240.192 x 160.110 um, 38,457.1 um2; LEF equal to release 1.2's (make lef-compare, r22, r24) |
+| utilization at the floorplan (own script) | 54 % of the frozen netlist | 53.92 % of the release 1.0 freeze's cells; this netlist fills 52.06 % (make check-floorplan, r24) |
 | SLVT share of cells (own script) | at most 25 % | 4.00 % (make vt-share, r22) |
 | placed cells | about 50,000 planned | 57,745 placed (taps and fill aside, r22), with 612 spare and tie cells and 1,353 ECO hold buffers; 41,809 synthesized |
-| coverage; mutants caught | 90 %; 85 % and 70 % | 99.4 % and 99.2 %; passed (r23) |
-| faults planted by the sign-off command | each caught | 19 of 19: the irq and underflow-alarm terms, a write-queue gate enable stuck at 0, a table gate opened by its neighbour, and the gates' test enable cut (scan shift) (r23) |
-| shortest clk_es phase in a clock switch (own script) | at least 500 ps; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back (r23); with SDF at SS and FF no window phase under the steady state (505/495 ps at the mux, 520/480 ps at a leaf at SS), 0 timing-check violations (r23, after the probe fix) |
-| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,399 or 1,400 flops, all gated flops among them; none (routed netlist, r23) |
+| coverage; mutants caught | 90 %; 85 % and 70 % | 99.4 % and 99.2 %; 93.3 % and 100 % (r24) |
+| faults planted by the sign-off command | each caught | 19 of 19: the irq and underflow-alarm terms, a write-queue gate enable stuck at 0, a table gate opened by its neighbour, and the gates' test enable cut (scan shift) (r24) |
+| shortest clk_es phase in a clock switch (own script) | at least 500 ps; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back (r24); with SDF at SS and FF no window phase under the steady state (505/495 ps at the mux, 520/480 ps at a leaf at SS), 0 timing-check violations (r24) |
+| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,399 or 1,400 flops, all gated flops among them; none (routed netlist, r24) |
 
 Total power at the workload is 92.11 mW, 75.66 mW of it in the macros, because the sign-off command adds the specification's macro power to each macro's own Liberty power.
 
 ## Status
 
-Closed: the folded rules of releases 1.1 and 1.2 (the locked bench is release 1.2's), the 308 register clock gates with their review (doc/design_review.rst, G1 to G9), the spare clusters in the main flow, the clock tree through the gates, release 1.2's outline, pins and macro placement (LEF equal), the logic power goal, the release run with its hand-off views, and runs/signoff.csv recorded from this layout.
+Closed: the folded rules of releases 1.1 and 1.2 (the locked bench is release 1.2's), the 308 register clock gates with their review (the design review, Release 2.0: clock gating, G1 to G9), the spare clusters in the main flow, the clock tree through the gates, release 1.2's outline, pins and macro placement (LEF equal), the logic power goal, the release run with its hand-off views, runs/signoff.csv recorded from this layout, and one whole `make signoff` from a clean checkout (r24).
 
 Open:
-- `make signoff` from a clean checkout stopped at the timed clock switch (probe behind a clock gate, fixed in commit b529e90); the rest ran in that build folder and passed, and the whole sequence was not repeated at the fixed commit.
-- Hold at FF is +9.1 ps, held by 1,353 hold buffers of the ECO stage, and the VSS drop of 1.75 % needs the bump pattern of doc/integration.rst.
+- Hold at FF is +9.1 ps, held by 1,353 hold buffers of the ECO stage, and the VSS drop of 1.75 % needs the bump pattern of the integration notes (What the top must provide).
 - The scan-enable tree now reaches its last pin 1,031.4 ps after the port (455.5 ps in release 1.2); it is timed and met in shift, and only measured here.
 - Figures through the SRAMs are estimates, because their timing views are typical only.
-- A gate enable stuck at 1 changes only power, so no bench run can catch it; the draw of run r21 left one such survivor (a table entry's enable), and the mutant bars pass.
-- The DRC deck checks the windows that its seed draws; further draws (make drc-seeds) were not run on release 2.0.
+- A gate enable stuck at 1 changes only power, so no bench run can catch it; the draw of run r21 left one such survivor (a table entry's enable). The draws of runs r23 and r24 left release 1.0's two survivors, which no port shows (the release notes, Release 1.0, Open points). The mutant bars pass.
+- The DRC deck checks the windows that its seed draws: with six further draws (make drc-seeds, r24) 244 of the 425 windows were checked, with no marker; 139 windows with cells or routing stay unchecked.
 - The 576 spares are kept by set_dont_touch in the hand-off constraints; that was not tried in a top-level optimization.
+- The pipeline model takes 242 to 270 s of its 300 s limit, so `make model` wants four free cores.
 
 ## Building
 
