@@ -116,7 +116,7 @@ equiv-placed: build/place/$(DESIGN).odb
 	$(MAKE) equiv
 	$(MAKE) equiv-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
-ci: bench neighbour-switch-bad flow-ci equiv-placed early
+ci: bench neighbour-switch-bad gate-activity gate-activity-bad flow-ci equiv-placed early
 
 # model checking, from its own include
 model: model/model.mk

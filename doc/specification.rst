@@ -1132,6 +1132,9 @@ The ``clock_switch`` run must show no high or low phase of ``clk_es`` shorter th
 On the routed netlist with SDF delays at SS and FF (``make clock-switch-timed``), no phase in a switch window may be shorter than the steady-state phase of the same clock, at the mux output and at a leaf register.
 The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
 A short four-state simulation checks that no control output is unknown after reset.
+A short simulation of the RTL (``make gate-activity``) binds a probe to every ``es_clock_gate`` and fails unless it finds exactly the 308 register gates, every table and alarm gate passes an edge during reset, and no gate passes one while the block is idle.
+With traffic and commands limited to tributaries 0 to 127, no gate of a table entry or alarm group of tributaries 128 to 255 may pass an edge, and one ``ENABLE`` and one ``DISABLE`` for a tributary with no traffic must pass exactly two edges at its entry.
+A gate enable stuck at 1 changes only power, so the testbench cannot see it, and this check can.
 
 Sign-off is the installed ``signoff`` command, configured for the level ``eutin_es`` in ``signoff/`` with the limits of this specification.
 It checks the testbench on RTL and netlists, coverage and mutants, equivalence checking, the crossings, timing in all three modes at the slow and fast corners with extracted parasitics, port budgets, placement, routing, the grid, static IR drop, DRC and LVS.

@@ -232,3 +232,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - one ``make signoff`` from a clean checkout reproduces the README
+   * - r25_gate_activity
+     - ``make gate-activity`` on the RTL: every register clock gate watched while idle, in selective traffic and for commands, with four failing cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a gate held open is caught by an own check (in ``make ci``)

@@ -12,7 +12,8 @@ SLVT_LIMIT_PCT = 25
 check_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)"
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad scan-enable \
-  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad power-groups power-groups-bad lef-1v2 lef-compare lef-compare-bad
+  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad power-groups power-groups-bad lef-1v2 lef-compare lef-compare-bad \
+  gate-activity gate-activity-bad
 
 # scan shift through every chain
 scan-shift:
@@ -214,3 +215,32 @@ power-groups-bad:
 	  echo "power_groups.py read a table with a line cut short"; exit 1; \
 	fi
 	@echo "power_groups.py failed on the cut line, as it must"
+
+# register clock gates closed while idle and for tributaries without traffic, on the RTL
+gate-activity:
+	$(check_sim) sh tests/gate_activity/run.sh rtl $(CHECKS_DIR)/gate_activity
+
+# Each case holds one gate open. Its ERROR lines must name that gate and no other.
+GATE_ACTIVITY_BAD = $(CHECKS_DIR)/gate_activity_bad
+
+gate-activity-bad:
+	@mkdir -p $(GATE_ACTIVITY_BAD)
+	@for entry in table_entry:"u_trib.g_entry[200].u_gate" queue_entry:"g_pair[1].u_wq.g_entry[2].u_gate" \
+	  bank_data:"u_sched.g_wdata[3].u_gate" alarm_group:"u_alarm.g_group[20].u_gate"; do \
+	  name=$${entry%%:*}; gate=$${entry#*:}; work=$(GATE_ACTIVITY_BAD)/$$name; \
+	  if $(check_sim) sh tests/gate_activity/run.sh rtl $$work tests/cases/gate_activity_$$name.sed > $$work.log 2>&1; then \
+	    cat $$work.log; echo "the gate activity check passed RTL with $$gate held open"; exit 1; \
+	  fi; \
+	  grep -q "^GATE ACTIVITY FAIL" $$work/sim.log || { cat $$work.log; \
+	    echo "the gate activity check failed before the simulation had judged $$gate"; exit 1; }; \
+	  grep -qF "ERROR idle after provisioning: $$gate passed" $$work/sim.log || { cat $$work.log; \
+	    echo "the gate activity check did not find $$gate open while idle"; exit 1; }; \
+	  if [ $$name = table_entry ] || [ $$name = alarm_group ]; then \
+	    grep -qF "ERROR selective: $$gate (" $$work/sim.log || { cat $$work.log; \
+	      echo "the gate activity check did not find $$gate open in selective traffic"; exit 1; }; \
+	  fi; \
+	  if grep "ERROR" $$work/sim.log | grep -vqF "$$gate"; then cat $$work.log; \
+	    echo "the gate activity check failed on more than $$gate"; exit 1; fi; \
+	  grep -E "^gate activity|^GATE ACTIVITY|ERROR" $$work.log; \
+	done
+	@echo "the gate activity check failed on every gate held open, as it must"

@@ -48,7 +48,8 @@ Open:
 - Hold at FF is +9.1 ps, held by 1,353 hold buffers of the ECO stage, and the VSS drop of 1.75 % needs the bump pattern of the integration notes (What the top must provide).
 - The scan-enable tree now reaches its last pin 1,031.4 ps after the port (455.5 ps in release 1.2); it is timed and met in shift, and only measured here.
 - Figures through the SRAMs are estimates, because their timing views are typical only.
-- A gate enable stuck at 1 changes only power, so no bench run can catch it; the draw of run r21 left one such survivor (a table entry's enable). The draws of runs r23 and r24 left release 1.0's two survivors, which no port shows (the release notes, Release 1.0, Open points). The mutant bars pass.
+- A gate enable stuck at 1 changes only power, so the locked testbench cannot catch it, and the sign-off command's mutant draws run that bench: the draw of run r21 left one such survivor (a table entry's enable). The own gate activity check (`make gate-activity`, in `make ci`, r25) watches all 308 gates and fails on a gate held open, but it is not part of the sign-off command's mutant count. The draws of runs r23 and r24 left release 1.0's two survivors, which no port shows (the release notes, Release 1.0, Open points). The mutant bars pass.
+- The simulator warns that the alarm bits (`overflow`, `underflow_alarm`) are written from 32 processes, one for each gated group; synthesis, equivalence and the sign-off command's RTL checks accept it (r24).
 - The DRC deck checks the windows that its seed draws: with six further draws (make drc-seeds, r24) 244 of the 425 windows were checked, with no marker; 139 windows with cells or routing stay unchecked.
 - The 576 spares are kept by set_dont_touch in the hand-off constraints; that was not tried in a top-level optimization.
 - The pipeline model takes 242 to 270 s of its 300 s limit, so `make model` wants four free cores.
@@ -59,7 +60,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, then synthesis, floorplan and placement with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, the clock-gate activity check on the RTL with its four failing cases, then synthesis, floorplan and placement with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
 
 `make signoff` builds release 2.0 from an empty build folder to GDS and the hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--release` applies the release bars) and then the project's own checks with their failing cases.
 `make handoff` writes the views into `build/handoff/`: GDS, LEF, a Liberty model for each mode and corner compared with flat timing, the scan-inserted netlist with its chain order, SPEF, the three modes' constraints with the spares kept, the insertion figures and the spare listing.
