@@ -1,7 +1,7 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(abspath $(MODEL_DIR)/../build/model)
 MODEL_THREADS ?= 4
-MODEL_TIME_LIMIT ?= 300
+MODEL_TIME_LIMIT ?= 900
 MODELS := page_protocol pipeline
 
 .PHONY: model

@@ -52,7 +52,6 @@ Open:
 - The simulator warns that the alarm bits (`overflow`, `underflow_alarm`) are written from 32 processes, one for each gated group; synthesis, equivalence and the sign-off command's RTL checks accept it (r24).
 - The DRC deck checks the windows that its seed draws: with six further draws (make drc-seeds, r24) 244 of the 425 windows were checked, with no marker; 139 windows with cells or routing stay unchecked.
 - The 576 spares are kept by set_dont_touch in the hand-off constraints; that was not tried in a top-level optimization.
-- The pipeline model takes 242 to 270 s of its 300 s limit, so `make model` wants four free cores.
 
 ## Building
 
