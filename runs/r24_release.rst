@@ -69,7 +69,7 @@ Own checks
 ``make lef-compare``, run after the sequence in the same build folder, found the LEF of this build equal to release 1.2's (built from commit 92a7382 in run r20_release) in size, all 648 pins with their 733 shapes, and the 13 obstruction shapes.
 
 The pipeline model took 270 s of its 300 s limit, with two DRC draws (below) beside it; alone it took 242 s in run r23_release.
-It hit the limit once before, under load (run r19_release), so the limit is now 900 s, three times the time taken alone; no model run has been made with the new limit.
+It hit the limit once before, under load (run r19_release), so the limit is now 900 s, three times the time taken alone. ``make model`` with that limit then passed in the build folder of run r22 beside a CI run, with ``page_protocol`` in 76 s and ``pipeline`` in 255 s.
 
 DRC draws on release 2.0
 ------------------------
