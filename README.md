@@ -15,28 +15,28 @@ The specification is in `doc/specification.rst`, the ports and registers in `doc
 ## Targets and results of release 2.0
 
 Sign-off figures are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates; the own scripts are named.
-Every figure comes from the layout of run r22_gated (commit df6b879), which the release runs r23_release and r24_release rebuilt with the same figures.
+Every figure comes from the layout of run r22_gated (commit df6b879), which the release runs r23_release (ffd98fe) and r24_release (fe2cc20) rebuilt with the same figures; each row names the run and commit that measured it.
 
 | target | limit | measured |
 |---|---|---|
-| setup slack, all modes, SS | 0 or better | +71.8 ps (func_a), +323 ps (func_b), +711 ps (shift) (r22) |
-| hold slack, all modes, SS and FF | 0 or better | +9.1 ps (FF, shift), +10 ps (FF, func_a and func_b) (r22) |
-| logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW (release 1.2: 28.57 mW) | 16.45 mW of 92.11 mW (r22); flop power 5.51 mW against 14.92 mW, clock tree 3.24 mW against 7.09 mW (make power-groups) |
-| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r24) |
-| clk_es insertion delay at every sink, gated flops included (own script, routed and extracted) | at most 350 ps | 281.8 to 331.1 ps (make insertion, r22) |
-| insertion difference between modes at a sink (own script) | at most 25 ps | 0.2 ps (r22) |
-| clk_es skew (own script) | at most 80 ps | 49.4 ps (r22) |
-| clock-gating setup and hold at every gate | met in every mode and corner | met: slack passes 72 of 72 items, gating checks included (r22, r24) |
-| static IR drop per rail (bumps as in the integration notes, What the top must provide) | at most 2 % | 1.62 % VDD, 1.75 % VSS (r24) |
-| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the sign-off draw and in six further draws (244 of 425 windows), LVS clean (r24) |
-| outline, pins, macro placement | release 1.2's; die area 38,450 to 38,465 um2 | 240.192 x 160.110 um, 38,457.1 um2; LEF equal to release 1.2's (make lef-compare, r22, r24) |
-| utilization at the floorplan (own script) | 54 % of the frozen netlist | 53.92 % of the release 1.0 freeze's cells; this netlist fills 52.06 % (make check-floorplan, r24) |
-| SLVT share of cells (own script) | at most 25 % | 4.00 % (make vt-share, r22) |
-| placed cells | about 50,000 planned | 57,745 placed (taps and fill aside, r22), with 612 spare and tie cells and 1,353 ECO hold buffers; 41,809 synthesized |
-| coverage; mutants caught | 90 %; 85 % and 70 % | 99.4 % and 99.2 %; 93.3 % and 100 % (r24) |
-| faults planted by the sign-off command | each caught | 19 of 19: the irq and underflow-alarm terms, a write-queue gate enable stuck at 0, a table gate opened by its neighbour, and the gates' test enable cut (scan shift) (r24) |
-| shortest clk_es phase in a clock switch (own script) | at least 500 ps; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back (r24); with SDF at SS and FF no window phase under the steady state (505/495 ps at the mux, 520/480 ps at a leaf at SS), 0 timing-check violations (r24) |
-| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,399 or 1,400 flops, all gated flops among them; none (routed netlist, r24) |
+| setup slack, all modes, SS | 0 or better | +71.8 ps (func_a), +323 ps (func_b), +711 ps (shift) (r22 at df6b879) |
+| hold slack, all modes, SS and FF | 0 or better | +9.1 ps (FF, shift), +10 ps (FF, func_a and func_b) (r22 at df6b879) |
+| logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW (release 1.2: 28.57 mW) | 16.45 mW of 92.11 mW (r22 at df6b879); flop power 5.51 mW against 14.92 mW, clock tree 3.24 mW against 7.09 mW (make power-groups, r24 at fe2cc20) |
+| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r24 at fe2cc20) |
+| clk_es insertion delay at every sink, gated flops included (own script, routed and extracted) | at most 350 ps | 281.8 to 331.1 ps (make insertion, r22 at df6b879) |
+| insertion difference between modes at a sink (own script) | at most 25 ps | 0.2 ps (r22 at df6b879) |
+| clk_es skew (own script) | at most 80 ps | 49.4 ps (r22 at df6b879) |
+| clock-gating setup and hold at every gate | met in every mode and corner | met: slack passes 72 of 72 items, gating checks included (r22 at df6b879, r24 at fe2cc20) |
+| static IR drop per rail (bumps as in the integration notes, What the top must provide) | at most 2 % | 1.62 % VDD, 1.75 % VSS (r24 at fe2cc20) |
+| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the sign-off draw and in six further draws (244 of 425 windows), LVS clean (r24 at fe2cc20) |
+| outline, pins, macro placement | release 1.2's; die area 38,450 to 38,465 um2 | 240.192 x 160.110 um, 38,457.1 um2; LEF equal to release 1.2's (make lef-compare, r22 at df6b879, r24 at fe2cc20) |
+| utilization at the floorplan (own script) | 54 % of the frozen netlist | 53.92 % of the release 1.0 freeze's cells; this netlist fills 52.06 % (make check-floorplan, r24 at fe2cc20) |
+| SLVT share of cells (own script) | at most 25 % | 4.00 % (make vt-share, r22 at df6b879) |
+| placed cells | about 50,000 planned | 57,745 placed (taps and fill aside, r22 at df6b879), with 612 spare and tie cells and 1,353 ECO hold buffers; 41,809 synthesized |
+| coverage; mutants caught | 90 %; 85 % and 70 % | 99.4 % and 99.2 %; 93.3 % and 100 % (r24 at fe2cc20) |
+| faults planted by the sign-off command | each caught | 19 of 19: the irq and underflow-alarm terms, a write-queue gate enable stuck at 0, a table gate opened by its neighbour, and the gates' test enable cut (scan shift) (r24 at fe2cc20) |
+| shortest clk_es phase in a clock switch (own script) | at least 500 ps; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back (r24 at fe2cc20); with SDF at SS and FF no window phase under the steady state (505/495 ps at the mux, 520/480 ps at a leaf at SS), 0 timing-check violations (r24 at fe2cc20) |
+| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,399 or 1,400 flops, all gated flops among them; none (routed netlist, r24 at fe2cc20) |
 
 Total power at the workload is 92.11 mW, 75.66 mW of it in the macros, because the sign-off command adds the specification's macro power to each macro's own Liberty power.
 
@@ -48,7 +48,7 @@ Open:
 - Hold at FF is +9.1 ps, held by 1,353 hold buffers of the ECO stage, and the VSS drop of 1.75 % needs the bump pattern of the integration notes (What the top must provide).
 - The scan-enable tree now reaches its last pin 1,031.4 ps after the port (455.5 ps in release 1.2); it is timed and met in shift, and only measured here.
 - Figures through the SRAMs are estimates, because their timing views are typical only.
-- A gate enable stuck at 1 changes only power, so the locked testbench cannot catch it, and the sign-off command's mutant draws run that bench: the draw of run r21 left one such survivor (a table entry's enable). The own gate activity check (`make gate-activity`, in `make ci`, r25) watches all 308 gates and fails on a gate held open, but it is not part of the sign-off command's mutant count. The draws of runs r23 and r24 left release 1.0's two survivors, which no port shows (the release notes, Release 1.0, Open points). The mutant bars pass.
+- A gate enable stuck at 1 changes only power, so the locked testbench cannot catch it, and the sign-off command's mutant draws run that bench: the draw of run r21 left one such survivor (a table entry's enable). The own gate activity check (`make gate-activity`, in `make ci`, r25 at 0ffac09) watches all 308 gates and fails on a gate held open, but it is not part of the sign-off command's mutant count. The draws of runs r23 and r24 left release 1.0's two survivors, which no port shows (the release notes, Release 1.0, Open points). The mutant bars pass.
 - The simulator warns that the alarm bits (`overflow`, `underflow_alarm`) are written from 32 processes, one for each gated group; synthesis, equivalence and the sign-off command's RTL checks accept it (r24).
 - The DRC deck checks the windows that its seed draws: with six further draws (make drc-seeds, r24) 244 of the 425 windows were checked, with no marker; 139 windows with cells or routing stay unchecked.
 - The 576 spares are kept by set_dont_touch in the hand-off constraints; that was not tried in a top-level optimization.
