@@ -2,8 +2,9 @@ kind = "block"
 kit = "asap7"
 cells = 100000
 
+# static drop of 2 % of the 0.63 V slow supply, 12.6 mV, judged at the 0.70 V typical supply
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
