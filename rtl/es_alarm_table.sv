@@ -75,25 +75,32 @@ module es_alarm_table
       .gclk(group_clk[g])
     );
 
+    // Each group's alarm bits are variables of their own, written by this group's process alone.
+    logic [ALARM_GROUP-1:0] overflow_bits;
+    logic [ALARM_GROUP-1:0] underflow_bits;
+
     always_ff @(posedge group_clk[g]) begin
       for (int m = 0; m < ALARM_GROUP; m++) begin
         if (rst) begin
-          overflow[g * ALARM_GROUP + m] <= 1'b0;
-          underflow_alarm[g * ALARM_GROUP + m] <= 1'b0;
+          overflow_bits[m] <= 1'b0;
+          underflow_bits[m] <= 1'b0;
         end else begin
           if (set_overflow && overflow_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
-            overflow[g * ALARM_GROUP + m] <= 1'b1;
+            overflow_bits[m] <= 1'b1;
           end else if (cmd_alarm_clear && cmd_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
-            overflow[g * ALARM_GROUP + m] <= 1'b0;
+            overflow_bits[m] <= 1'b0;
           end
           if (set_underflow && underflow_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
-            underflow_alarm[g * ALARM_GROUP + m] <= 1'b1;
+            underflow_bits[m] <= 1'b1;
           end else if (cmd_alarm_clear && cmd_trib == TRIB_W'(g * ALARM_GROUP + m)) begin
-            underflow_alarm[g * ALARM_GROUP + m] <= 1'b0;
+            underflow_bits[m] <= 1'b0;
           end
         end
       end
     end
+
+    assign overflow[g * ALARM_GROUP +: ALARM_GROUP] = overflow_bits;
+    assign underflow_alarm[g * ALARM_GROUP +: ALARM_GROUP] = underflow_bits;
   end
 
   always_ff @(posedge clk) begin
