@@ -29,11 +29,18 @@ module es_egress
   logic                data_valid;
   logic                data_hit;
   logic [TRIB_W-1:0]   data_trib;
-  logic [PAIR_W-1:0]   data_pair;
   logic [BEAT_W-1:0]   forwarded;
-  logic                forward_valid;
+  logic                forward_any;
   logic [BEAT_W-1:0]   forward_beat;
-  logic [BEAT_W-1:0]   beat;
+
+  // The data selects of the output registers are decoded one stage early and kept in
+  // SELECT_COPIES copies, each of which drives SELECT_SLICE bits of rd_data, so that no single
+  // register fans out to all the data multiplexers.
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_SLICE = BEAT_W / SELECT_COPIES;
+  logic [SELECT_COPIES-1:0]             take_forward;
+  logic [SELECT_COPIES-1:0][PAIRS-1:0]  take_bank;
+  logic [BEAT_W-1:0]                    selected;
 
   // bank access stage, then bank data stage
   always_ff @(posedge clk) begin
@@ -54,7 +61,6 @@ module es_egress
     bank_trib <= resp_trib;
     bank_pair <= resp_pair;
     data_trib <= bank_trib;
-    data_pair <= bank_pair;
   end
 
   // only the read pair's queue can hit, so the four forwarding buses are simply ORed
@@ -65,20 +71,39 @@ module es_egress
     end
   end
 
-  // forwarded beat, registered beside the bank read
+  assign forward_any = |forward_hit;
+
+  // Data selects for the bank data stage, registered beside the bank read: the forwarded beat
+  // when a queue hit, else the read pair's bank, and nothing on a miss.
   always_ff @(posedge clk) begin
     if (rst) begin
-      forward_valid <= 1'b0;
+      take_forward <= '0;
+      take_bank <= '0;
     end else begin
-      forward_valid <= |forward_hit;
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        take_forward[c] <= bank_hit && forward_any;
+        for (int p = 0; p < PAIRS; p++) begin
+          take_bank[c][p] <= bank_hit && !forward_any && bank_pair == PAIR_W'(p);
+        end
+      end
     end
   end
 
+  // forwarded beat, registered beside the bank read
   always_ff @(posedge clk) begin
     forward_beat <= forwarded;
   end
 
-  assign beat = forward_valid ? forward_beat : bank_rdata[data_pair];
+  // read data, each slice from its own copy of the selects; zero on a miss
+  always_comb begin
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      selected[c * SELECT_SLICE +: SELECT_SLICE] = {SELECT_SLICE{take_forward[c]}} & forward_beat[c * SELECT_SLICE +: SELECT_SLICE];
+      for (int p = 0; p < PAIRS; p++) begin
+        selected[c * SELECT_SLICE +: SELECT_SLICE] = selected[c * SELECT_SLICE +: SELECT_SLICE]
+          | ({SELECT_SLICE{take_bank[c][p]}} & bank_rdata[p][c * SELECT_SLICE +: SELECT_SLICE]);
+      end
+    end
+  end
 
   // east-edge output registers
   always_ff @(posedge clk) begin
@@ -91,7 +116,7 @@ module es_egress
       rd_valid <= data_hit;
       rd_underflow <= data_valid && !data_hit;
       rd_trib <= data_valid ? data_trib : '0;
-      rd_data <= data_hit ? beat : '0;
+      rd_data <= selected;
     end
   end
 

@@ -54,8 +54,13 @@ module es_page_alloc
   logic [PAIR_W-1:0]                          free_pair;
   logic [SLOT_W-1:0]                          free_slot;
   logic [PAIRS-1:0][1:0]                      filled;
-  logic [PAIRS-1:0][1:0]                      kept;
-  logic [PAIRS-1:0][1:0]                      direct_at;
+  logic [PAIRS-1:0]                           chosen;
+  logic [PAIRS-1:0][1:0]                      order;
+  logic [PAIRS-1:0][1:0]                      kept_if_pop;
+  logic [PAIRS-1:0][1:0]                      direct_at_stay;
+  logic [PAIRS-1:0][1:0]                      direct_at_pop;
+  logic [PAIRS-1:0][PREFETCH-1:0][SLOT_W-1:0] slot_stay;
+  logic [PAIRS-1:0][PREFETCH-1:0][SLOT_W-1:0] slot_pop;
 
   // round-robin pick, starting after the last pair served
   function automatic logic [PAIR_W-1:0] pick_after(input logic [PAIRS-1:0] request, input logic [PAIR_W-1:0] last);
@@ -95,12 +100,32 @@ module es_page_alloc
   assign choice_pair = pick_after(shortest, last_choice);
   assign choice_slot = pf_slot[choice_pair][0];
 
+  // The same pick, one-hot, for the pops: a pair is chosen when it is among the shortest and no
+  // other of them comes earlier after the last pair served. With no pair eligible the pick stays
+  // at the last pair served, as pick_after returns it. The pops then need no encode and compare.
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      order[p] = PAIR_W'(p) - last_choice - 1'b1;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      chosen[p] = shortest[p];
+      for (int q = 0; q < PAIRS; q++) begin
+        if (shortest[q] && order[q] < order[p]) begin
+          chosen[p] = 1'b0;
+        end
+      end
+      if (!pool_ready && last_choice == PAIR_W'(p)) begin
+        chosen[p] = 1'b1;
+      end
+    end
+  end
+
   // Prefetch sources: a fresh page while any are left, else a fifo read issued in the last
   // cycle, and a page freed in this cycle when there is room. Pops are not counted, because
   // the pop is known late; the refill then simply waits a cycle.
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      pop[p] = take_page && choice_pair == PAIR_W'(p);
+      pop[p] = take_page && chosen[p];
       fresh_done[p] = fresh[p][SLOT_W];
       room_one[p] = {1'b0, pf_count[p]} + {2'b0, arrive[p]} < 3'd3;
       room_two[p] = {1'b0, pf_count[p]} + {2'b0, arrive[p]} < 3'd2;
@@ -111,8 +136,36 @@ module es_page_alloc
       fifo_push[p] = free_hit[p] && !direct[p];
       fill_ok[p] = fresh_done[p] && fifo_count[p] != '0 && (free_hit[p] ? room_two[p] : room_one[p]);
       filled[p] = pf_count[p] + {1'b0, source_valid[p]} + {1'b0, direct[p]};
-      kept[p] = pf_count[p] - {1'b0, pop[p]};
-      direct_at[p] = kept[p] + {1'b0, source_valid[p]};
+      kept_if_pop[p] = pf_count[p] - 2'd1;
+      direct_at_stay[p] = pf_count[p] + {1'b0, source_valid[p]};
+      direct_at_pop[p] = kept_if_pop[p] + {1'b0, source_valid[p]};
+    end
+  end
+
+  // Next prefetch slots, worked out both for a pair that gives no page in this cycle and for one
+  // that gives one, so that the late pop only selects between them. A write to a slot takes
+  // precedence over the shift, and a freed page over a prefetch source.
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int i = 0; i < PREFETCH; i++) begin
+        slot_stay[p][i] = pf_slot[p][i];
+        if (source_valid[p] && pf_count[p] == 2'(i)) begin
+          slot_stay[p][i] = source_slot[p];
+        end
+        if (direct[p] && direct_at_stay[p] == 2'(i)) begin
+          slot_stay[p][i] = free_slot;
+        end
+        slot_pop[p][i] = pf_slot[p][i];
+        if (i < PREFETCH - 1) begin
+          slot_pop[p][i] = pf_slot[p][i+1];
+        end
+        if (source_valid[p] && kept_if_pop[p] == 2'(i)) begin
+          slot_pop[p][i] = source_slot[p];
+        end
+        if (direct[p] && direct_at_pop[p] == 2'(i)) begin
+          slot_pop[p][i] = free_slot;
+        end
+      end
     end
   end
 
@@ -133,15 +186,7 @@ module es_page_alloc
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
       for (int i = 0; i < PREFETCH; i++) begin
-        if (pop[p] && i < PREFETCH - 1) begin
-          pf_slot[p][i] <= pf_slot[p][i+1];
-        end
-        if (source_valid[p] && kept[p] == 2'(i)) begin
-          pf_slot[p][i] <= source_slot[p];
-        end
-        if (direct[p] && direct_at[p] == 2'(i)) begin
-          pf_slot[p][i] <= free_slot;
-        end
+        pf_slot[p][i] <= pop[p] ? slot_pop[p][i] : slot_stay[p][i];
       end
     end
   end
