@@ -29,6 +29,46 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $macro_cut_pitch -max_co
 
 pdngen -failed_via_report build/floorplan/$design.failed_vias.rpt
 
+# macro stacks, V5
+# The grid builder joins M5 to M6 in a macro stack by a single cut, where every other level
+# has a row of cuts. That one cut carried most of the drop between a two-port macro's pins and
+# the M9 strap over them, so it is replaced by one cut under each cut of the V6 row above.
+set widened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set v6_rows [dict create]
+    set v5_singles {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set name [[$box getBlockVia] getName]
+      lassign [$box getViaXY] x y
+      if {[regexp {^via6_7_.*_1_(\d+)_(\d+)_\d+$} $name -> columns pitch] && $columns > 1} {
+        dict set v6_rows "$x,$y" [list $columns $pitch]
+      } elseif {[regexp {^via5_6_.*_1_1_\d+_\d+$} $name]} {
+        lappend v5_singles [list $box [$box getBlockVia] $x $y]
+      }
+    }
+    foreach single $v5_singles {
+      lassign $single box via x y
+      if {![dict exists $v6_rows "$x,$y"]} {
+        continue
+      }
+      lassign [dict get $v6_rows "$x,$y"] columns pitch
+      odb::dbSBox_destroy $box
+      for {set i 0} {$i < $columns} {incr i} {
+        odb::dbSBox_create $swire $via [expr {$x + round(($i - ($columns - 1) / 2.0) * $pitch)}] $y STRIPE
+      }
+      incr widened
+    }
+  }
+}
+puts "pdn: $widened macro stacks with a row of V5 cuts"
+if {$widened == 0} {
+  error "no macro stack has a single V5 cut to widen"
+}
+
 # M8 straps
 # The grid builder will not stack vias through M8 straps of its own, so the
 # M8 straps are drawn here, one on each rail of its own net, across the whole
