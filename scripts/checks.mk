@@ -202,19 +202,26 @@ lef-compare-bad:
 	@echo "lef_compare.py failed on a moved pin shape, and on a cut, an unreadable and a missing LEF, as it must"
 
 # flop, gate and clock-buffer power by group from the whole run's per-instance
-# power, beside another run's table if POWER_REFERENCE names one (NAME=FILE)
+# per-group power at each grade, beside another run's table if POWER_REFERENCE names one (NAME=FILE)
 POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_INSTANCES_1100 ?= build/signoff/$(DESIGN)_1100/power/instances.tsv
 POWER_REFERENCE ?=
 
 power-groups:
-	python3 scripts/power_groups.py 2.0=$(POWER_INSTANCES) $(POWER_REFERENCE)
+	python3 scripts/power_groups.py 1.0GHz=$(POWER_INSTANCES) 1.1GHz=$(POWER_INSTANCES_1100) $(POWER_REFERENCE)
 
-# a table with a line cut short must stop the script
+# a table with a line cut short, and one in which no flop has an alarm bit's name, must stop the script
 power-groups-bad:
 	@if python3 scripts/power_groups.py cut=tests/cases/power_instances_cut.tsv; then \
 	  echo "power_groups.py read a table with a line cut short"; exit 1; \
 	fi
 	@echo "power_groups.py failed on the cut line, as it must"
+	@out=$$(python3 scripts/power_groups.py renamed=tests/cases/power_instances_no_alarm.tsv 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 0 ]; then echo "power_groups.py counted a group that matches no flop"; exit 1; fi; \
+	echo "$$out" | grep -q "no flop matches the group 'alarm bits'" || { \
+	  echo "power_groups.py failed on the renamed alarm bits for another reason"; exit 1; }
+	@echo "power_groups.py failed on the group that matches no flop, as it must"
 
 # register clock gates closed while idle and for tributaries without traffic, on the RTL
 gate-activity:

@@ -11,7 +11,7 @@ GROUPS = [
     ("write-queue entries", r"^g_pair\[\d\]\.u_wq\.(beats|rows|g_entry\[\d+\]\.(beat|row))\b"),
     ("tributary table entries", r"^u_trib\.(entries|g_entry\[\d+\]\.entry)\b"),
     ("bank write data", r"^u_sched\.bank_wdata\b"),
-    ("alarm bits", r"^u_alarm\.(overflow|underflow_alarm)\b"),
+    ("alarm bits", r"^u_alarm\.(overflow|underflow_alarm|g_group\[\d+\]\.(overflow|underflow)_bits)\b"),
 ]
 UNITS = ["g_pair", "u_trib", "u_sched", "u_alarm", "u_ingress", "u_egress"]
 
@@ -68,7 +68,11 @@ def main():
         name, _, path = argument.partition("=")
         if not path:
             sys.exit(f"'{argument}' is not NAME=FILE")
-        runs.append((name, summary(read(path))))
+        figures = summary(read(path))
+        empty = [label for label, _ in GROUPS if not figures.get(f"count {label}")]
+        if empty:
+            sys.exit(f"{path}: no flop matches the group '{empty[0]}'")
+        runs.append((name, figures))
     keys = ["flops"] + [f"flops {unit}" for unit in UNITS] + [f"flops {label}" for label, _ in GROUPS] \
         + ["register clock gates", "clock tree buffers"]
     print("power in mW".ljust(40) + "".join(name.rjust(14) for name, _ in runs))
