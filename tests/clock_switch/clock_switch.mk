@@ -7,13 +7,32 @@ CLOCK_SWITCH_DIR = build/clock_switch
 CLOCK_SWITCH_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST),build/final/$(DESIGN).v)
 clock_switch_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(PLATFORM_DIR)/verilog/stdcell"
 
-.PHONY: clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad
+# speed grade in MHz, and its clk_sys period in ps
+# The runs are made at 1.0 GHz unless CLOCK_SWITCH_GRADE=1100 is given, which the targets ending
+# in -1100 do. The grade has a variable of its own, so that a CLK_SYS_PS left in the environment
+# by a flow session cannot move the default runs. The 1.1 GHz runs work in a folder below those
+# of the 1.0 GHz runs.
+CLOCK_SWITCH_GRADE = 1000
+clock_switch_period_1000 = 1000
+clock_switch_period_1100 = 909
+clock_switch_period = $(or $(clock_switch_period_$(CLOCK_SWITCH_GRADE)),$(error CLOCK_SWITCH_GRADE must be 1000 or 1100))
+clock_switch_grade_dir = $(if $(filter 1000,$(CLOCK_SWITCH_GRADE)),,/$(CLOCK_SWITCH_GRADE))
+clock_switch_work = $(CLOCK_SWITCH_DIR)$(clock_switch_grade_dir)
+
+.PHONY: clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad \
+  clock-switch-1100 clock-switch-netlist-1100 clock-switch-bad-1100 clock-switch-timed-1100 \
+  clock-switch-timed-slow-1100 clock-switch-timed-fast-1100
 
 clock-switch:
-	$(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(CLOCK_SWITCH_DIR)/rtl
+	$(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(clock_switch_work)/rtl +sys_period_ps=$(clock_switch_period)
 
 clock-switch-netlist:
-	$(clock_switch_sim) sh tests/clock_switch/run.sh netlist $(CLOCK_SWITCH_DIR)/netlist $(CLOCK_SWITCH_NETLIST)
+	$(clock_switch_sim) sh tests/clock_switch/run.sh netlist $(clock_switch_work)/netlist $(CLOCK_SWITCH_NETLIST) \
+	  +sys_period_ps=$(clock_switch_period)
+
+# the same runs at the 1.1 GHz grade
+clock-switch-1100 clock-switch-netlist-1100 clock-switch-timed-1100 clock-switch-timed-slow-1100 clock-switch-timed-fast-1100:
+	@$(MAKE) --no-print-directory $(@:-1100=) CLOCK_SWITCH_GRADE=1100
 
 # a phase limit of 600 ps, above the 500 ps high and low phases of clk_sys, must fail the run
 # while every beat still reads back
@@ -29,46 +48,64 @@ clock-switch-bad:
 	@grep -E "^(shortest|probe|CLOCK SWITCH|ERROR)|phases measured" $(CLOCK_SWITCH_DIR)/bad/sim.log
 	@echo "the clock switch check failed on the 600 ps phase limit, as it must"
 
+# At 909 ps clk_sys runs 454 ps high and 455 ps low, and these measured phases are the limits.
+# Raised by 1 ps they must fail the run, on the limits alone.
+clock-switch-bad-1100:
+	@mkdir -p $(CLOCK_SWITCH_DIR)/1100
+	@if $(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(CLOCK_SWITCH_DIR)/1100/bad \
+	  +sys_period_ps=909 +limit_margin_ps=1 > $(CLOCK_SWITCH_DIR)/1100/bad.log 2>&1; then \
+	  cat $(CLOCK_SWITCH_DIR)/1100/bad.log; echo "the clock switch check passed 454 and 455 ps phases against limits 1 ps above them"; exit 1; \
+	fi
+	@grep -q "^grade 1.1 GHz, clk_sys period 909 ps, steady clk_sys high 454 ps, low 455 ps$$" $(CLOCK_SWITCH_DIR)/1100/bad/sim.log \
+	  && grep -q "^ERROR clk_es phase shorter than 455 ps high, 456 ps low " $(CLOCK_SWITCH_DIR)/1100/bad/sim.log \
+	  && grep -q "^CLOCK SWITCH FAIL with 1 errors" $(CLOCK_SWITCH_DIR)/1100/bad/sim.log || { \
+	  cat $(CLOCK_SWITCH_DIR)/1100/bad.log; echo "the clock switch check failed for another reason than the measured phase limits"; exit 1; }
+	@grep -E "^(grade|shortest|probe|CLOCK SWITCH|ERROR)|phases measured" $(CLOCK_SWITCH_DIR)/1100/bad/sim.log
+	@echo "the clock switch check failed on the measured phase limits raised by 1 ps, as it must"
+
 # timed runs on the routed layout, one router session and one simulation a corner
 # The SDF follows the routed database, so with the default layout folder a stale layout is
 # rebuilt first, as for make insertion.
 CLOCK_SWITCH_LAYOUT ?= build/final
 CLOCK_SWITCH_TIMED_DIR ?= build/clock_switch_timed
 CLOCK_SWITCH_CPUS ?= 11-12
+clock_switch_timed_work = $(CLOCK_SWITCH_TIMED_DIR)$(clock_switch_grade_dir)
 clock_switch_delays_slow = max
 clock_switch_delays_fast = min
 
-.PRECIOUS: $(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_%.sdf
+.PRECIOUS: $(clock_switch_timed_work)/$(DESIGN)_%.sdf
 
 clock-switch-timed: clock-switch-timed-slow clock-switch-timed-fast
 
-$(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_%.sdf: $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).odb $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).spef \
+# The constraints read the grade's clk_sys period from CLK_SYS_PS, which the flow's settings
+# would otherwise set to 909.
+$(clock_switch_timed_work)/$(DESIGN)_%.sdf: $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).odb $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).spef \
   flow/sdf.tcl flow/settings/common.tcl tools/pnr_hooks.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	SDF_CORNER=$* THREADS=2 LAYOUT=$< SPEF=$(CLOCK_SWITCH_LAYOUT)/$(DESIGN).spef SDF=$@ \
+	CLK_SYS_PS=$(clock_switch_period) SDF_CORNER=$* THREADS=2 LAYOUT=$< SPEF=$(CLOCK_SWITCH_LAYOUT)/$(DESIGN).spef SDF=$@ \
 	  taskset -c $(CLOCK_SWITCH_CPUS) $(PNR) -exit flow/sdf.tcl > $(@D)/sdf_$*.log 2>&1 \
 	  || { tail -20 $(@D)/sdf_$*.log; exit 1; }; \
 	echo "sdf at $*: $@, leaf $$(cat $(@D)/$(DESIGN)_$*.leaf), $$(( $$(date +%s) - start )) s"
 
 # Timing-check violations count from the end of the resets. The first flop of each
 # synchronizer (stage) samples a signal of another clock by design, so its misses are left out.
-clock-switch-timed-%: $(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_%.sdf $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).v
+clock-switch-timed-%: $(clock_switch_timed_work)/$(DESIGN)_%.sdf $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).v
 	@start=$$(date +%s); \
 	SIM="taskset -c $(CLOCK_SWITCH_CPUS) $(SIM_CHECK)" CELL_MODELS="$(PLATFORM_DIR)/verilog/stdcell" \
-	  SDF_OPTIONS="$(call SIM_SDF_OPTIONS,$<,$(clock_switch_delays_$*),es_clock_switch_tb.dut,$(CLOCK_SWITCH_TIMED_DIR)/$*/violations.txt)" \
-	  sh tests/clock_switch/run.sh timed $(CLOCK_SWITCH_TIMED_DIR)/$* $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).v \
-	  $(CLOCK_SWITCH_TIMED_DIR)/$(DESIGN)_$*.leaf || status=$$?; \
+	  SDF_OPTIONS="$(call SIM_SDF_OPTIONS,$<,$(clock_switch_delays_$*),es_clock_switch_tb.dut,$(clock_switch_timed_work)/$*/violations.txt)" \
+	  sh tests/clock_switch/run.sh timed $(clock_switch_timed_work)/$* $(CLOCK_SWITCH_LAYOUT)/$(DESIGN).v \
+	  $(clock_switch_timed_work)/$(DESIGN)_$*.leaf +sys_period_ps=$(clock_switch_period) || status=$$?; \
 	echo "clock switch at $*, $(clock_switch_delays_$*) delays: $$(( $$(date +%s) - start )) s"; \
 	exit $${status:-0}
-	@from=$$(sed -n 's/^timing checks count from \([0-9]*\) ps$$/\1/p' $(CLOCK_SWITCH_TIMED_DIR)/$*/sim.log); \
-	test -n "$$from" || { echo "no start of the timing checks in $(CLOCK_SWITCH_TIMED_DIR)/$*/sim.log"; exit 1; }; \
-	test -f $(CLOCK_SWITCH_TIMED_DIR)/$*/violations.txt || { echo "no report of timing checks at $*"; exit 1; }; \
-	$(call SIM_TIMING_VIOLATIONS,$(CLOCK_SWITCH_TIMED_DIR)/$*/violations.txt,$$from) \
-	  | grep -v -F '.stage$$_' > $(CLOCK_SWITCH_TIMED_DIR)/$*/violations_counted.txt || true; \
-	count=$$(wc -l < $(CLOCK_SWITCH_TIMED_DIR)/$*/violations_counted.txt); \
+	@from=$$(sed -n 's/^timing checks count from \([0-9]*\) ps$$/\1/p' $(clock_switch_timed_work)/$*/sim.log); \
+	test -n "$$from" || { echo "no start of the timing checks in $(clock_switch_timed_work)/$*/sim.log"; exit 1; }; \
+	test -f $(clock_switch_timed_work)/$*/violations.txt || { echo "no report of timing checks at $*"; exit 1; }; \
+	$(call SIM_TIMING_VIOLATIONS,$(clock_switch_timed_work)/$*/violations.txt,$$from) \
+	  | grep -v -F '.stage$$_' > $(clock_switch_timed_work)/$*/violations_counted.txt || true; \
+	count=$$(wc -l < $(clock_switch_timed_work)/$*/violations_counted.txt); \
 	echo "timing-check violations after the resets at $*: $$count"; \
-	head -5 $(CLOCK_SWITCH_TIMED_DIR)/$*/violations_counted.txt; \
+	head -5 $(clock_switch_timed_work)/$*/violations_counted.txt; \
 	test "$$count" -eq 0
 
 # A 200 ps pulse laid over the mux output in the first switch gap must fail the window

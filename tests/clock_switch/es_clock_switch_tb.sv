@@ -3,11 +3,9 @@ module es_clock_switch_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real SYS_NS = 1.0;
   localparam real OTL_HIGH_NS = 0.715;
   localparam real OTL_LOW_NS = 0.716;
   localparam real PCLK_HALF_NS = 5.0;
-  localparam real SHORTEST_NS = 0.5;
   localparam real GAP_NS = 1.0;
   localparam int LATENCY = 6;
   localparam int SWITCHES = 10;
@@ -77,7 +75,17 @@ module es_clock_switch_tb;
   // clocks, with a longer pclk low phase before each switch so that the select moves at varied phases
   real pclk_stretch = 0.0;
 
-  initial forever #(SYS_NS / 2.0) clk_sys = ~clk_sys;
+  // The clk_sys period is the speed grade, 1000 or 909 ps. The simulator steps in whole ps, so an
+  // odd period runs 1 ps shorter high than low (454 and 455 ps at 909 ps).
+  int sys_period_ps = 1000;
+
+  initial begin
+    void'($value$plusargs("sys_period_ps=%d", sys_period_ps));
+    forever begin
+      #(real'(sys_period_ps - sys_period_ps / 2) / 1000.0) clk_sys = 1;
+      #(real'(sys_period_ps / 2) / 1000.0) clk_sys = 0;
+    end
+  end
 
   initial forever begin
     #(OTL_LOW_NS) clk_otl = 1;
@@ -92,6 +100,10 @@ module es_clock_switch_tb;
 
   int errors = 0;
   int unsigned rng = 32'h1d87_2b41;
+
+  function automatic string ps(real length);
+    return length >= 1.0e9 ? "-" : $sformatf("%0d", int'(length * 1000.0));
+  endfunction
 
   function automatic int unsigned rnd();
     rng = rng ^ (rng << 13);
@@ -113,11 +125,6 @@ module es_clock_switch_tb;
   wire clk_mux = dut.u_clk.clk_es;
   localparam string PROBE = "u_clk.clk_es";
 `endif
-  real shortest_ns = SHORTEST_NS;
-  int limit_ps;
-  initial
-    if ($value$plusargs("min_phase_ps=%d", limit_ps))
-      shortest_ns = real'(limit_ps) / 1000.0;
   bit measuring = 0;
   realtime last_change = 0.0;
   real shortest_high = 1.0e9;
@@ -153,6 +160,23 @@ module es_clock_switch_tb;
         end
       end
     end
+
+  // steady clk_sys phases, away from the switch windows
+  real sys_high = 1.0e9;
+  real sys_low = 1.0e9;
+  realtime sys_change = 0.0;
+  bit sys_in_window = 0;
+
+  always @(clk_sys) begin
+    if (measuring && !window && !sys_in_window) begin
+      if (clk_sys === 1'b0 && $realtime - sys_change < sys_high)
+        sys_high = $realtime - sys_change;
+      if (clk_sys === 1'b1 && $realtime - sys_change < sys_low)
+        sys_low = $realtime - sys_change;
+    end
+    sys_change = $realtime;
+    sys_in_window = window;
+  end
 
   always @(clk_es) begin
     if (measuring) begin
@@ -278,7 +302,7 @@ module es_clock_switch_tb;
 `ifdef TIMED
       @(posedge clk_leaf);
       edge_count++;
-      period = mode_b ? OTL_HIGH_NS + OTL_LOW_NS : SYS_NS;
+      period = mode_b ? OTL_HIGH_NS + OTL_LOW_NS : real'(sys_period_ps) / 1000.0;
       #(0.2 * period);
       drive_inputs();
       #(0.5 * period);
@@ -361,6 +385,10 @@ module es_clock_switch_tb;
 
   initial begin
     logic [31:0] value;
+    int limit_high;
+    int limit_low;
+    int limit_margin;
+    string limit;
     foreach (next_seq[t]) begin
       next_seq[t] = 0;
       read_seq[t] = 0;
@@ -398,12 +426,36 @@ module es_clock_switch_tb;
       if (read_seq[t] != next_seq[t])
         fail($sformatf("tributary %0d: %0d beats written, %0d read", t, next_seq[t], read_seq[t]));
 
+    if (sys_high >= 1.0e9 || sys_low >= 1.0e9)
+      fail("no steady clk_sys phase measured");
+    $display("grade %0.1f GHz, clk_sys period %0d ps, steady clk_sys high %s ps, low %s ps",
+             1000.0 / sys_period_ps, sys_period_ps, ps(sys_high), ps(sys_low));
 `ifdef TIMED
     $display("probe %s, no phase limit: a timed run judges the switch window against the steady state", PROBE);
 `else
-    if (shortest_high < shortest_ns - 0.0005 || shortest_low < shortest_ns - 0.0005)
-      fail($sformatf("clk_es phase shorter than %0d ps", int'(shortest_ns * 1000.0)));
-    $display("probe %s, phase limit %0d ps", PROBE, int'(shortest_ns * 1000.0));
+    // phase limits
+    // Half the clk_sys period is the limit when it is whole ps (500 ps at 1.0 GHz). An odd period
+    // has no such half, so its limits are the steady clk_sys phases measured above.
+    // min_phase_ps sets both limits and limit_margin_ps raises them, for the failing cases.
+    limit_high = 0;
+    limit_low = 0;
+    if ($value$plusargs("min_phase_ps=%d", limit_high)) begin
+      limit_low = limit_high;
+    end else if (sys_period_ps % 2 == 0) begin
+      limit_high = sys_period_ps / 2;
+      limit_low = limit_high;
+    end else if (sys_high < 1.0e9 && sys_low < 1.0e9) begin
+      limit_high = int'(sys_high * 1000.0);
+      limit_low = int'(sys_low * 1000.0);
+    end
+    limit_margin = 0;
+    void'($value$plusargs("limit_margin_ps=%d", limit_margin));
+    limit_high += limit_margin;
+    limit_low += limit_margin;
+    limit = limit_high == limit_low ? $sformatf("%0d ps", limit_high) : $sformatf("%0d ps high, %0d ps low", limit_high, limit_low);
+    if (shortest_high < real'(limit_high) / 1000.0 - 0.0005 || shortest_low < real'(limit_low) / 1000.0 - 0.0005)
+      fail($sformatf("clk_es phase shorter than %s", limit));
+    $display("probe %s, phase limit %s", PROBE, limit);
 `endif
     $display("shortest clk_es high phase %0d ps, ending at %0.3f ns", int'(shortest_high * 1000.0), shortest_high_at);
     $display("shortest clk_es low phase %0d ps, ending at %0.3f ns", int'(shortest_low * 1000.0), shortest_low_at);

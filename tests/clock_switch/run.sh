@@ -88,7 +88,7 @@ status=0
 timeout 600 $SIM $options "$root/sim/fakeram_256x128.v" "$root/sim/fakeregfile_128x64.v" "$work/cells.v" $sources \
   "$here/es_clock_switch_tb.sv" --top es_clock_switch_tb "$@" > "$log" 2>&1 || status=$?
 echo "clock switch on the $design, delays: $delays"
-grep -E "^(shortest|probe|phases|switch gaps|timing checks|CLOCK SWITCH)|phases measured|ERROR|[Ee]rror" "$log" | head -40 || true
+grep -E "^(grade|shortest|probe|phases|switch gaps|timing checks|CLOCK SWITCH)|phases measured|ERROR|[Ee]rror" "$log" | head -40 || true
 if [ "$status" -ne 0 ] || ! grep -q "^CLOCK SWITCH PASS" "$log"; then
   echo "clock switch simulation failed (status $status), see $log" >&2
   exit 1
