@@ -105,6 +105,7 @@ flow-ci: synth place check-floorplan check-floorplan-bad
 
 early: build/place/$(DESIGN).def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def
+	$(SIGNOFF) run signoff/$(DESIGN)_1100.toml --early build/place/$(DESIGN).def
 
 # checks of the sources: lock, design description, bench, coverage and mutants
 bench:
@@ -116,7 +117,7 @@ equiv-placed: build/place/$(DESIGN).odb
 	$(MAKE) equiv
 	$(MAKE) equiv-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
-ci: bench neighbour-switch-bad gate-activity gate-activity-bad flow-ci equiv-placed early
+ci: bench neighbour-switch-bad gate-activity gate-activity-bad rtl-change-proof rtl-change-proof-bad flow-ci equiv-placed early
 
 # model checking, from its own include
 model: model/model.mk
@@ -147,14 +148,19 @@ handoff: final gds views view-compare insertion
 	cp build/final/$(DESIGN).gds build/final/$(DESIGN).v build/final/$(DESIGN).spef build/handoff/
 	cp build/views/$(DESIGN).lef $(VIEW_LIBS) build/views/$(DESIGN)_scan_chains.txt build/final/$(DESIGN)_spares.txt \
 	  build/handoff/
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_SPARES=build/final/$(DESIGN)_spares.txt \
-	    $(call backend_stage,flow/handoff_sdc.tcl,build/views/sdc_$$mode.log); \
-	  grep -q "^create_clock" build/handoff/$(DESIGN)_$$mode.sdc || { echo "$(DESIGN)_$$mode.sdc has no clock"; exit 1; }; \
-	  test "$$(grep -c '^set_dont_touch ' build/handoff/$(DESIGN)_$$mode.sdc)" -eq \
+	for lib in $(VIEW_LIBS_1100); do cp $$lib build/handoff/$$(basename $$lib | sed 's/^$(DESIGN)_/$(DESIGN)_1100_/'); done
+	for grade in 1000:$(DESIGN) 909:$(DESIGN)_1100; do for mode in $(HANDOFF_MODES); do \
+	  name=$${grade#*:}; \
+	  CLK_SYS_PS=$${grade%%:*} HANDOFF_NAME=$$name HANDOFF_MODE=$$mode HANDOFF_SPARES=build/final/$(DESIGN)_spares.txt \
+	    $(call backend_stage,flow/handoff_sdc.tcl,build/views/sdc_$${name}_$$mode.log); \
+	  grep -q "^create_clock" build/handoff/$${name}_$$mode.sdc || { echo "$${name}_$$mode.sdc has no clock"; exit 1; }; \
+	  test "$$(grep -c '^set_dont_touch ' build/handoff/$${name}_$$mode.sdc)" -eq \
 	    "$$(grep -vc '^#' build/final/$(DESIGN)_spares.txt)" || { \
-	    echo "$(DESIGN)_$$mode.sdc does not keep every spare"; exit 1; }; \
-	done
+	    echo "$${name}_$$mode.sdc does not keep every spare"; exit 1; }; \
+	done; done
+	grep -q "^create_clock -name clk_sys -period 1000" build/handoff/$(DESIGN)_func_a.sdc && \
+	  grep -q "^create_clock -name clk_sys -period 909" build/handoff/$(DESIGN)_1100_func_a.sdc || { \
+	  echo "a hand-off constraint file has another clk_sys period than its grade"; exit 1; }
 	@if grep -nE '$(HANDOFF_OUTSIDE)' build/handoff/*.sdc; then \
 	  echo "a hand-off constraint file reads or names a file outside build/handoff"; exit 1; \
 	fi
@@ -168,16 +174,18 @@ handoff: final gds views view-compare insertion
 # Every stage from an empty build folder, the whole sign-off run, and the
 # project's own checks of what sign-off does not measure.
 OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad checks checks-bad scan-enable \
-  spare-check spare-check-bad power-groups power-groups-bad lef-compare-bad clock-switch clock-switch-netlist \
-  clock-switch-bad clock-switch-timed \
-  clock-switch-glitch-bad neighbour-switch-bad model
+  spare-check spare-check-bad power-groups power-groups-bad lef-compare lef-compare-bad \
+  clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad \
+  clock-switch-1100 clock-switch-netlist-1100 clock-switch-bad-1100 clock-switch-timed-1100 \
+  neighbour-switch-bad gate-activity gate-activity-bad rtl-change-proof rtl-change-proof-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff
+	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/views_1100 build/handoff
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(DESIGN)_1100.toml $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS) $(FINAL_CHECK_FILES)
 
 clean-layout:

@@ -93,8 +93,22 @@ build/views/constraints/%.sdc: constraints/%.sdc
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 build/views/$(DESIGN)_%.lib: build/final/$(DESIGN).odb build/final/$(DESIGN).spef flow/views.tcl $(VIEW_CONSTRAINTS)
-	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	CLK_SYS_PS=1000 VIEW_ABSTRACT=1 VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	  $(call backend_stage,flow/views.tcl,build/views/$*.log)
+
+# The 1.1 GHz grade's models, from the same layout and constraints with clk_sys at 909 ps, stand
+# in a folder of their own under the same file names, and their libraries carry the grade.
+VIEW_LIBS_1100 = $(foreach name,$(VIEW_NAMES),build/views_1100/$(DESIGN)_$(name).lib)
+VIEW_CONSTRAINTS_1100 = $(patsubst constraints/%,build/views_1100/constraints/%,$(wildcard constraints/*.sdc))
+
+build/views_1100/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+build/views_1100/$(DESIGN)_%.lib: build/final/$(DESIGN).odb build/final/$(DESIGN).spef flow/views.tcl $(VIEW_CONSTRAINTS_1100)
+	CLK_SYS_PS=909 VIEW_DIR=build/views_1100 VIEW_LIBRARY=$(DESIGN)_1100 \
+	  VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  $(call backend_stage,flow/views.tcl,build/views_1100/$*.log)
 
 build/views/$(DESIGN).lef: build/views/$(DESIGN)_func_a_slow.lib
 	@test -s $@ || { echo "$@ was not written with $<"; exit 1; }
@@ -104,19 +118,25 @@ build/views/$(DESIGN)_scan_chains.txt: build/final/$(DESIGN).odb flow/scan_order
 	SCAN_ORDER=$@ $(call backend_stage,flow/scan_order.tcl,build/views/scan_order.log)
 	grep "^chain" $@
 
-views: $(VIEW_LIBS) build/views/$(DESIGN).lef build/views/$(DESIGN)_scan_chains.txt
+views: $(VIEW_LIBS) $(VIEW_LIBS_1100) build/views/$(DESIGN).lef build/views/$(DESIGN)_scan_chains.txt
 
-# each model against flat timing of the routed layout in its own mode and corner
+# each model against flat timing of the routed layout in its own mode and corner, at each grade
+# $(1) views folder, $(2) clk_sys period in ps
+view_compare = rm -rf $(1)/compare; \
+  for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for side in flat model; do \
+    log=$(1)/compare_$${side}_$${mode}_$$corner.log; \
+    CLK_SYS_PS=$(2) VIEW_DIR=$(1) COMPARE_SIDE=$$side COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
+      taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/view_compare.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+  done; done; done; \
+  tclsh flow/view_compare.tcl $(1)/compare $(1)/view_compare.txt
+
 build/views/view_compare.txt: $(VIEW_LIBS) build/final/$(DESIGN).v flow/view_compare.tcl
-	rm -rf build/views/compare
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for side in flat model; do \
-	  log=build/views/compare_$${side}_$${mode}_$$corner.log; \
-	  COMPARE_SIDE=$$side COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
-	    taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/view_compare.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	done; done; done
-	tclsh flow/view_compare.tcl build/views/compare $@
+	$(call view_compare,build/views,1000)
 
-view-compare: build/views/view_compare.txt
+build/views_1100/view_compare.txt: $(VIEW_LIBS_1100) build/final/$(DESIGN).v flow/view_compare.tcl
+	$(call view_compare,build/views_1100,909)
+
+view-compare: build/views/view_compare.txt build/views_1100/view_compare.txt
 
 # clock insertion at every clk_es sink, in both functional modes
 # The reports are removed first, so a mode that fails to measure leaves none
@@ -166,4 +186,4 @@ check-insertion-bad:
 	@echo "clock_insertion.tcl failed on all four bad cases, as it must"
 
 clean-backend:
-	rm -rf build/cts build/route build/final build/views
+	rm -rf build/cts build/route build/final build/views build/views_1100

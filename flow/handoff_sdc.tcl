@@ -13,7 +13,7 @@ read_spef $spef
 # the tree is built, so port budgets are written against the clock's reference pin
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
-set file $handoff/${design}_$mode.sdc
+set file $handoff/[expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $design}]_$mode.sdc
 write_sdc -no_timestamp $file
 
 # The file holds ps and fF, and write_sdc leaves out set_units, which warns a

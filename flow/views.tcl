@@ -33,9 +33,11 @@ set ::clock_tree_built 1
 read_sdc $views/constraints/$mode.sdc
 read_spef $spef
 
-write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
+# the library name carries the speed grade where it is not the 1.0 GHz one
+set library [expr {[info exists ::env(VIEW_LIBRARY)] ? $::env(VIEW_LIBRARY) : $design}]
+write_timing_model -library_name ${library}_${mode}_$corner $views/${design}_${mode}_$corner.lib
 
 # the abstract, once
-if {$mode eq "func_a" && $corner eq "slow"} {
+if {$mode eq "func_a" && $corner eq "slow" && [info exists ::env(VIEW_ABSTRACT)]} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

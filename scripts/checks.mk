@@ -12,8 +12,8 @@ SLVT_LIMIT_PCT = 25
 check_sim = SIM="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)"
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad vt-share vt-share-bad checks checks-bad scan-enable \
-  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad power-groups power-groups-bad lef-1v2 lef-compare lef-compare-bad \
-  gate-activity gate-activity-bad
+  spare-check spare-check-bad drc-seeds drc-windows drc-windows-bad power-groups power-groups-bad lef-1v2 lef-2v0 lef-compare lef-compare-bad \
+  gate-activity gate-activity-bad rtl-change-proof rtl-change-proof-bad
 
 # scan shift through every chain
 scan-shift:
@@ -174,15 +174,38 @@ lef-1v2:
 	@test -s $(RELEASE_1V2_DIR)/build/metal/views/$(DESIGN).lef || { \
 	  echo "$(RELEASE_1V2_DIR)/build/metal/views/$(DESIGN).lef was not written"; exit 1; }
 
-# It reads the hand-off's LEF and starts no stage; a missing LEF fails.
-lef-compare:
-	python3 scripts/lef_compare.py build/views/$(DESIGN).lef $(LEF_1V2)
+# The block abstract against release 2.0's, built from a clean checkout of
+# release 2.0's commit in its own build folder, as above. The LEF must be equal
+# but for the VDD and VSS shapes on M9, which may change under the bumps and are
+# listed apart.
+RELEASE_2V0_COMMIT = d290d74
+RELEASE_2V0_DIR = build/release_2v0
+LEF_2V0 ?= $(RELEASE_2V0_DIR)/build/views/$(DESIGN).lef
 
-# The check must fail on a pin shape moved by one track (1), and on a LEF cut
-# short, a LEF with a line it can't read and a missing LEF (2).
+lef-2v0:
+	@if [ -e $(RELEASE_2V0_DIR) ]; then \
+	  test "$$(git -C $(RELEASE_2V0_DIR) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_2V0_COMMIT)^{commit})" || { \
+	    echo "$(RELEASE_2V0_DIR) is not a checkout of $(RELEASE_2V0_COMMIT); remove it with"; \
+	    echo "git worktree remove --force $(RELEASE_2V0_DIR)"; exit 1; }; \
+	  test -z "$$(git -C $(RELEASE_2V0_DIR) status --porcelain --untracked-files=no)" || { \
+	    echo "$(RELEASE_2V0_DIR) holds changes to release 2.0's files; remove it with"; \
+	    echo "git worktree remove --force $(RELEASE_2V0_DIR)"; exit 1; }; \
+	else \
+	  git worktree add --detach $(RELEASE_2V0_DIR) $(RELEASE_2V0_COMMIT) || exit 1; \
+	fi
+	$(MAKE) -C $(RELEASE_2V0_DIR) build/views/$(DESIGN).lef
+	@test -s $(LEF_2V0) || { echo "$(LEF_2V0) was not written"; exit 1; }
+
+# It reads the hand-off's LEF and starts no stage; a missing LEF fails.
+lef-compare: lef-2v0
+	python3 scripts/lef_compare.py --supply-apart build/views/$(DESIGN).lef $(LEF_2V0)
+
+# The check must fail on a signal pin shape moved by one track (1), also with the
+# supply shapes on M9 listed apart, and on a LEF cut short, a LEF with a line it
+# can't read and a missing LEF (2).
 lef-compare-bad:
 	@mkdir -p $(CHECKS_DIR)/lef_compare_bad
-	@python3 scripts/lef_compare.py tests/cases/lef_compare_base.lef tests/cases/lef_compare_pin_moved.lef \
+	@python3 scripts/lef_compare.py --supply-apart tests/cases/lef_compare_base.lef tests/cases/lef_compare_pin_moved.lef \
 	  > $(CHECKS_DIR)/lef_compare_bad/moved.log 2>&1; status=$$?; cat $(CHECKS_DIR)/lef_compare_bad/moved.log; \
 	if [ $$status -ne 1 ]; then echo "lef_compare.py gave $$status on a moved pin shape, want 1"; exit 1; fi
 	@grep -q "PIN wr_data\[1\] shape LAYER M4 RECT 0 40.548 0.084 40.572 only in the second" \
@@ -251,3 +274,21 @@ gate-activity-bad:
 	  grep -E "^gate activity|^GATE ACTIVITY|ERROR" $$work.log; \
 	done
 	@echo "the gate activity check failed on every gate held open, as it must"
+
+# The page allocator and the egress of release 3.0 against release 2.0's RTL, by proof
+RTL_CHANGE_RELEASE = d290d74
+
+rtl-change-proof:
+	sh tests/rtl_change/run.sh $(CHECKS_DIR)/rtl_change $(RTL_CHANGE_RELEASE)
+
+# Both units damaged: each proof must fail.
+rtl-change-proof-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if sh tests/rtl_change/run.sh $(CHECKS_DIR)/rtl_change_bad $(RTL_CHANGE_RELEASE) \
+	  tests/cases/rtl_change_select_swapped.sed > $(CHECKS_DIR)/rtl_change_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/rtl_change_bad.log; echo "the RTL change proof passed damaged units"; exit 1; \
+	fi
+	@cat $(CHECKS_DIR)/rtl_change_bad.log
+	@for unit in page_alloc egress; do grep -q "^es_$$unit: NOT proven equal" $(CHECKS_DIR)/rtl_change_bad.log || { \
+	  echo "the RTL change proof did not fail on es_$$unit"; exit 1; }; done
+	@echo "the RTL change proof failed on both damaged units, as it must"

@@ -300,11 +300,13 @@ def show_shape(shape):
     return f"LAYER {layer} {text}" if layer else text
 
 
-def compare(a, b):
-    """The differences of b against a, as lines, in file order of a."""
+def compare(a, b, supply_apart=False):
+    """The differences of b against a, as lines, in file order of a, and apart from them the
+    VDD and VSS shapes on M9 that differ, when supply_apart is set."""
     header_a, macro_a = a
     header_b, macro_b = b
     differences = []
+    supply = []
     for key in sorted(set(header_a) | set(header_b)):
         if header_a.get(key) != header_b.get(key):
             differences.append(f"header {key}: {show(header_a.get(key, 'none'))} against"
@@ -345,12 +347,14 @@ def compare(a, b):
                     shapes_b[(klass,) + shape] += times * count
             only_a = sorted(shapes_a - shapes_b, key=repr)
             only_b = sorted(shapes_b - shapes_a, key=repr)
-            for shape in only_a:
-                differences.append(f"PIN {name} shape {show_shape(shape[1:])}"
-                                   f"{' CLASS ' + shape[0] if shape[0] else ''} only in the first")
-            for shape in only_b:
-                differences.append(f"PIN {name} shape {show_shape(shape[1:])}"
-                                   f"{' CLASS ' + shape[0] if shape[0] else ''} only in the second")
+            use = pin_a["attributes"].get("USE")
+            for shape, side in [(shape, "first") for shape in only_a] + [(shape, "second") for shape in only_b]:
+                line = (f"PIN {name} shape {show_shape(shape[1:])}"
+                        f"{' CLASS ' + shape[0] if shape[0] else ''} only in the {side}")
+                if supply_apart and use in ("POWER", "GROUND") and shape[1] == "M9":
+                    supply.append(line)
+                else:
+                    differences.append(line)
             if not only_a and not only_b:
                 differences.append(f"PIN {name}: the same shapes, grouped into ports differently"
                                    f" ({sum(pin_a['ports'].values())} against {sum(pin_b['ports'].values())} ports)")
@@ -358,7 +362,7 @@ def compare(a, b):
         differences.append(f"OBS {show_shape(shape)} only in the first")
     for shape in sorted(macro_b["obs"] - macro_a["obs"], key=repr):
         differences.append(f"OBS {show_shape(shape)} only in the second")
-    return differences
+    return differences, supply
 
 
 def summary(lef):
@@ -375,6 +379,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compares two block LEFs: macro, pins and their shapes.")
     parser.add_argument("first", help="the LEF under test, such as build/views/eutin_es.lef")
     parser.add_argument("second", help="the LEF of reference, such as release 1.2's")
+    parser.add_argument("--supply-apart", action="store_true",
+                        help="list VDD and VSS shapes on M9 that differ apart, without failing on them")
     args = parser.parse_args()
     lefs = []
     for path in (args.first, args.second):
@@ -384,15 +390,20 @@ def main():
             print(f"FAIL {error}")
             return 2
         print(f"{path}: {summary(lefs[-1])}")
-    differences = compare(*lefs)
+    differences, supply = compare(*lefs, supply_apart=args.supply_apart)
+    if args.supply_apart:
+        print(f"supply shapes on M9 that differ: {len(supply)}")
+        for line in supply[:SHOWN]:
+            print(f"  {line}")
     if differences:
         print(f"FAIL {len(differences)} difference{'s' if len(differences) > 1 else ''} between {args.first} (first) and {args.second} (second),"
               f" the first {min(SHOWN, len(differences))}:")
         for line in differences[:SHOWN]:
             print(f"  {line}")
         return 1
+    but = f", but for the {len(supply)} supply shapes on M9 listed apart" if supply else ""
     print(f"PASS {args.first} and {args.second} are equal: macro, size, pins, directions, uses, layers,"
-          " shapes and obstructions")
+          f" shapes and obstructions{but}")
     return 0
 
 
