@@ -10,6 +10,10 @@ export PLATFORM_DIR
 -include tests/clock_switch/clock_switch.mk
 -include tb/bench.mk
 
+# The flow builds at the 1.1 GHz grade that its settings give, so a CLK_SYS_PS left in the shell
+# must not reach it. Sessions of another grade set it on their own command line.
+unexport CLK_SYS_PS
+
 NETLIST = build/synth/$(DESIGN).v
 SDC = constraints/func_a.sdc
 export NETLIST SDC
@@ -158,9 +162,11 @@ handoff: final gds views view-compare insertion
 	    "$$(grep -vc '^#' build/final/$(DESIGN)_spares.txt)" || { \
 	    echo "$${name}_$$mode.sdc does not keep every spare"; exit 1; }; \
 	done; done
-	grep -q "^create_clock -name clk_sys -period 1000" build/handoff/$(DESIGN)_func_a.sdc && \
-	  grep -q "^create_clock -name clk_sys -period 909" build/handoff/$(DESIGN)_1100_func_a.sdc || { \
-	  echo "a hand-off constraint file has another clk_sys period than its grade"; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	  grep -q "^create_clock -name clk_sys -period 1000.0000 " build/handoff/$(DESIGN)_$$mode.sdc && \
+	  grep -q "^create_clock -name clk_sys -period 909.0000 " build/handoff/$(DESIGN)_1100_$$mode.sdc || { \
+	  echo "a $$mode hand-off constraint file has another clk_sys period than its grade"; exit 1; }; \
+	done
 	@if grep -nE '$(HANDOFF_OUTSIDE)' build/handoff/*.sdc; then \
 	  echo "a hand-off constraint file reads or names a file outside build/handoff"; exit 1; \
 	fi

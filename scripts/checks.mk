@@ -197,19 +197,30 @@ lef-2v0:
 	@test -s $(LEF_2V0) || { echo "$(LEF_2V0) was not written"; exit 1; }
 
 # It reads the hand-off's LEF and starts no stage; a missing LEF fails.
-lef-compare: lef-2v0
-	python3 scripts/lef_compare.py --supply-apart build/views/$(DESIGN).lef $(LEF_2V0)
+# bump footprints, VDD and VSS rows alternating: first centre, pitch in x and y, columns, rows, size (um)
+LEF_BUMPS = 20.1 17.55 50 25 5 6 16
 
-# The check must fail on a signal pin shape moved by one track (1), also with the
-# supply shapes on M9 listed apart, and on a LEF cut short, a LEF with a line it
-# can't read and a missing LEF (2).
+lef-compare: lef-2v0
+	python3 scripts/lef_compare.py --supply-apart "$(LEF_BUMPS)" build/views/$(DESIGN).lef $(LEF_2V0)
+
+# The check must fail on a signal pin shape moved by one track and on a VSS strap
+# widened outside the bump footprints (1), and on a LEF cut short, a LEF with a
+# line it can't read and a missing LEF (2).
 lef-compare-bad:
 	@mkdir -p $(CHECKS_DIR)/lef_compare_bad
-	@python3 scripts/lef_compare.py --supply-apart tests/cases/lef_compare_base.lef tests/cases/lef_compare_pin_moved.lef \
+	@python3 scripts/lef_compare.py --supply-apart "$(LEF_BUMPS)" tests/cases/lef_compare_base.lef tests/cases/lef_compare_pin_moved.lef \
 	  > $(CHECKS_DIR)/lef_compare_bad/moved.log 2>&1; status=$$?; cat $(CHECKS_DIR)/lef_compare_bad/moved.log; \
 	if [ $$status -ne 1 ]; then echo "lef_compare.py gave $$status on a moved pin shape, want 1"; exit 1; fi
 	@grep -q "PIN wr_data\[1\] shape LAYER M4 RECT 0 40.548 0.084 40.572 only in the second" \
 	  $(CHECKS_DIR)/lef_compare_bad/moved.log || { echo "lef_compare.py did not name the moved shape"; exit 1; }
+	@sed 's/RECT  230.59 2.151 232.19 157.959 ;/RECT  230.49 2.151 232.29 157.959 ;/' tests/cases/lef_compare_base.lef \
+	  > $(CHECKS_DIR)/lef_compare_bad/strap.lef
+	@python3 scripts/lef_compare.py --supply-apart "$(LEF_BUMPS)" $(CHECKS_DIR)/lef_compare_bad/strap.lef \
+	  tests/cases/lef_compare_base.lef > $(CHECKS_DIR)/lef_compare_bad/strap.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/lef_compare_bad/strap.log; \
+	if [ $$status -ne 1 ]; then echo "lef_compare.py gave $$status on a VSS strap widened outside the bumps, want 1"; exit 1; fi
+	@grep -q "PIN VSS shape LAYER M9 RECT 230.49 2.151 232.29 157.959 only in the first, outside every bump footprint" \
+	  $(CHECKS_DIR)/lef_compare_bad/strap.log || { echo "lef_compare.py did not name the widened strap"; exit 1; }
 	@head -n 40 tests/cases/lef_compare_base.lef > $(CHECKS_DIR)/lef_compare_bad/cut.lef
 	@sed 's/^    USE SIGNAL ;$$/    USE SIGNAL ;\n    USE_NOT_LEF 1 ;/' tests/cases/lef_compare_base.lef \
 	  > $(CHECKS_DIR)/lef_compare_bad/unread.lef
@@ -222,7 +233,7 @@ lef-compare-bad:
 	  grep -q "$$reason" $(CHECKS_DIR)/lef_compare_bad/$$name.log || { \
 	    echo "lef_compare.py failed on the $$name LEF for another reason"; exit 1; }; \
 	done
-	@echo "lef_compare.py failed on a moved pin shape, and on a cut, an unreadable and a missing LEF, as it must"
+	@echo "lef_compare.py failed on a moved pin shape, a widened strap, and on a cut, an unreadable and a missing LEF, as it must"
 
 # flop, gate and clock-buffer power by group from the whole run's per-instance
 # per-group power at each grade, beside another run's table if POWER_REFERENCE names one (NAME=FILE)
@@ -233,7 +244,8 @@ POWER_REFERENCE ?=
 power-groups:
 	python3 scripts/power_groups.py 1.0GHz=$(POWER_INSTANCES) 1.1GHz=$(POWER_INSTANCES_1100) $(POWER_REFERENCE)
 
-# a table with a line cut short, and one in which no flop has an alarm bit's name, must stop the script
+# A table with a line cut short, one in which no flop has an alarm bit's name, and the run's
+# own table with every second overflow bit renamed must stop the script.
 power-groups-bad:
 	@if python3 scripts/power_groups.py cut=tests/cases/power_instances_cut.tsv; then \
 	  echo "power_groups.py read a table with a line cut short"; exit 1; \
@@ -245,6 +257,15 @@ power-groups-bad:
 	echo "$$out" | grep -q "no flop matches the group 'alarm bits'" || { \
 	  echo "power_groups.py failed on the renamed alarm bits for another reason"; exit 1; }
 	@echo "power_groups.py failed on the group that matches no flop, as it must"
+	@test -s $(POWER_INSTANCES) || { echo "no per-instance power table $(POWER_INSTANCES)"; exit 1; }
+	@awk 'BEGIN { FS = OFS = "\t" } /^u_alarm\.g_group\[[0-9]+\]\.overflow_bits/ { if (++n % 2 == 0) sub(/overflow_bits/, "overflow_flag") } \
+	  { print }' $(POWER_INSTANCES) > $(CHECKS_DIR)/power_instances_half.tsv
+	@out=$$(python3 scripts/power_groups.py half=$(CHECKS_DIR)/power_instances_half.tsv 2>&1); status=$$?; \
+	echo "$$out" | tail -1; \
+	if [ $$status -eq 0 ]; then echo "power_groups.py counted a group that misses half its flops"; exit 1; fi; \
+	echo "$$out" | grep -q "the group 'alarm bits' counts 384 flops where the RTL has 512" || { \
+	  echo "power_groups.py failed on the half-renamed alarm bits for another reason"; exit 1; }
+	@echo "power_groups.py failed on the group that misses half its flops, as it must"
 
 # register clock gates closed while idle and for tributaries without traffic, on the RTL
 gate-activity:

@@ -352,7 +352,7 @@ def compare(a, b, supply_apart=False):
                 line = (f"PIN {name} shape {show_shape(shape[1:])}"
                         f"{' CLASS ' + shape[0] if shape[0] else ''} only in the {side}")
                 if supply_apart and use in ("POWER", "GROUND") and shape[1] == "M9":
-                    supply.append(line)
+                    supply.append((line, shape))
                 else:
                     differences.append(line)
             if not only_a and not only_b:
@@ -379,9 +379,20 @@ def main():
     parser = argparse.ArgumentParser(description="Compares two block LEFs: macro, pins and their shapes.")
     parser.add_argument("first", help="the LEF under test, such as build/views/eutin_es.lef")
     parser.add_argument("second", help="the LEF of reference, such as release 1.2's")
-    parser.add_argument("--supply-apart", action="store_true",
-                        help="list VDD and VSS shapes on M9 that differ apart, without failing on them")
+    parser.add_argument("--supply-apart", metavar="BUMPS",
+                        help="list VDD and VSS shapes on M9 that differ apart, without failing on those that lie"
+                        " inside a bump footprint; BUMPS is 'X0 Y0 PITCH_X PITCH_Y COLUMNS ROWS SIZE' in um")
     args = parser.parse_args()
+    footprints = []
+    if args.supply_apart:
+        try:
+            x0, y0, pitch_x, pitch_y, columns, rows, size = (Decimal(word) for word in args.supply_apart.split())
+        except (ValueError, InvalidOperation):
+            print(f"FAIL can't read the bump pattern '{args.supply_apart}'")
+            return 2
+        half = size / 2
+        footprints = [(x0 + i * pitch_x - half, y0 + j * pitch_y - half, x0 + i * pitch_x + half, y0 + j * pitch_y + half)
+                      for i in range(int(columns)) for j in range(int(rows))]
     lefs = []
     for path in (args.first, args.second):
         try:
@@ -390,11 +401,18 @@ def main():
             print(f"FAIL {error}")
             return 2
         print(f"{path}: {summary(lefs[-1])}")
-    differences, supply = compare(*lefs, supply_apart=args.supply_apart)
+    differences, supply = compare(*lefs, supply_apart=bool(args.supply_apart))
     if args.supply_apart:
         print(f"supply shapes on M9 that differ: {len(supply)}")
-        for line in supply[:SHOWN]:
+        for line, shape in supply[:SHOWN]:
             print(f"  {line}")
+        for line, shape in supply:
+            kind, coords = shape[2], shape[4]
+            inside = kind == "RECT" and len(coords) == 4 and any(
+                box[0] <= min(coords[0], coords[2]) and max(coords[0], coords[2]) <= box[2]
+                and box[1] <= min(coords[1], coords[3]) and max(coords[1], coords[3]) <= box[3] for box in footprints)
+            if not inside:
+                differences.append(f"{line}, outside every bump footprint")
     if differences:
         print(f"FAIL {len(differences)} difference{'s' if len(differences) > 1 else ''} between {args.first} (first) and {args.second} (second),"
               f" the first {min(SHOWN, len(differences))}:")

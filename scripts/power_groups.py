@@ -8,10 +8,10 @@ import re
 import sys
 
 GROUPS = [
-    ("write-queue entries", r"^g_pair\[\d\]\.u_wq\.(beats|rows|g_entry\[\d+\]\.(beat|row))\b"),
-    ("tributary table entries", r"^u_trib\.(entries|g_entry\[\d+\]\.entry)\b"),
-    ("bank write data", r"^u_sched\.bank_wdata\b"),
-    ("alarm bits", r"^u_alarm\.(overflow|underflow_alarm|g_group\[\d+\]\.(overflow|underflow)_bits)\b"),
+    ("write-queue entries", r"^g_pair\[\d\]\.u_wq\.(beats|rows|g_entry\[\d+\]\.(beat|row))\b", 4224),
+    ("tributary table entries", r"^u_trib\.(entries|g_entry\[\d+\]\.entry)\b", 3584),
+    ("bank write data", r"^u_sched\.bank_wdata\b", 1024),
+    ("alarm bits", r"^u_alarm\.(overflow|underflow_alarm|g_group\[\d+\]\.(overflow|underflow)_bits)\b", 512),
 ]
 UNITS = ["g_pair", "u_trib", "u_sched", "u_alarm", "u_ingress", "u_egress"]
 
@@ -42,7 +42,7 @@ def summary(rows):
     for name, cell, watts in rows:
         if re.match(r"^(SDF|DFF)", cell):
             kind = "flops"
-            group = next((label for label, pattern in GROUPS if re.match(pattern, name)), None)
+            group = next((label for label, pattern, _ in GROUPS if re.match(pattern, name)), None)
             unit = name.split(".")[0].split("[")[0]
             if unit in UNITS:
                 figures[f"flops {unit}"] = figures.get(f"flops {unit}", 0.0) + watts
@@ -69,16 +69,19 @@ def main():
         if not path:
             sys.exit(f"'{argument}' is not NAME=FILE")
         figures = summary(read(path))
-        empty = [label for label, _ in GROUPS if not figures.get(f"count {label}")]
+        empty = [label for label, _, _ in GROUPS if not figures.get(f"count {label}")]
         if empty:
             sys.exit(f"{path}: no flop matches the group '{empty[0]}'")
+        for label, _, expected in GROUPS:
+            if figures[f"count {label}"] != expected:
+                sys.exit(f"{path}: the group '{label}' counts {figures[f'count {label}']} flops where the RTL has {expected}")
         runs.append((name, figures))
-    keys = ["flops"] + [f"flops {unit}" for unit in UNITS] + [f"flops {label}" for label, _ in GROUPS] \
+    keys = ["flops"] + [f"flops {unit}" for unit in UNITS] + [f"flops {label}" for label, _, _ in GROUPS] \
         + ["register clock gates", "clock tree buffers"]
     print("power in mW".ljust(40) + "".join(name.rjust(14) for name, _ in runs))
     for key in keys:
         print(key.ljust(40) + "".join(f"{figures.get(key, 0.0) * 1e3:14.2f}" for _, figures in runs))
-    for label, _ in GROUPS:
+    for label, _, _ in GROUPS:
         print(f"count {label}".ljust(40) + "".join(f"{figures.get('count ' + label, 0):14d}" for _, figures in runs))
 
 

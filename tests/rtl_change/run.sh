@@ -17,6 +17,13 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$here/../..
 rm -rf "$work"
 mkdir -p "$work"
+
+# both sides are read with the current package, so it must be the release's
+if ! git -C "$root" show "$release:rtl/es_pkg.sv" | cmp -s - "$root/rtl/es_pkg.sv"; then
+  echo "RTL CHANGE PROOF FAIL: rtl/es_pkg.sv differs from release $release"
+  exit 1
+fi
+
 status=0
 for unit in page_alloc egress; do
   mkdir -p "$work/$unit"
