@@ -187,9 +187,14 @@ OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad c
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 SIGNOFF_FLAGS ?=
 
+# Release 2.0's abstract, which lef-compare needs, is rebuilt beside the flow on the other cores.
 signoff:
 	rm -rf build/synth build/floorplan build/place build/cts build/route build/final build/views build/views_1100 build/handoff
-	$(MAKE) handoff
+	mkdir -p build
+	$(MAKE) lef-2v0 BACKEND_CPUS=8-14 > build/lef_2v0.log 2>&1 & lef=$$!; \
+	$(MAKE) -j4 handoff; status=$$?; \
+	wait $$lef || { tail -20 build/lef_2v0.log; echo "release 2.0's abstract was not built"; exit 1; }; \
+	exit $$status
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/$(DESIGN)_1100.toml $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS) $(FINAL_CHECK_FILES)

@@ -120,15 +120,17 @@ build/views/$(DESIGN)_scan_chains.txt: build/final/$(DESIGN).odb flow/scan_order
 
 views: $(VIEW_LIBS) $(VIEW_LIBS_1100) build/views/$(DESIGN).lef build/views/$(DESIGN)_scan_chains.txt
 
-# each model against flat timing of the routed layout in its own mode and corner, at each grade
-# $(1) views folder, $(2) clk_sys period in ps
+# each model against flat timing of the routed layout in its own mode and corner, at each grade:
+# $(1) views folder, $(2) clk_sys period in ps. The model side reads the flat side's figures, so
+# each mode and corner runs both in turn, and four of them run at a time.
+VIEW_COMPARE_JOBS ?= 4
 view_compare = rm -rf $(1)/compare; \
-  for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for side in flat model; do \
-    log=$(1)/compare_$${side}_$${mode}_$$corner.log; \
-    CLK_SYS_PS=$(2) VIEW_DIR=$(1) COMPARE_SIDE=$$side COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
-      taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/view_compare.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-  done; done; done; \
-  tclsh flow/view_compare.tcl $(1)/compare $(1)/view_compare.txt
+  for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do echo "$$mode $$corner"; done; done \
+  | xargs -P $(VIEW_COMPARE_JOBS) -L 1 sh -c 'for side in flat model; do \
+    log=$(1)/compare_$${side}_$$0_$$1.log; \
+    CLK_SYS_PS=$(2) VIEW_DIR=$(1) COMPARE_SIDE=$$side COMPARE_MODE=$$0 COMPARE_CORNER=$$1 \
+      taskset -c $(BACKEND_CPUS) $(PNR) -exit flow/view_compare.tcl > $$log 2>&1 || { tail -20 $$log; exit 255; }; \
+  done' && tclsh flow/view_compare.tcl $(1)/compare $(1)/view_compare.txt
 
 build/views/view_compare.txt: $(VIEW_LIBS) build/final/$(DESIGN).v flow/view_compare.tcl
 	$(call view_compare,build/views,1000)
