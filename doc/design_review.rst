@@ -233,3 +233,100 @@ The detailed plan of the clock gates was reviewed in turn, with the requirements
      - minor
      - The loads are stated as they are; the power estimate, which rests on average activity, is unchanged.
      - sign-off's power at the workload and its per-instance power by group
+
+Release 3.0: the 1.1 GHz speed grade
+------------------------------------
+
+The plan of release 3.0 was read against the requirements, the release 2.0 sources and their sign-off results, and four faults were found before any work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The sign-off command judges the drop at the 0.70 V of the typical corner, so a limit of 2 % admits 14.0 mV. At 1.1 GHz the VSS drop of release 2.0's grid, about 13.4 mV (estimate), passes ``ir_drop_pct = 2.0`` but breaks the specification's 12.6 mV, and the bump pitch rule gives 48.5 um, not the 50 um in use.
+     - serious
+     - ``ir_drop_pct = 1.8`` in both locked limit files (12.6 mV at 0.70 V), and a grid change for the drop at the macros.
+     - the ir check of both sign-off configurations, with the drop in mV in the run record
+   * - S2
+     - The worst drop is at ``u_rctx`` (y = 18.7 um), below the lowest VSS feed at y = 36.55 um. M1, M2 and M8 run east to west, so only M9 carries current north to south, and the M9 straps are block pins. A fix of the mesh changes the VDD or VSS shapes, and a LEF equal to release 2.0's cannot be asked for.
+     - serious
+     - VDD and VSS shapes on M9 may change inside the bump footprints and are listed apart by the comparison.
+     - ``make lef-compare``, with its failing cases on a moved signal pin and on a strap widened outside the footprints
+   * - S3
+     - The RTL change of the alarm bits renames them, so the per-group power table counts 0 alarm flops and passes.
+     - minor
+     - The script fails on a group that matches no flop.
+     - ``make power-groups-bad``
+   * - S4
+     - The clock-switch bench runs with a 1 ps step and reads the phase limit as whole ps, so a 454.5 ps limit can never be met by a 454 ps steady phase.
+     - minor
+     - At 1.1 GHz every ``clk_es`` phase is judged against the steady ``clk_sys`` phases of the same simulation.
+     - the clock switch at 1.1 GHz on the RTL, the netlist and with SDF (``make clock-switch-1100``, ``make clock-switch-timed-1100``)
+
+The detailed plan of release 3.0 was then reviewed with the requirements and the plan alone, and gave ten more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S5
+     - Releases 1.0 to 1.2 and the release 2.0 documents gave the drop as a share of 0.70 V against 2 %. Release 1.2's 1.85 % on VSS is 12.95 mV, 0.35 mV over the 12.6 mV limit, and the integration notes of release 2.0 gave 1.6 mV left for the chip where 0.36 mV were left.
+     - serious
+     - The release notes give every earlier drop in mV against 12.6 mV, release 1.2's as a miss, and the integration notes and the README give the drop and the margin in mV at both grades.
+     - the figure ``ir_drop_mv`` of both sign-off runs, quoted in the README
+   * - S6
+     - ``runs/signoff.csv`` held only release 2.0's figures and no row for the 1.1 GHz configuration, so the record check of both release runs would fail.
+     - minor
+     - Both configurations were recorded from the release 3.0 layout before the release run.
+     - the record check of both release runs
+   * - S7
+     - The locked bench runs at 1.0 GHz in both configurations, so the walk of the ``clk_sys`` phase against ``pclk`` at 0.909 ns is seen only by the power workload.
+     - minor
+     - Every run of the locked bench also runs with ``+period_ns=0.909`` first, on the RTL and on the routed netlist, with the clock period measured in each run.
+     - ``make bench-1100``, ``make bench-1100-netlist`` and the failing case ``make bench-1100-bad``
+   * - S8
+     - The glitch case of the clock switch ran only at 1.0 GHz, and a 1.1 GHz run that lost its period would fall back to 1000 ps and still pass.
+     - minor
+     - A glitch case at 1.1 GHz, and every run requires the line that states its grade and period.
+     - ``make clock-switch-glitch-bad-1100`` and the grade lines of each clock-switch run
+   * - S9
+     - The specification derived its budgets at 1.0 GHz only: the gate enables, the crossing bound, the clock switch rule, the clocks and the port budgets.
+     - minor
+     - Each is derived at both grades.
+     - the 1.1 GHz sign-off timing at SS, gating checks included
+   * - S10
+     - The per-group power script failed only on a group that matched nothing, so a renaming of half the alarm flops would pass.
+     - minor
+     - Each group is held to the flop count of the RTL.
+     - ``make power-groups-bad`` on the run's own table with every second overflow bit renamed
+   * - S11
+     - The supply shapes listed apart by the LEF comparison could lie anywhere.
+     - minor
+     - Only shapes inside a bump footprint are listed apart; any other difference fails.
+     - ``make lef-compare-bad`` with a strap widened outside the footprints
+   * - S12
+     - The RTL change proof reads both releases with the current package, and left the alarm table out.
+     - minor
+     - The proof stops when the package differs from the release's. The alarm table's rewrite rests on the bench, the mutants and the sign-off RTL check, because the proof cannot model its clock gates.
+     - ``make rtl-change-proof`` and ``make rtl-change-proof-bad``
+   * - S13
+     - A ``CLK_SYS_PS`` left in the shell would build the whole layout at another grade, and the hand-off checked the period of the ``func_a`` constraints only.
+     - minor
+     - The Makefile passes no ``CLK_SYS_PS`` from the shell to the flow, and the hand-off checks the period of all six constraint files.
+     - ``make handoff``
+   * - S14
+     - Nothing in the build gave release 2.0's per-group power table for the comparison.
+     - minor
+     - The run record of release 3.0 gives both grades beside release 2.0's table from run r24_release.
+     - the run record of release 3.0
