@@ -19,19 +19,30 @@ clock_switch_period = $(or $(clock_switch_period_$(CLOCK_SWITCH_GRADE)),$(error 
 clock_switch_grade_dir = $(if $(filter 1000,$(CLOCK_SWITCH_GRADE)),,/$(CLOCK_SWITCH_GRADE))
 clock_switch_work = $(CLOCK_SWITCH_DIR)$(clock_switch_grade_dir)
 
+# A run that loses +sys_period_ps falls back to 1000 ps and can still pass, so every passing run
+# must also report its grade's clk_sys period in sim.log.
+clock_switch_ghz_1000 = 1.0
+clock_switch_ghz_1100 = 1.1
+clock_switch_grade_line = grade $(clock_switch_ghz_$(CLOCK_SWITCH_GRADE)) GHz, clk_sys period $(clock_switch_period) ps,
+clock_switch_check_grade = grep -q "^$(clock_switch_grade_line) " $(1)/sim.log || { \
+  echo "no line '$(clock_switch_grade_line) ...' in $(1)/sim.log, the run missed the clk_sys period of its grade"; exit 1; }
+
 .PHONY: clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad \
   clock-switch-1100 clock-switch-netlist-1100 clock-switch-bad-1100 clock-switch-timed-1100 \
-  clock-switch-timed-slow-1100 clock-switch-timed-fast-1100
+  clock-switch-timed-slow-1100 clock-switch-timed-fast-1100 clock-switch-glitch-bad-1100 clock-switch-grade-bad-1100
 
 clock-switch:
 	$(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(clock_switch_work)/rtl +sys_period_ps=$(clock_switch_period)
+	@$(call clock_switch_check_grade,$(clock_switch_work)/rtl)
 
 clock-switch-netlist:
 	$(clock_switch_sim) sh tests/clock_switch/run.sh netlist $(clock_switch_work)/netlist $(CLOCK_SWITCH_NETLIST) \
 	  +sys_period_ps=$(clock_switch_period)
+	@$(call clock_switch_check_grade,$(clock_switch_work)/netlist)
 
 # the same runs at the 1.1 GHz grade
-clock-switch-1100 clock-switch-netlist-1100 clock-switch-timed-1100 clock-switch-timed-slow-1100 clock-switch-timed-fast-1100:
+clock-switch-1100 clock-switch-netlist-1100 clock-switch-timed-1100 clock-switch-timed-slow-1100 clock-switch-timed-fast-1100 \
+  clock-switch-glitch-bad-1100:
 	@$(MAKE) --no-print-directory $(@:-1100=) CLOCK_SWITCH_GRADE=1100
 
 # a phase limit of 600 ps, above the 500 ps high and low phases of clk_sys, must fail the run
@@ -98,6 +109,7 @@ clock-switch-timed-%: $(clock_switch_timed_work)/$(DESIGN)_%.sdf $(CLOCK_SWITCH_
 	  $(clock_switch_timed_work)/$(DESIGN)_$*.leaf +sys_period_ps=$(clock_switch_period) || status=$$?; \
 	echo "clock switch at $*, $(clock_switch_delays_$*) delays: $$(( $$(date +%s) - start )) s"; \
 	exit $${status:-0}
+	@$(call clock_switch_check_grade,$(clock_switch_timed_work)/$*)
 	@from=$$(sed -n 's/^timing checks count from \([0-9]*\) ps$$/\1/p' $(clock_switch_timed_work)/$*/sim.log); \
 	test -n "$$from" || { echo "no start of the timing checks in $(clock_switch_timed_work)/$*/sim.log"; exit 1; }; \
 	test -f $(clock_switch_timed_work)/$*/violations.txt || { echo "no report of timing checks at $*"; exit 1; }; \
@@ -111,12 +123,31 @@ clock-switch-timed-%: $(clock_switch_timed_work)/$(DESIGN)_%.sdf $(CLOCK_SWITCH_
 # A 200 ps pulse laid over the mux output in the first switch gap must fail the window
 # judgement, on the rtl, where it needs no layout.
 clock-switch-glitch-bad:
-	@mkdir -p $(CLOCK_SWITCH_DIR)
-	@if $(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(CLOCK_SWITCH_DIR)/glitch_bad \
-	  +runt_ps=200 > $(CLOCK_SWITCH_DIR)/glitch_bad.log 2>&1; then \
-	  cat $(CLOCK_SWITCH_DIR)/glitch_bad.log; echo "the clock switch check passed a 200 ps pulse in a switch window"; exit 1; \
+	@mkdir -p $(clock_switch_work)
+	@if $(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(clock_switch_work)/glitch_bad \
+	  +sys_period_ps=$(clock_switch_period) +runt_ps=200 > $(clock_switch_work)/glitch_bad.log 2>&1; then \
+	  cat $(clock_switch_work)/glitch_bad.log; echo "the clock switch check passed a 200 ps pulse in a switch window"; exit 1; \
 	fi
-	@grep -q "^ERROR glitch at mux output: clk_otl high phase of 200 ps" $(CLOCK_SWITCH_DIR)/glitch_bad/sim.log || { \
-	  cat $(CLOCK_SWITCH_DIR)/glitch_bad.log; echo "the clock switch check failed for another reason than the glitch"; exit 1; }
-	@grep -E "^(phases|switch gaps|CLOCK SWITCH|ERROR glitch)" $(CLOCK_SWITCH_DIR)/glitch_bad/sim.log
+	@grep -q "^ERROR glitch at mux output: clk_otl high phase of 200 ps" $(clock_switch_work)/glitch_bad/sim.log || { \
+	  cat $(clock_switch_work)/glitch_bad.log; echo "the clock switch check failed for another reason than the glitch"; exit 1; }
+	@$(call clock_switch_check_grade,$(clock_switch_work)/glitch_bad)
+	@grep -E "^(grade|phases|switch gaps|CLOCK SWITCH|ERROR glitch)" $(clock_switch_work)/glitch_bad/sim.log
 	@echo "the clock switch check failed on the pulse in the switch window, as it must"
+
+# Without +sys_period_ps a 1.1 GHz run is made at 1000 ps and passes, and only its grade line
+# can fail it.
+clock-switch-grade-bad-1100: CLOCK_SWITCH_GRADE = 1100
+clock-switch-grade-bad-1100:
+	@mkdir -p $(clock_switch_work)
+	@$(clock_switch_sim) sh tests/clock_switch/run.sh rtl $(clock_switch_work)/grade_bad > $(clock_switch_work)/grade_bad.log 2>&1 || { \
+	  cat $(clock_switch_work)/grade_bad.log; echo "the clock switch run without +sys_period_ps failed in itself"; exit 1; }
+	@grep -q "^grade 1.0 GHz, clk_sys period 1000 ps, " $(clock_switch_work)/grade_bad/sim.log || { \
+	  cat $(clock_switch_work)/grade_bad.log; echo "the clock switch run without +sys_period_ps was not made at 1000 ps"; exit 1; }
+	@if ( $(call clock_switch_check_grade,$(clock_switch_work)/grade_bad) ) > $(clock_switch_work)/grade_bad_check.log 2>&1; then \
+	  echo "the grade check passed a run at 1000 ps as the 1.1 GHz grade"; exit 1; \
+	fi
+	@grep -q "^no line 'grade 1.1 GHz, clk_sys period 909 ps, ...' in " $(clock_switch_work)/grade_bad_check.log || { \
+	  cat $(clock_switch_work)/grade_bad_check.log; echo "the grade check failed for another reason than the missing grade line"; exit 1; }
+	@grep -E "^(grade|CLOCK SWITCH)" $(clock_switch_work)/grade_bad/sim.log
+	@cat $(clock_switch_work)/grade_bad_check.log
+	@echo "the grade check failed the run made at 1000 ps, as it must"
