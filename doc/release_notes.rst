@@ -146,7 +146,7 @@ All three releases are rebuilt and signed off from an empty build folder by the 
      - ``make metal-view-compare``, r18, 8faa322
    * - IR drop, insertion, skew, scan shift, reset
      - as release 1.1
-     - 1.85 % worst rail, 222.3 to 240.3 ps, 16.7 ps, 8 chains, no X
+     - 1.85 % worst rail (12.95 mV of the 0.70 V that sign-off judges at, over the 12.6 mV limit), 222.3 to 240.3 ps, 16.7 ps, 8 chains, no X
      - r18_metal_fix and ``make metal-layout-checks``, 8faa322
    * - DRC
      - no marker in a judged rule
@@ -302,7 +302,7 @@ The sign-off figures of the metal fix of release 1.2 equal those of release 1.1.
      - 58,712, 58.7 %
      - r16_eco
    * - static drop, power at the workload
-     - 1.63 % VDD and 1.85 % VSS, 104.08 mW
+     - 1.63 % VDD and 1.85 % VSS of 0.70 V (11.41 and 12.95 mV), 104.08 mW
      - r16_eco
    * - coverage and mutants
      - 99.36 and 99.19 %, mutants 93.3 % and 100 %
@@ -375,8 +375,8 @@ The own scripts are named.
      - 16.7 ps
      - ``make insertion``, r14, 7cb8a62
    * - static IR drop per rail (bumps as in the Eutin-ES integration notes)
-     - at most 2 %
-     - 1.63 % VDD, 1.85 % VSS
+     - at most 2 % of the 0.63 V slow supply, 12.6 mV
+     - 1.63 % VDD, 1.85 % VSS of the 0.70 V typical supply that sign-off judges at, 11.41 and 12.95 mV: VSS misses the limit by 0.35 mV
      - r14_signoff, 7cb8a62
    * - signal and supply layers
      - M1 to M7, M8 and M9
@@ -436,6 +436,9 @@ Open points
 
 Two mutants of the first draw and two of the second survive, because no port shows them.
 The reasoning is in runs r04_forwarding and r13_neighbour_switch, and the mutant bars pass.
-Two margins are thin, the hold slack of +7.5 ps at FF and the VSS drop of 1.85 % against 2 %, and the drop holds only with the bump pattern of the Eutin-ES integration notes (run r14_signoff).
-Releases 1.1 and 1.2 kept both margins.
+The hold slack of +7.5 ps at FF is thin.
+The VSS drop of 1.85 % passed sign-off's limit of 2 %, but sign-off judges the drop at the 0.70 V of the typical corner, where it is 12.95 mV, and the specification's limit is 2 % of the 0.63 V slow supply, 12.6 mV.
+The VSS drop of releases 1.0 to 1.2 therefore misses the limit by 0.35 mV, and it was first read so in the review of release 3.0 (the Eutin-ES design review, Release 3.0, S5); a chip that uses release 1.2 must allow for it.
+The drop holds only with the bump pattern of the Eutin-ES integration notes (run r14_signoff).
+Releases 1.1 and 1.2 kept both figures.
 Figures through the SRAMs are estimates, because their timing views are typical only.

@@ -7,7 +7,8 @@ The mapper sends paced read requests by tributary and receives each beat six cyc
 Up to 256 low-order ODUs (ODU0 to ODU2e and ODUflex, at mixed multiplexing levels) share one pool of 512 pages of 64 bytes, and the pages of each tributary form a linked list.
 The store sustains one 256-bit write and one 256-bit read in every cycle, for any mix of tributaries.
 
-The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at 1.0 GHz at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
+The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
+From release 3.0 that layout is signed off at two speed grades of ``clk_sys``, the 1.0 GHz of the requirements and 1.1 GHz for a derivative chip, and everything else is the same at both (section Speed grades).
 It was planned for about 50,000 placed cells and twelve SRAM macros.
 At ``WQ_DEPTH`` = 4, the smallest accepted write-queue depth, it places 57,745 cells besides the macros (taps and fill aside, run r22_gated), among them 612 spare and tie cells and 1,353 hold buffers of the final repair, because every ASAP7 flop has only an inverted output, which adds about 13,000 inverters, and the write queues and the tributary table are larger than planned (run record of the first synthesis).
 Everything seen at the ports and registers is specified in the Eutin-ES interface, which this document cites by section.
@@ -250,12 +251,16 @@ Read path
      - ``u_sched`` registers every bank pin of the target pair for the read, while the other pairs drain or take a direct write
    * - n+5
      - R5
-     - bank read in the target pair, forwarding lookup in that pair's write queue, hit registered
+     - bank read in the target pair, forwarding lookup in that pair's write queue, data selects registered
    * - n+6
      - R6
      - bank or forwarded data, pair select, east-edge output register; ``rd_valid``, ``rd_trib`` and ``rd_data``, or ``rd_underflow``, are driven from this edge for one cycle
 
 The plan left one of the six cycles spare, and R4 uses it: every bank pin is driven from a register in ``u_sched`` (about 1,064 flops), which removed a failing path from the write-queue head into the bank data pins.
+
+In R5 the egress registers the data selects of R6, the forwarded beat on a hit in the queue and otherwise the bank of the read pair, in eight copies of one select each, and each copy drives 32 bits of ``rd_data``.
+In release 2.0 one hit flag and the registered pair number drove all 256 data multiplexers, and that fan-out was its worst setup path (+71.8 ps at 1.0 GHz, 250 ps of it ahead of the first multiplexer), which would have failed at 1.1 GHz.
+The selects carry the same decision one stage earlier, so ``rd_data`` is unchanged in every cycle.
 
 The read context is written back in R3, two cycles after its read.
 A request therefore takes its context, in place of the macro data, from an older request for the same tributary that is one or two cycles ahead of it.
@@ -335,6 +340,35 @@ Counter events are registered in the same way, and ``CLEAR_COUNTERS`` wins over 
 The OR of all alarm bits is synchronized into the APB clock as ``ALARM``.
 ``u_regs`` registers ``irq`` on the APB clock as ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), so a command cut off by the data path reset raises it as an alarm does.
 
+Speed grades
+------------
+
+One layout is signed off at two speed grades of ``clk_sys``, which clocks ``clk_es`` in ``func_a``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - grade
+     - ``clk_sys`` period
+     - locked limits
+     - logic power goal
+   * - 1.0 GHz, the requirements'
+     - 1.000 ns
+     - ``eutin_es.limits.toml``
+     - 19.0 mW
+   * - 1.1 GHz, release 3.0
+     - 0.909 ns
+     - ``eutin_es_1100.limits.toml``
+     - 20.9 mW, the same energy a cycle
+
+``clk_otl`` (``func_b``), ``pclk`` and ``scan_clk`` are the same at both grades, and so are the uncertainties, the hold corner, the insertion, skew and drop limits, the layer rules, the SLVT share, scan and reset.
+The 1.1 GHz limits count the macros at 3.3 mW a bank and 1.65 mW a two-port macro, the 1.0 GHz figures scaled with the clock.
+The constraints take the ``clk_sys`` period from ``CLK_SYS_PS`` (ps), and stop when it is not set, so every session names its grade.
+The two sign-off configurations differ only in that period, in the power workload's ``+period_ns`` and in the power goal.
+The flow builds and repairs the layout at 0.909 ns, the harder grade, and both configurations read the same synthesis, layout and GDS.
+Port budgets keep their shares of the period (section Port budgets), the APB and scan budgets their 4.0 ns.
+
 Loops that set the clock
 ------------------------
 
@@ -350,7 +384,7 @@ The SRAM figures rest on the kit's typical-only views and are estimates.
    * - bank scheduler
      - registered read grant and four queue counts to the drain and direct-write decisions, the queue pointers and the bank pin registers
    * - page hand-off
-     - pair choice from four queue counts and four prefetch heads, pop, push, count update
+     - pair choice from four queue counts and four prefetch heads, pop, push, count update. From release 3.0 the pops come from a one-hot form of the choice, and every prefetch slot's next value is formed with and without a pop, so that the pop selects last; in release 2.0 this loop was the second-worst setup path (+76.1 ps at 1.0 GHz)
    * - write context
      - ``u_wctx`` clock-to-output of 218 ps plus the 10 % derate for a typical-only view (240 ps, estimate), bypass mux, decision, write data
    * - read context
@@ -374,7 +408,7 @@ Clocks and modes
      - modes
    * - ``clk_sys``
      - port, core PLL
-     - 1.000 ns
+     - 1.000 ns, or 0.909 ns at the 1.1 GHz grade
      - all
    * - ``clk_otl``
      - port, OTU4 transmit PLL (OTU4 rate / 160), asynchronous to ``clk_sys``
@@ -382,7 +416,7 @@ Clocks and modes
      - all
    * - ``clk_es``
      - mux output, master ``clk_sys``, ``clk_otl`` or ``scan_clk``
-     - 1.000, 1.431, 10.0 ns
+     - 1.000 (0.909), 1.431, 10.0 ns
      - ``func_a``, ``func_b``, ``shift``
    * - ``pclk``
      - port, APB
@@ -422,7 +456,7 @@ Every crossing goes through a synchronizer or through the command handshake, who
    * - mux to APB clock
      - ``CLK_ACTIVE`` and the switching state for ``STATUS``
 
-Each crossing keeps a maximum delay of one ``clk_sys`` period (1.0 ns), without clock latency and with no hold check, and each has its reason written in the constraints.
+Each crossing keeps a maximum delay of one ``clk_sys`` period (1.0 ns, or 0.909 ns at the 1.1 GHz grade), without clock latency and with no hold check, and each has its reason written in the constraints.
 
 Clock mux
 ~~~~~~~~~
@@ -432,8 +466,9 @@ Every block on this clock has its own mux on the same select, and the top balanc
 A select written while the enables hand over waits in ``CTRL`` until they have settled.
 The select is synchronized into each input clock by two flops on its rising edge.
 Each side's enable is a flop on its own clock, and it rises only after that side has seen the other side's enable low through its own synchronizer, so the enables never overlap and neither input is cut short.
-Each enable gates its clock through an ICG, which takes a new enable only while the clock is low, so ``clk_es`` carries only whole high phases and shows no phase shorter than 500 ps, the high phase of ``clk_sys``.
-With cell delays a phase of ``clk_es`` differs from its input's by the difference of the rise and fall delays along the path, so glitch-freeness is judged by comparing every phase in a switch window with the steady-state phase of the same clock, not with 500 ps.
+Each enable gates its clock through an ICG, which takes a new enable only while the clock is low, so ``clk_es`` carries only whole high phases and shows no phase shorter than the high phase of ``clk_sys``, 500 ps at 1.0 GHz and 454.5 ps at 1.1 GHz.
+A simulation with a 1 ps step gives ``clk_sys`` at 1.1 GHz high and low phases of 454 and 455 ps, so at that grade the phases of ``clk_es`` are judged against the steady ``clk_sys`` phases of the same simulation.
+With cell delays a phase of ``clk_es`` differs from its input's by the difference of the rise and fall delays along the path, so glitch-freeness is judged by comparing every phase in a switch window with the steady-state phase of the same clock, not with a fixed figure.
 While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
 The select register, the mux and its synchronizers are reset only while both ``es_rst_n`` and ``presetn`` are asserted, and either reset alone leaves ``clk_es`` running in its mode.
@@ -519,7 +554,8 @@ The insertion limits of Clock tree hold at every flop behind a gate, and the ins
 A gate's clock pin is therefore earlier than its flops by the delay of the gate and its subtree, at most about 120 ps for a write-queue entry of 264 flops and about 30 ps for a table entry of 14.
 The enable is required at the flops' edge less that lead, less the gate's setup time and less the 30 ps setup uncertainty.
 The deepest enables are those of the write queues and the bank write data, which come from the W2 decision after the ``u_wctx`` read (240 ps, estimate) and the bypass, about 550 ps into the cycle.
-With the 120 ps lead, the uncertainty, the 5 % derate on the logic and on the launching clock path (about 30 ps) and the route of about 200 um from ``u_wce`` to the gates of pair 3, about 130 to 170 ps remain less the gate's setup time (estimate before placement).
+With the 120 ps lead, the uncertainty, the 5 % derate on the logic and on the launching clock path (about 30 ps) and the route of about 200 um from ``u_wce`` to the gates of pair 3, about 130 to 170 ps remain at 1.0 GHz less the gate's setup time, and 39 to 79 ps at 1.1 GHz (estimates before placement).
+The gating checks of sign-off judge every gate at both grades.
 The table and alarm enables come from registered tributary numbers through an 8-bit or 5-bit decode.
 
 The gates sit downstream of the clock mux, so a clock switch reaches every gate the same way and a closed gate simply passes nothing.
@@ -700,41 +736,45 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the port registers, and the port registers are kept within 30 ps of that mean.
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF.
-The outside share is 45 % of the ``clk_es`` period for the write bus, 40 % for read requests and 55 % for read data, and 4.0 ns against the APB clock for the south edge.
+The outside share is 45 % of the ``clk_es`` period for the write bus, 40 % for read requests and 55 % for read data, and 4.0 ns against the APB clock for the south edge, at both speed grades.
 The inside figure is the period less the outside share and the 30 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 16 12 12 12 12 12 12 12
 
    * - ports
      - ``func_a`` outside
      - ``func_a`` inside
+     - ``func_a`` at 1.1 GHz, outside
+     - ``func_a`` at 1.1 GHz, inside
      - ``func_b`` outside
      - ``func_b`` inside
      - ``shift`` outside
-     - ``shift`` inside
    * - ``wr_*`` in
      - 450 ps
      - 520 ps
+     - 409 ps
+     - 470 ps
      - 644 ps
      - 757 ps
      - 4,500 ps
-     - 5,470 ps
    * - ``rq_*`` in
      - 400 ps
      - 570 ps
+     - 364 ps
+     - 515 ps
      - 572 ps
      - 829 ps
      - 4,000 ps
-     - 5,970 ps
    * - ``rd_*`` out
      - 550 ps
      - 420 ps
+     - 500 ps
+     - 379 ps
      - 787 ps
      - 614 ps
      - 5,500 ps
-     - 4,470 ps
    * - south in and out
      - 4,000 ps
      - 5,970 ps
@@ -742,6 +782,9 @@ The inside figure is the period less the outside share and the 30 ps setup uncer
      - 5,970 ps
      - 4,000 ps
      - 5,970 ps
+     - 4,000 ps
+
+In ``shift`` the inside figures are 5,470, 5,970, 4,470 and 5,970 ps in the same order.
 
 The outside minimum is 0 ps, so each input path must itself cover the hold time of its register, the 10 ps hold uncertainty and the register's lead on the mean arrival.
 
@@ -914,7 +957,7 @@ The grid as built is below.
    * - stacks to the rails
      - from M2 to M9 under every M9 strap, one cut a level on M3 to M8, at most two columns
    * - stacks to the macros
-     - from M4 to M9 wherever an M9 strap crosses a macro pin, at most four columns at 0.2 um cut pitch, so that the M7 pad stays under the 0.64 um maximum width of M7
+     - from M4 to M9 wherever an M9 strap crosses a macro pin, at most four columns at 0.2 um cut pitch, so that the M7 pad stays under the 0.64 um maximum width of M7, and from release 3.0 one V5 cut under each V6 cut, where the grid builder gives a single V5 cut
 
 The M9 pitch is bounded by the rail drop.
 Logic and clock give 22 mW over 7,500 um2 of cells (the planned figures), and at a local placement density of 70 % that is 2.05 uW/um2, or 3.26 uA/um2.
@@ -1128,14 +1171,17 @@ Each rule was removed in a copy of a model to confirm that the model fails witho
      - ``underflow_deprov``, ``provision``
 
 The Eutin-ES requirements ask for two results.
-The ``clock_switch`` run must show no high or low phase of ``clk_es`` shorter than 500 ps and every buffered beat read back intact.
-On the routed netlist with SDF delays at SS and FF (``make clock-switch-timed``), no phase in a switch window may be shorter than the steady-state phase of the same clock, at the mux output and at a leaf register.
+The ``clock_switch`` run must show no high or low phase of ``clk_es`` shorter than 500 ps at 1.0 GHz, and none shorter than the steady ``clk_sys`` phases of the same simulation at 1.1 GHz (454 and 455 ps), and every buffered beat read back intact.
+The project's own clock-switch bench runs at both grades (``make clock-switch`` and ``make clock-switch-1100``) on the RTL and on the routed netlist, and each run states its grade and period.
+On the routed netlist with SDF delays at SS and FF (``make clock-switch-timed``, ``make clock-switch-timed-1100``), no phase in a switch window may be shorter than the steady-state phase of the same clock, at the mux output and at a leaf register.
+The locked testbench runs at 1.0 GHz in sign-off, so every one of its runs is also made with ``clk_sys`` at 0.909 ns on the RTL and on the routed netlist (``make bench-1100``, ``make bench-1100-netlist``), and each run measures its own clock period.
+The page allocator and the egress of release 3.0 are proved equal to those of release 2.0 (``make rtl-change-proof``): the allocator register by register, and the egress, whose select registers are new, at its outputs by induction from a reset.
 The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
 A short four-state simulation checks that no control output is unknown after reset.
 A short simulation of the RTL (``make gate-activity``) binds a probe to every ``es_clock_gate`` and fails unless it finds exactly the 308 register gates, every table and alarm gate passes an edge during reset, and no gate passes one while the block is idle.
 With traffic and commands limited to tributaries 0 to 127, no gate of a table entry or alarm group of tributaries 128 to 255 may pass an edge, and one ``ENABLE`` and one ``DISABLE`` for a tributary with no traffic must pass exactly two edges at its entry.
 A gate enable stuck at 1 changes only power, so the testbench cannot see it, and this check can.
 
-Sign-off is the installed ``signoff`` command, configured for the level ``eutin_es`` in ``signoff/`` with the limits of this specification.
+Sign-off is the installed ``signoff`` command, configured for the level ``eutin_es`` in ``signoff/`` with the limits of this specification, once for each speed grade (section Speed grades).
 It checks the testbench on RTL and netlists, coverage and mutants, equivalence checking, the crossings, timing in all three modes at the slow and fast corners with extracted parasitics, port budgets, placement, routing, the grid, static IR drop, DRC and LVS.
 Figures that rest on the typical-only SRAM views are estimates, as marked.
