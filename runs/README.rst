@@ -241,3 +241,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 
      - 
      - a gate held open is caught by an own check (in ``make ci``)
+   * - r26_two_grades
+     - release 3.0 built at 0.909 ns, both sign-off configurations with the recorded checks and DRC and LVS; figures recorded for both grades
+     - +141.9 at 1.0 GHz, +59.8 at 1.1 GHz
+     - 0
+     - +9.7 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - egress selects, allocator pops and macro V5 cuts close 1.1 GHz with the drop at 10.80 mV
