@@ -896,7 +896,8 @@ Power grid and IR drop
 
 The limit is a static drop of 2 % of 0.63 V, 12.6 mV, on each rail, at the workload's power of about 52 mW (estimate).
 Of that, 30 mW is in the macros at 3.0 mW a bank and 1.5 mW a two-port macro, the figures given for 1.0 GHz, and 22 mW is in logic and clock.
-The budget is at most 1.3 % (8.2 mV) in the M8 and M9 mesh and at most 0.5 % (3.15 mV) in the via stacks and rails, which leaves 0.2 % spare.
+The budget is at most 8.2 mV (1.3 % of 0.63 V) in the M8 and M9 mesh and at most 3.15 mV (0.5 %) in the via stacks and rails, which leaves 1.26 mV (0.2 %) spare.
+Sign-off judges the drop at the 0.70 V of the typical corner and gives it as a share of that supply, so its limit of 1.8 % is the same 12.6 mV, and every drop below is given in mV.
 Eutin-ES is one flat level, so the whole 2 % is its own, counted from the bump footprints.
 Were a part of it hardened as a separate level, the drops of the two levels would add and the 2 % would be shared between them.
 
@@ -931,7 +932,9 @@ The 2 % figure holds only with this pattern or a denser one.
 The pitch follows from the drop.
 Between the bumps the current runs in the M9 and M8 mesh, and at a given power density the mesh drop grows with the square of the bump pitch.
 The workload draws 104.5 mW (the power figure of sign-off, which includes the macros' added power), or 166 mA a rail, 11.1 mA a bump, 2.7 W/mm2 over the die.
-At a 50 um pitch sign-off measured at most 1.85 % (VSS), so the largest pitch that keeps 2 % is 50 x (2 / 1.85)^0.5 = 52.0 um, and 50 um is used.
+At the 50 um pitch, sign-off measured a VSS drop of 12.95 mV in release 1.2 (1.85 % of 0.70 V), so the largest pitch that kept 12.6 mV was 50 x (12.6 / 12.95)^0.5 = 49.3 um, and the 50 um in use missed it; an earlier form of this rule compared 1.85 % of 0.70 V with 2 % of 0.63 V and gave 52.0 um.
+Release 2.0's 12.245 mV gave 50.7 um, and the same grid at 1.1 GHz, about 13.4 mV (estimate), 48.5 um.
+The bumps are fixed, so release 3.0 lowers the drop inside the block instead (section Grid of release 3.0 below): its worst drop of 10.80 mV at 1.1 GHz gives 50 x (12.6 / 10.80)^0.5 = 54.0 um, and 9.83 mV at 1.0 GHz gives 56.6 um, so the 50 um pitch holds at both grades.
 The two rails alternate by row, 25 um apart in y, so that every point of the core is at most 25 um from a bump row of either net.
 
 The pattern is centred on the die.
@@ -976,12 +979,41 @@ The macros set a tighter bound, because every two-port macro must be crossed by 
 The first whole sign-off run measured 104 mW at the workload, twice the planned 52 mW, because the sign-off command adds the specification's 3.0 mW a bank and 1.5 mW a two-port macro to each macro's own Liberty power (2.7 mW a bank and 5.4 mW a two-port macro at this workload), so the macros count 75.5 mW.
 With the first grid (0.8 um M9 straps, M8 straps that stopped short of the macros) the drop reached 6.4 % on VDD and 9.3 % on VSS at the two-port macros, whose current came down one or two M9 straps from one end.
 The M8 straps across the macros and the wider M9 straps brought it to 1.51 % and 1.71 % (the power grid run record), and breaking the M8 straps cleanly around the other net's stacks, which cleared the M8 length and spacing markers, left 1.63 % and 1.85 % (the run record of the clean M8 straps and SIGNOFF PASS).
-The split between mesh and stacks was not measured against the 1.3 % and 0.5 % shares.
+The split between mesh and stacks was not measured against the 8.2 mV and 3.15 mV shares.
+
+Grid of release 3.0
+^^^^^^^^^^^^^^^^^^^
+
+Release 2.0's drop map (sign-off's ``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv``) put the worst points of both rails at the two-port macros, 12.245 mV at ``u_rctx`` on VSS and 11.34 mV at ``u_wctx`` on VDD, 3 to 8 mV above the cells beside them.
+Each macro pin on M4 reaches the M9 strap over it through a stack whose V4, V6, V7 and V8 levels are rows of four cuts at 0.2 um, but the grid builder joins M5 to M6 by a single cut, so that cut carried most of the stack's resistance (11.8 ohm of about 20).
+The pdn stage puts one V5 cut under each V6 cut (6,157 stacks), which keeps every pad inside the rows that were there and changes no M9 shape, pin or bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst drop
+     - VDD
+     - VSS
+   * - release 2.0, 1.0 GHz
+     - 11.34 mV
+     - 12.245 mV
+   * - release 2.0's layout with the V5 rows, 1.0 GHz
+     - 9.04 mV
+     - 9.83 mV
+   * - release 3.0, 1.0 GHz
+     - 9.06 mV
+     - 9.83 mV
+   * - release 3.0, 1.1 GHz
+     - 9.94 mV
+     - 10.80 mV
+
+The release 3.0 figures are sign-off's, on the layout of run r26_two_grades, at each grade's own power (92.6 mW and 101.5 mW); the VSS margin at 1.1 GHz is 1.80 mV.
+
 
 Power
 -----
 
-The workload of the testbench (``test=workload,seed=1``) gives the activity, and sign-off computes the power of the final netlist with extracted parasitics at the typical corner, in ``func_a`` at 1.0 GHz.
+The workload of the testbench (``test=workload,seed=1``) gives the activity, and sign-off computes the power of the final netlist with extracted parasitics at the typical corner, in ``func_a`` at each grade's period (the workload runs with ``+period_ns=0.909`` for the 1.1 GHz grade).
 Sign-off adds the specification's 3.0 mW a bank and 1.5 mW a two-port macro to each macro's own Liberty power, so the macros count about 75.5 mW, and logic power is the rest, ``power_mw - macro_power_mw``.
 Release 1.2 drew 104.08 mW, 28.57 mW of it in logic: 14.92 mW sequential, 7.10 mW clock tree and 6.54 mW combinational.
 Standard-cell leakage at that corner is 0.09 mW, so threshold swaps save nothing worth a change.
@@ -1023,6 +1055,8 @@ The recirculating muxes of the gated flops go, which takes about 9,300 cells out
 With 10.7 mW of flop power and about 1.5 mW of leaf buffers saved and about 1 mW spent on the gates, logic power comes to about 18 mW (estimate), under the 19.0 mW target.
 Sign-off measured 16.45 mW of logic power on the layout of run r22_gated (92.11 mW in all), with 5.51 mW sequential, 3.52 mW clock and 7.42 mW combinational.
 The write-queue entries kept 1.34 mW of flop power, more than budgeted, because an entry loads for every beat that finds its queue not empty (design review, G9); the run record gives the figures by group.
+
+Release 3.0's layout, built at 0.909 ns, draws 16.95 mW of logic power at 1.0 GHz (92.62 mW in all: 5.58 mW sequential, 3.66 mW clock, 7.71 mW combinational) and 18.46 mW at 1.1 GHz (101.47 mW: 6.08, 3.96 and 8.42 mW), against goals of 19.0 and 20.9 mW, the same energy a cycle (run r26_two_grades, which gives the groups beside release 2.0's).
 
 Size and write-queue depth
 --------------------------
