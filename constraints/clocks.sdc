@@ -3,13 +3,20 @@
 set_units -time ps -capacitance fF
 
 # port clocks
-# The clk_sys period is the speed grade: CLK_SYS_PS, in ps, from the session's environment. Each
-# sign-off configuration sets it for its grade (1000 for 1.0 GHz, 909 for 1.1 GHz), and the flow's
-# settings set 909, so one layout is built and repaired at the faster grade.
-if {![info exists ::env(CLK_SYS_PS)] || ![string is integer -strict $::env(CLK_SYS_PS)]} {
-  error "CLK_SYS_PS, the clk_sys period in ps, is not set to a whole number"
+# The clk_sys period is the speed grade: CLK_SYS_PS, in ps, from the session's environment, else
+# the flow's setting clk_sys_ps. Each sign-off configuration and hand-off session sets CLK_SYS_PS
+# for its grade (1000 for 1.0 GHz, 909 for 1.1 GHz), and the flow builds at its 909.
+if {[info exists ::env(CLK_SYS_PS)]} {
+  set clk_sys_period $::env(CLK_SYS_PS)
+} elseif {[info exists ::clk_sys_ps]} {
+  set clk_sys_period $::clk_sys_ps
+} else {
+  error "the clk_sys period is not set: CLK_SYS_PS in the environment, or the flow's clk_sys_ps"
 }
-array set period [list clk_sys $::env(CLK_SYS_PS) clk_otl 1431 pclk 10000 scan_clk 10000]
+if {![string is integer -strict $clk_sys_period]} {
+  error "the clk_sys period '$clk_sys_period' is not a whole number of ps"
+}
+array set period [list clk_sys $clk_sys_period clk_otl 1431 pclk 10000 scan_clk 10000]
 create_clock -name clk_sys -period $period(clk_sys) [get_ports clk_sys]
 create_clock -name clk_otl -period $period(clk_otl) [get_ports clk_otl]
 create_clock -name pclk -period $period(pclk) [get_ports pclk]

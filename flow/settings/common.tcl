@@ -2,11 +2,9 @@
 set design eutin_es
 set threads 8
 
-# speed grade: the clk_sys period in ps that the constraints read (CLK_SYS_PS). The flow builds
-# and repairs at the 1.1 GHz grade; a session may set another grade in its environment first.
-if {![info exists ::env(CLK_SYS_PS)]} {
-  set ::env(CLK_SYS_PS) 909
-}
+# speed grade: the clk_sys period in ps, which the constraints take where the session's
+# environment sets no CLK_SYS_PS. The flow builds and repairs at the 1.1 GHz grade.
+set clk_sys_ps 909
 
 # cells
 set vt_flavors {L SL}
