@@ -4,8 +4,9 @@ Eutin-ES integration notes
 Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mux, so the chip sees a block clocked from ``clk_sys`` or ``clk_otl`` at its south edge.
 These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
-The measured figures below are release 2.0's, from the layout of run r22_gated, which the release runs r23_release and r24_release rebuilt from a clean checkout.
-The Eutin-ES release notes give the figures of releases 1.0 to 1.2.
+Release 3.0 is one layout signed off at two speed grades of ``clk_sys``, 1.0 GHz and 1.1 GHz, and the top takes the views of the grade that it runs.
+The measured figures below are release 3.0's, from the layout of run r26_two_grades, which the release run r27_release rebuilt from a clean checkout.
+The Eutin-ES release notes give the figures of releases 1.0 to 2.0.
 
 Views
 -----
@@ -22,7 +23,7 @@ Views
    * - abstract
      - ``eutin_es.lef``, with M1 to M9 blocked over the whole outline
    * - timing
-     - ``eutin_es_MODE_CORNER.lib`` for the modes ``func_a``, ``func_b`` and ``shift`` and the corners ``slow``, ``typical`` and ``fast``, nine models, each written in a session of its own from that mode's constraints without the input driving cell
+     - ``eutin_es_MODE_CORNER.lib`` for the modes ``func_a``, ``func_b`` and ``shift`` and the corners ``slow``, ``typical`` and ``fast``, nine models at 1.0 GHz, each written in a session of its own from that mode's constraints without the input driving cell, and the same nine at 1.1 GHz as ``eutin_es_1100_MODE_CORNER.lib``
    * - netlist
      - ``eutin_es.v``, with the eight scan chains stitched
    * - scan chains
@@ -30,7 +31,7 @@ Views
    * - parasitics
      - ``eutin_es.spef``
    * - constraints
-     - ``eutin_es_func_a.sdc``, ``eutin_es_func_b.sdc``, ``eutin_es_shift.sdc``, as read on the routed layout with the clock tree built, each with a ``set_dont_touch`` for every spare and tie cell. Each file stands alone and reads no other file.
+     - ``eutin_es_func_a.sdc``, ``eutin_es_func_b.sdc``, ``eutin_es_shift.sdc`` at 1.0 GHz and ``eutin_es_1100_func_a.sdc``, ``eutin_es_1100_func_b.sdc``, ``eutin_es_1100_shift.sdc`` at 1.1 GHz, as read on the routed layout with the clock tree built, each with a ``set_dont_touch`` for every spare and tie cell. Each file stands alone and reads no other file, and the two sets differ only in the ``clk_sys`` period and what follows from it (port budgets and crossing bounds).
    * - clock insertion
      - ``eutin_es_insertion.txt``, the insertion of every ``clk_es`` sink in ``func_a`` and ``func_b`` and their difference
    * - spare cells
@@ -39,7 +40,8 @@ Views
 The timing models were compared with the block's own flat timing on its SPEF for each mode at SS (run r12_handoff_views).
 Their setup arcs equal flat timing without the block's 30 ps setup uncertainty, to 0.1 ps, because a model carries the derates but not the uncertainty, which the top applies.
 Their clock-to-output arcs carry no derate and lie within 0.5 ps of flat timing without derates.
-A model includes the internal clock tree (about 280 to 330 ps), so the top must time it with propagated clocks.
+The arcs of a model do not depend on the period, so each model of the 1.1 GHz set has the arcs of its 1.0 GHz twin and a library name of its own; the period and the budgets come from the constraints of the grade.
+A model includes the internal clock tree (about 290 to 340 ps), so the top must time it with propagated clocks.
 The models leave out the exceptions that end inside the block, so the top must keep its own: the maximum delay and false hold path of ``scan_out`` in the functional modes, and the asynchronous reset pins.
 
 What the top must provide
@@ -54,9 +56,9 @@ What the top must provide
    * - bumps
      - VDD bumps centred at x = 20.1 + 50 i um (i = 0 to 4) and y = 17.55 + 50 j um (j = 0 to 2), VSS bumps at the same x and y = 42.55 + 50 j um, each with a footprint of at least 16 um square landing on the block's M9 straps. The drop figure below holds only with this pattern or a denser one.
    * - drop in the chip grid
-     - The block uses 1.75 % (VSS) of the 2 % limit, counted from the bump footprints, so 0.25 % (1.6 mV) is left for anything between the bumps and the block. With bumps landing on the block, the chip grid carries none of its current.
+     - The limit is 2 % of the 0.63 V slow supply, 12.6 mV, counted from the bump footprints. The block's worst drop is 9.83 mV (VSS) at 1.0 GHz and 10.80 mV (VSS) at 1.1 GHz, so 2.77 mV and 1.80 mV are left for anything between the bumps and the block. Release 2.0's notes gave 0.25 % (1.6 mV) left, which mixed the 0.70 V of sign-off with the 0.63 V of the limit; its 12.245 mV left 0.36 mV. With bumps landing on the block, the chip grid carries none of its current.
    * - clock balance point
-     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 281.8 to 331.1 ps after those pins.
+     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 292.2 to 338.9 ps after those pins.
    * - clock switch
      - Every block on the same ``CTRL.CLK_SEL`` is switched together with the procedure of the Eutin-ES interface, section Clock switch: traffic stopped, reads drained, and ``STATUS.SWITCH_DONE`` read as 1 in every block before traffic resumes.
    * - deprovisioning
@@ -70,7 +72,7 @@ What the top must provide
    * - pins
      - West and east pins are on M4 and south pins on M5, on the die edge. The abstract blocks M1 to M9 over the whole outline, so no top-level wire crosses the block, and no keep-out beyond the outline is needed.
    * - port timing
-     - The budgets of the Eutin-ES specification, section Port budgets, count from the mean clock arrival at the port registers; every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loading 10 fF.
+     - The budgets of the Eutin-ES specification, section Port budgets, count from the mean clock arrival at the port registers; every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loading 10 fF. At 1.1 GHz the outside shares of ``func_a`` are 409 ps for ``wr_*``, 364 ps for ``rq_*`` and 500 ps for ``rd_*``; the APB and scan budgets stay 4.0 ns.
 
 Interrupts
 ----------
@@ -85,25 +87,54 @@ Clearing ``CTRL.IRQ_EN`` drops ``irq`` whatever ``STATUS`` holds.
 Clocks
 ------
 
-Measured on the routed, extracted layout at SS (``make insertion``), every ``clk_es`` sink, the flops behind the register clock gates included, lies 281.8 to 331.1 ps after its clock pin, the modes differ by 0.2 ps at every sink, and the skew is 49.4 ps.
+Measured on the routed, extracted layout at SS (``make insertion``, run r26_two_grades), every ``clk_es`` sink, the flops behind the register clock gates included, lies 292.2 to 338.9 ps after its clock pin, the modes differ by 2.7 ps at every sink, and the skew is 46.7 ps, at both grades.
 The limits are 350 ps, 25 ps between modes at a sink, and 80 ps of skew.
-Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF (run r11_clock_switch_timed).
+Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF, at both grades (runs r11_clock_switch_timed and r27_release).
 
-In ``shift`` (``test_mode`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,399 or 1,400 shifts.
+In ``shift`` (``test_mode`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,404 or 1,405 shifts.
 ``scan_en`` is timed in ``shift`` with its 4.0 ns budget, and its tree reaches the last scan-enable pin 1,031.4 ps after the port at SS.
 The scan outputs end on registers with a synchronous reset, so they are known after reset in functional mode.
 
 Power
 -----
 
-The block's static drop is 1.62 % on VDD and 1.75 % on VSS at 92.1 mW, the workload's power as sign-off counts it, fed from the bump pattern above. Logic power is 16.4 mW of that, and the rest is the macros' power as sign-off counts it.
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - power at the workload
+     - logic power
+     - drop, VDD
+     - drop, VSS
+   * - 1.0 GHz
+     - 92.6 mW
+     - 16.9 mW
+     - 9.06 mV
+     - 9.83 mV
+   * - 1.1 GHz
+     - 101.5 mW
+     - 18.5 mW
+     - 9.94 mV
+     - 10.80 mV
+
+The power is the workload's as sign-off counts it, and the drop is fed from the bump pattern above, against 12.6 mV (2 % of 0.63 V); the rest of the power is the macros' as sign-off counts it (run r26_two_grades).
 The 2 % limit is the block's alone because it is flat.
 Supplies are VDD and VSS on M9 straps 1.6 um wide, each net every 5.4 um, and the block has no other supply.
 
 Estimates
 ---------
 
-The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.7 mW of 92.1 mW), and the drop that follows from that power.
+The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.7 mW of 92.6 mW at 1.0 GHz, 83.0 mW of 101.5 mW at 1.1 GHz), and the drop that follows from that power.
+
+Changes at the boundary from release 2.0
+----------------------------------------
+
+Release 3.0 keeps the outline, signal pins, bump pattern and macro placement of release 2.0, and the top can take it in place of release 2.0.
+The abstract compares equal to release 2.0's in size, pins, pin shapes and obstructions (``make lef-compare``, against the abstract rebuilt from release 2.0's commit), and no VDD or VSS shape on M9 changed: the grid change is a row of V5 cuts in every macro stack, inside the block.
+The new boundary items are the 1.1 GHz constraints and models, named ``eutin_es_1100_*``.
+The timing models differ from release 2.0's because the layout was rebuilt at 0.909 ns: every sink lies 292.2 to 338.9 ps after the clock pins, against 281.8 to 331.1 ps, and the clock-to-output of ``rd_data`` in the slow ``func_a`` model is 572.5 ps, against 550.5 ps, and in the fast one 343.0 ps, against 327.3 ps, so the top's port budgets and balance must be taken from the new models.
+Power at the workload at 1.0 GHz is 92.6 mW, against 92.1 mW, and the drop fell from 12.245 to 9.83 mV.
+The scan chains are 1,404 or 1,405 flops long, against 1,399 or 1,400, and the spare places in ``eutin_es_spares.txt`` change with the layout.
 
 Changes at the boundary from release 1.2
 ----------------------------------------

@@ -1,17 +1,94 @@
 Eutin-ES release notes
 ======================
 
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade of release 2.0: one routed layout signed off at 1.0 GHz, the requirements' clock, and at 1.1 GHz for a derivative chip, on release 2.0's outline, signal pins, bumps and macro placement (Eutin-ES specification, section Speed grades).
+The layout is built and repaired at 0.909 ns, and the constraints take the ``clk_sys`` period of each grade from ``CLK_SYS_PS``.
+Two setup paths of release 2.0 that would have failed at 1.1 GHz were cut in the RTL with the function kept cycle for cycle at the ports: the egress registers its data selects one stage early in eight copies, and the page allocator takes its pops from a one-hot pick (Eutin-ES specification, sections Read path and Loops that set the clock).
+Both units are proved equal to release 2.0's RTL.
+Each gated group of the alarm table writes its own alarm bits, which removed the simulator's warning about a vector written from 32 processes.
+The macro stacks of the grid have a row of V5 cuts where the grid builder gave one cut, which took the worst drop from 12.245 mV to 9.83 mV at 1.0 GHz and to 10.80 mV at 1.1 GHz, against 12.6 mV; no M9 shape changed, and the abstract equals release 2.0's.
+The README gives the figures of both grades (run r26_two_grades).
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 11c2212 gave SIGNOFF PASS with the release bars for both configurations and stopped at its first own check, on a settings line that the floorplan check could not read (run r27_release); with that line fixed in commit 2f68262 the layout rebuilt byte for byte and every own check passed (run r28, in the same record).
+The locked testbench, run at 0.909 ns by an own check, fails two of its twelve runs for reasons inside the bench, and these stay listed misses (run r26_two_grades).
+
 Release 2.0
 -----------
 
 Release 2.0 gates the clocks of the registers that hold data between loads, in the write queues, the bank write data, the tributary table and the alarm bits (Eutin-ES specification, section Clock gates).
 The rules of releases 1.1 and 1.2 are part of its RTL and testbench, and the spare clusters are built by the main flow after global placement (Eutin-ES specification, section Spare cells).
 The outline, the pins and the macro placement are those of release 1.2.
-Release 2.0 is built from its sources by ``make signoff``, and the README gives its figures.
+Release 2.0 is built from its sources by ``make signoff``, and the table below gives its figures.
 One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ffd98fe gave SIGNOFF PASS with the release bars (run r23_release), and stopped later at the timed clock switch, whose leaf probe then lay behind a clock gate.
 With the probe taken from the free-running registers, the whole ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit fe2cc20 gave SIGNOFF PASS with the release bars, ran every own check and ended with exit status 0 (run r24_release).
 Logic power at the workload fell from 28.57 mW to 16.45 mW (92.11 mW in all, against 104.08 mW), setup slack at SS is +71.8 ps and hold slack at FF +9.1 ps, and every clock sink lies 281.8 to 331.1 ps after the clock pins, against 222.3 to 240.3 ps in release 1.2.
 The abstract equals release 1.2's, and the timing models differ by the deeper clock tree (runs r21_clock_gating, r22_gated, r23_release and r24_release).
+
+Release 2.0 is commit d290d74, whose RTL, constraints and flow are those of commit fe2cc20, the commit of run r24_release.
+Its figures, as its README gave them, are below; the drop is the share of the 0.70 V at which sign-off judges it, and 1.75 % is 12.245 mV of the 12.6 mV limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - setup slack, all modes, SS
+     - 0 or better
+     - +71.8 ps (func_a), +323 ps (func_b), +711 ps (shift) (r22 at df6b879)
+   * - hold slack, all modes, SS and FF
+     - 0 or better
+     - +9.1 ps (FF, shift), +10 ps (FF, func_a and func_b) (r22 at df6b879)
+   * - logic power at the workload, ``power_mw - macro_power_mw``
+     - at most 19.0 mW (release 1.2: 28.57 mW)
+     - 16.45 mW of 92.11 mW (r22 at df6b879); flop power 5.51 mW against 14.92 mW, clock tree 3.24 mW against 7.09 mW (make power-groups, r24 at fe2cc20)
+   * - write and read throughput, read latency, queue-full drops
+     - 1 and 1 beat a cycle, 6 cycles, 0
+     - 1.0 and 1.0, 6, 0 (bench workload, r24 at fe2cc20)
+   * - clk_es insertion delay at every sink, gated flops included (own script, routed and extracted)
+     - at most 350 ps
+     - 281.8 to 331.1 ps (make insertion, r22 at df6b879)
+   * - insertion difference between modes at a sink (own script)
+     - at most 25 ps
+     - 0.2 ps (r22 at df6b879)
+   * - clk_es skew (own script)
+     - at most 80 ps
+     - 49.4 ps (r22 at df6b879)
+   * - clock-gating setup and hold at every gate
+     - met in every mode and corner
+     - met: slack passes 72 of 72 items, gating checks included (r22 at df6b879, r24 at fe2cc20)
+   * - static IR drop per rail (bumps as in the integration notes, What the top must provide)
+     - at most 2 %
+     - 1.62 % VDD, 1.75 % VSS (r24 at fe2cc20)
+   * - signal and supply layers, routing, DRC, LVS
+     - M1 to M7, M8 and M9; no marker
+     - 0 router violations, 0 DRC markers in the sign-off draw and in six further draws (244 of 425 windows), LVS clean (r24 at fe2cc20)
+   * - outline, pins, macro placement
+     - release 1.2's; die area 38,450 to 38,465 um2
+     - 240.192 x 160.110 um, 38,457.1 um2; LEF equal to release 1.2's (make lef-compare, r22 at df6b879, r24 at fe2cc20)
+   * - utilization at the floorplan (own script)
+     - 54 % of the frozen netlist
+     - 53.92 % of the release 1.0 freeze's cells; this netlist fills 52.06 % (make check-floorplan, r24 at fe2cc20)
+   * - SLVT share of cells (own script)
+     - at most 25 %
+     - 4.00 % (make vt-share, r22 at df6b879)
+   * - placed cells
+     - about 50,000 planned
+     - 57,745 placed (taps and fill aside, r22 at df6b879), with 612 spare and tie cells and 1,353 ECO hold buffers; 41,809 synthesized
+   * - coverage; mutants caught
+     - 90 %; 85 % and 70 %
+     - 99.4 % and 99.2 %; 93.3 % and 100 % (r24 at fe2cc20)
+   * - faults planted by the sign-off command
+     - each caught
+     - 19 of 19: the irq and underflow-alarm terms, a write-queue gate enable stuck at 0, a table gate opened by its neighbour, and the gates' test enable cut (scan shift) (r24 at fe2cc20)
+   * - shortest clk_es phase in a clock switch (own script)
+     - at least 500 ps; with SDF no window phase under the steady state
+     - 500 ps on the RTL and the routed netlist, 432 beats read back (r24 at fe2cc20); with SDF at SS and FF no window phase under the steady state (505/495 ps at the mux, 520/480 ps at a leaf at SS), 0 timing-check violations (r24 at fe2cc20)
+   * - scan shift through every chain; no control output unknown after reset (own scripts)
+     - 8 chains; none
+     - 8 chains of 1,399 or 1,400 flops, all gated flops among them; none (routed netlist, r24 at fe2cc20)
 
 Release 1.2
 -----------

@@ -250,3 +250,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - egress selects, allocator pops and macro V5 cuts close 1.1 GHz with the drop at 10.80 mV
+   * - r27_release
+     - one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 11c2212: release 3.0 rebuilt, both configurations SIGNOFF PASS (30 checks each, 19 of 19 faults, record within 2 %); stopped at the first own check (settings line); r28: own checks on a clean clone of 2f68262, layout byte for byte r27's, all passed
+     - +141.9 at 1.0 GHz, +59.8 at 1.1 GHz
+     - 0
+     - +9.7 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - release 3.0 signed off at both grades; the settings hold plain values
