@@ -28,7 +28,7 @@ Every figure comes from the layout of run r26_two_grades (sources of commit 7a73
 | shortest clk_es phase in a clock switch (own script) | 500 ps; at 1.1 GHz the steady clk_sys phases; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back; with SDF at SS and FF every window phase equals the steady state (504/496 ps at the mux at SS), 0 timing-check violations (r28 at 2f68262) | 454/455 ps against steady clk_sys phases of 454/455 ps, 432 beats; with SDF 458/451 ps at SS and 456/453 ps at FF in every window as in the steady state, 0 timing-check violations (r28 at 2f68262) |
 | locked testbench, every run | BENCH PASS | 12 of 12 (sign-off bench, r26 at 7a73da7) | 10 of 12 at 0.909 ns on the RTL and the routed netlist; restart and neighbour_switch fail inside the bench and are listed misses (make bench-1100, r26 at 634de4d) |
 | signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the judged rules (85 of 425 windows), LVS clean (r26 at 7a73da7) | the same GDS |
-| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit, no supply shape changed (lef-compare, r27 at 11c2212) | the same layout |
+| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit, no supply shape changed (make lef-compare in r28 at 2f68262, against the abstract that r27 rebuilt from d290d74) | the same layout |
 | SLVT share of cells (own script) | at most 25 % | 6.07 % (make vt-share, r26 at 7a73da7) | the same layout |
 | placed cells | about 50,000 planned | 60,588 placed (taps and fill aside), 42,346 synthesized (r26 at 7a73da7) | the same layout |
 | coverage; mutants caught; faults planted by the sign-off command | 90 %; 85 % and 70 %; each caught | 99.4 % and 99.2 %; 93.3 % and 100 %; 19 of 19 (r27 at 11c2212) | the same; 19 of 19 (r27 at 11c2212) |
