@@ -38,7 +38,7 @@ Every figure comes from the layout of run r26_two_grades (sources of commit 7a73
 
 Closed: both grades on one layout with the release bars (r27), the 1.1 GHz paths cut in the RTL with a proof against release 2.0, the grid change for the drop at the macros (12.245 to 10.80 mV at 1.1 GHz), release 2.0's outline, pins, bumps and LEF, the clock switch at both grades, power by group at both grades, hand-off views at both grades, runs/signoff.csv recorded for both configurations, and release 2.0's review items (alarm bits, gate activity in `make signoff`, the drop margin in mV, the per-group script).
 
-Open:
+Open (the one-commit run and the bench's two misses are also the project's own rows in `signoff/pending`, each with its figure):
 - The whole `make signoff` ran on 11c2212 (sign-off) and its own checks on 2f68262 (r27, r28), not both on one commit.
 - Hold at FF is +9.7 ps at both grades, held by 2,218 hold buffers of the ECO stage (1,353 in release 2.0).
 - At 1.1 GHz the worst setup path is the read hit into the write-queue pointers (`u_rce.resp_hit` to `g_pair[1].u_wq.newest[1]`, +59.8 ps), and the drop on VSS leaves 1.80 mV of the 12.6 mV; both hold only with the bump pattern of the integration notes.
