@@ -5,7 +5,7 @@ Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mu
 These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
 Release 3.0 is one layout signed off at two speed grades of ``clk_sys``, 1.0 GHz and 1.1 GHz, and the top takes the views of the grade that it runs.
-The measured figures below are release 3.0's, from the layout of run r26_two_grades, which the release run r27_release rebuilt from a clean checkout.
+The measured figures below are release 3.0's, from the layout of run r26_two_grades, which the release runs r27_release and r29_release rebuilt from clean checkouts.
 The Eutin-ES release notes give the figures of releases 1.0 to 2.0.
 
 Views
@@ -89,7 +89,7 @@ Clocks
 
 Measured on the routed, extracted layout at SS (``make insertion``, run r26_two_grades), every ``clk_es`` sink, the flops behind the register clock gates included, lies 292.2 to 338.9 ps after its clock pin, the modes differ by 2.7 ps at every sink, and the skew is 46.7 ps, at both grades.
 The limits are 350 ps, 25 ps between modes at a sink, and 80 ps of skew.
-Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF, at both grades (runs r11_clock_switch_timed and r27_release).
+Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF, at both grades (runs r11_clock_switch_timed, r28 in the record of r27_release, and r29_release).
 
 In ``shift`` (``test_mode`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,404 or 1,405 shifts.
 ``scan_en`` is timed in ``shift`` with its 4.0 ns budget, and its tree reaches the last scan-enable pin 1,031.4 ps after the port at SS.

@@ -12,6 +12,7 @@ Each gated group of the alarm table writes its own alarm bits, which removed the
 The macro stacks of the grid have a row of V5 cuts where the grid builder gave one cut, which took the worst drop from 12.245 mV to 9.83 mV at 1.0 GHz and to 10.80 mV at 1.1 GHz, against 12.6 mV; no M9 shape changed, and the abstract equals release 2.0's.
 The README gives the figures of both grades (run r26_two_grades).
 One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 11c2212 gave SIGNOFF PASS with the release bars for both configurations and stopped at its first own check, on a settings line that the floorplan check could not read (run r27_release); with that line fixed in commit 2f68262 the layout rebuilt byte for byte and every own check passed (run r28, in the same record).
+The whole ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit b03e47d then gave SIGNOFF PASS with the release bars for both configurations, ran every own check with its failing cases and both models, and ended with exit status 0, on a layout byte for byte that of r26_two_grades (run r29_release).
 The locked testbench, run at 0.909 ns by an own check, fails two of its twelve runs for reasons inside the bench, and these stay listed misses (run r26_two_grades).
 
 Release 2.0

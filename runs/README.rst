@@ -259,3 +259,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - release 3.0 signed off at both grades; the settings hold plain values
+   * - r29_release
+     - one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit b03e47d: release 3.0 rebuilt (DEF and netlist byte for byte r27's), both configurations SIGNOFF PASS (30 checks each, 19 of 19 faults, record within 2 %), then every own check with its failing cases, exit status 0 in 3 h 02 min
+     - +141.9 at 1.0 GHz, +59.8 at 1.1 GHz
+     - 0
+     - +9.7 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - release 3.0 signed off at both grades by one ``make signoff`` on one commit

@@ -10,12 +10,12 @@ Release 3.0 is one layout signed off at two speed grades of `clk_sys`, the 1.0 G
 
 The documents are in `doc/`: the Eutin-ES specification, the interface (ports and registers), the design review, the integration notes for the top level, and the release notes with the figures of releases 1.0 to 2.0.
 
-**Release 3.0 is signed off by the sign-off command at both grades.** One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 11c2212, with an empty build folder, rebuilt it and gave SIGNOFF PASS with the release bars for `eutin_es` (1.0 GHz) and `eutin_es_1100` (1.1 GHz), each with 30 checks, 19 of 19 faults caught and the record within 2 % (run r27_release). It then stopped at its first own check on a settings line that the floorplan check could not read; commit 2f68262 fixed that line, and on a clean checkout of 2f68262 the layout rebuilt byte for byte and every own check with its failing cases passed (run r28 in runs/r27_release.rst). No whole `make signoff` has run on one commit since, so that part of the release goal is open.
+**Release 3.0 is signed off by the sign-off command at both grades.** One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit b03e47d, with an empty build folder, rebuilt it, gave SIGNOFF PASS with the release bars for `eutin_es` (1.0 GHz) and `eutin_es_1100` (1.1 GHz), each with 30 checks, 19 of 19 faults caught and the record within 2 %, and then ran every own check with its failing cases and both models, with exit status 0 in 3 h 02 min (run r29_release). The locked testbench at 0.909 ns keeps two listed misses (Status, Open).
 
 ## Targets and results of release 3.0
 
 Sign-off figures are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates; the own scripts are named.
-Every figure comes from the layout of run r26_two_grades (sources of commit 7a73da7), which the release run r27_release rebuilt from a clean checkout of commit 11c2212 with a byte-identical DEF and netlist; each row names the run and commit that measured it.
+Every figure comes from the layout of run r26_two_grades (sources of commit 7a73da7), which the release runs r27_release (commit 11c2212) and r29_release (commit b03e47d) rebuilt from clean checkouts with a byte-identical DEF and netlist; each row names the run and commit that measured it.
 
 | target | limit | 1.0 GHz (`signoff/eutin_es.toml`) | 1.1 GHz (`signoff/eutin_es_1100.toml`) |
 |---|---|---|---|
@@ -25,21 +25,20 @@ Every figure comes from the layout of run r26_two_grades (sources of commit 7a73
 | static IR drop per rail (bumps as in the integration notes, What the top must provide) | 12.6 mV (2 % of 0.63 V) | VDD 9.06 mV, VSS 9.83 mV (r26 at 7a73da7) | VDD 9.94 mV, VSS 10.80 mV (r26 at 7a73da7) |
 | write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r26 at 7a73da7) | the same on the RTL at 0.909 ns (make bench-1100, r26 at 634de4d) |
 | clk_es insertion at every sink, mode difference, skew (own script, routed and extracted) | 350 ps, 25 ps, 80 ps | 292.2 to 338.9 ps, 2.7 ps, 46.7 ps (make insertion, r26 at 7a73da7) | the same tree |
-| shortest clk_es phase in a clock switch (own script) | 500 ps; at 1.1 GHz the steady clk_sys phases; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back; with SDF at SS and FF every window phase equals the steady state (504/496 ps at the mux at SS), 0 timing-check violations (r28 at 2f68262) | 454/455 ps against steady clk_sys phases of 454/455 ps, 432 beats; with SDF 458/451 ps at SS and 456/453 ps at FF in every window as in the steady state, 0 timing-check violations (r28 at 2f68262) |
+| shortest clk_es phase in a clock switch (own script) | 500 ps; at 1.1 GHz the steady clk_sys phases; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back; with SDF at SS and FF every window phase equals the steady state (504/496 ps at the mux at SS), 0 timing-check violations (r29 at b03e47d) | 454/455 ps against steady clk_sys phases of 454/455 ps, 432 beats; with SDF 458/451 ps at SS and 456/453 ps at FF in every window as in the steady state, 0 timing-check violations (r29 at b03e47d) |
 | locked testbench, every run | BENCH PASS | 12 of 12 (sign-off bench, r26 at 7a73da7) | 10 of 12 at 0.909 ns on the RTL and the routed netlist; restart and neighbour_switch fail inside the bench and are listed misses (make bench-1100, r26 at 634de4d) |
 | signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the judged rules (85 of 425 windows), LVS clean (r26 at 7a73da7) | the same GDS |
-| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit, no supply shape changed (make lef-compare in r28 at 2f68262, against the abstract that r27 rebuilt from d290d74) | the same layout |
+| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit, no supply shape changed (make lef-compare in r29 at b03e47d, against the abstract that r29 rebuilt from d290d74) | the same layout |
 | SLVT share of cells (own script) | at most 25 % | 6.07 % (make vt-share, r26 at 7a73da7) | the same layout |
 | placed cells | about 50,000 planned | 60,588 placed (taps and fill aside), 42,346 synthesized (r26 at 7a73da7) | the same layout |
-| coverage; mutants caught; faults planted by the sign-off command | 90 %; 85 % and 70 %; each caught | 99.4 % and 99.2 %; 93.3 % and 100 %; 19 of 19 (r27 at 11c2212) | the same; 19 of 19 (r27 at 11c2212) |
-| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,404 or 1,405 flops; none (routed netlist, r28 at 2f68262) | the same netlist |
+| coverage; mutants caught; faults planted by the sign-off command | 90 %; 85 % and 70 %; each caught | 99.4 % and 99.2 %; 93.3 % and 100 %; 19 of 19 (r29 at b03e47d) | the same; 19 of 19 (r29 at b03e47d) |
+| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,404 or 1,405 flops; none (routed netlist, r29 at b03e47d) | the same netlist |
 
 ## Status
 
-Closed: both grades on one layout with the release bars (r27), the 1.1 GHz paths cut in the RTL with a proof against release 2.0, the grid change for the drop at the macros (12.245 to 10.80 mV at 1.1 GHz), release 2.0's outline, pins, bumps and LEF, the clock switch at both grades, power by group at both grades, hand-off views at both grades, runs/signoff.csv recorded for both configurations, and release 2.0's review items (alarm bits, gate activity in `make signoff`, the drop margin in mV, the per-group script).
+Closed: both grades on one layout with the release bars, and the whole `make signoff` on one commit (r29), the 1.1 GHz paths cut in the RTL with a proof against release 2.0, the grid change for the drop at the macros (12.245 to 10.80 mV at 1.1 GHz), release 2.0's outline, pins, bumps and LEF, the clock switch at both grades, power by group at both grades, hand-off views at both grades, runs/signoff.csv recorded for both configurations, and release 2.0's review items (alarm bits, gate activity in `make signoff`, the drop margin in mV, the per-group script).
 
-Open (the one-commit run and the bench's two misses are also the project's own rows in `signoff/pending`, each with its figure):
-- The whole `make signoff` ran on 11c2212 (sign-off) and its own checks on 2f68262 (r27, r28), not both on one commit.
+Open (the bench's two misses are also the project's own rows in `signoff/pending`, each with its figure):
 - Hold at FF is +9.7 ps at both grades, held by 2,218 hold buffers of the ECO stage (1,353 in release 2.0).
 - At 1.1 GHz the worst setup path is the read hit into the write-queue pointers (`u_rce.resp_hit` to `g_pair[1].u_wq.newest[1]`, +59.8 ps), and the drop on VSS leaves 1.80 mV of the 12.6 mV; both hold only with the bump pattern of the integration notes.
 - The locked testbench runs at 1.0 GHz in sign-off. Run at 0.909 ns by `make bench-1100`, two of its twelve runs fail for reasons inside the bench (run record r26, What failed): its 1 ps step makes the clock 910 ps, which `neighbour_switch` reads as 1.0011 cycles against 1.001, and `restart` logs one full-rate window a cycle late. Both read every beat back and pass at 0.908 ns and at 1.0 ns; they stay in as listed misses.
