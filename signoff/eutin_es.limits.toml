@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 # static drop of 2 % of the 0.63 V slow supply, 12.6 mV, judged at the 0.70 V typical supply
 [limits]
