@@ -9,6 +9,7 @@ export PLATFORM_DIR
 -include scripts/checks.mk
 -include tests/clock_switch/clock_switch.mk
 -include tests/bench_grade/bench_grade.mk
+-include tests/resets/resets.mk
 -include tb/bench.mk
 
 # The flow builds at the 1.1 GHz grade that its settings give, so a CLK_SYS_PS left in the shell
@@ -122,7 +123,8 @@ equiv-placed: build/place/$(DESIGN).odb
 	$(MAKE) equiv
 	$(MAKE) equiv-step EQ_NETLIST=build/place/$(DESIGN).v EQ_SCAN=1
 
-ci: bench neighbour-switch-bad gate-activity gate-activity-bad rtl-change-proof rtl-change-proof-bad flow-ci equiv-placed early
+ci: bench resets resets-bad neighbour-switch-bad gate-activity gate-activity-bad rtl-change-proof rtl-change-proof-bad flow-ci \
+  equiv-placed early
 
 # model checking, from its own include
 model: model/model.mk
@@ -185,7 +187,7 @@ OWN_CHECKS = check-floorplan check-floorplan-bad insertion check-insertion-bad c
   clock-switch clock-switch-netlist clock-switch-bad clock-switch-timed clock-switch-glitch-bad \
   clock-switch-1100 clock-switch-netlist-1100 clock-switch-bad-1100 clock-switch-timed-1100 \
   clock-switch-glitch-bad-1100 clock-switch-grade-bad-1100 bench-1100 bench-1100-netlist bench-1100-bad \
-  neighbour-switch-bad gate-activity gate-activity-bad rtl-change-proof rtl-change-proof-bad model
+  neighbour-switch-bad gate-activity gate-activity-bad rtl-change-proof rtl-change-proof-bad resets resets-bad model
 FINAL_CHECK_FILES = CHECK_NETLIST=build/final/$(DESIGN).v CHECK_DEF=build/final/$(DESIGN).def
 SIGNOFF_FLAGS ?=
 

@@ -6,6 +6,7 @@
     "rtl/es_clock_gate.sv",
     "rtl/es_clock_sel.sv",
     "rtl/es_clock_mux.sv",
+    "rtl/es_power_on.sv",
     "rtl/es_reset_sync.sv",
     "rtl/es_sram_1p.sv",
     "rtl/es_sram_2p.sv",

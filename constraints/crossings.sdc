@@ -5,9 +5,9 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {es_rst_n presetn}]
 set_false_path -hold -from [get_ports {es_rst_n presetn}]
 
 # clock mux select and enables
-# CTRL.CLK_SEL goes from its APB register into the select synchronizers of both mux halves
+# CTRL.CLK_SEL and the power-on register go from the APB clock into the synchronizers of both mux halves
 set_max_delay $period(clk_sys) -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks {clk_sys clk_otl}]
-# the select synchronizers of both mux halves take CTRL.CLK_SEL at any time
+# the mux synchronizers take CTRL.CLK_SEL and the power-on reset at any time
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks {clk_sys clk_otl}]
 # the clk_otl half sees the clk_sys enable through its peer synchronizer
 set_max_delay $period(clk_sys) -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks clk_otl]

@@ -226,9 +226,9 @@ Meeting requests
    * - an empty read while an ``ENABLE`` or ``DISABLE`` for the tributary is in flight
      - the underflow alarm is set if the enable that the request reads is 1, so either outcome can be seen; counter 3 counts the response in both cases
    * - an APB access while ``presetn`` is asserted
-     - ignored
+     - ignored from the second ``pclk`` edge that samples ``presetn`` low (Resets)
    * - an APB access while only ``es_rst_n`` is asserted
-     - registers are read and written as usual; a write of ``CMD`` returns ``pslverr`` and starts nothing, because ``BUSY`` is 1
+     - registers are read and written as usual; a write of ``CMD`` whose access phase ends at the second ``pclk`` edge that samples ``es_rst_n`` low or later returns ``pslverr`` and starts nothing, because ``BUSY`` is 1 (Resets)
 
 Registers
 ---------
@@ -306,7 +306,7 @@ Every command is idempotent, so a command cut off by a reset can simply be sent 
 
 A ``QUOTA`` or ``ENABLE`` command completes within 300 ``clk_es`` cycles even under one write every cycle, plus the handshake of about four ``pclk`` and four ``clk_es`` cycles each way.
 The alarm bits are sticky until ``CLEAR``.
-``irq`` is ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), registered on ``pclk``, so a command cut off by ``es_rst_n`` raises it as an alarm does.
+``irq`` is ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), registered on ``pclk``, so a command cut off by ``es_rst_n`` raises it as an alarm does, at the edge that sets ``ABORTED``.
 It stays 1 until the next command is started and the alarms are cleared, or until ``IRQ_EN`` is cleared.
 
 Clock switch
@@ -344,6 +344,11 @@ Resets
      - 50 ns
      - the APB registers but ``CLK_SEL``, and both halves of the command handshake; stored beats, alarms and counters are kept; ``clk_es`` keeps running in its mode
 
+The two pins together are a power-on once both have been sampled low at two consecutive ``pclk`` edges.
+Let edge 1 be the first ``pclk`` edge at which both are sampled low: if both are still sampled low at edge 2, the power-on takes effect at edge 4, when the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``; until then ``clk_es`` stays in its mode.
+Low together for 25 ns or more, the pins are a power-on; for less than 9 ns they are not, and each does what it does alone, so ``CLK_SEL`` and ``clk_es`` are kept; in between, either can happen.
+In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all.
+
 Assertion of ``es_rst_n`` reaches the data path registers through a synchronizer and two further ``clk_es`` registers, so that every register enters reset on one edge, at most four cycles after the pin falls.
 The outputs ``rd_valid`` and ``rd_underflow`` are 0 from that edge until the first response after the reset.
 
@@ -352,6 +357,12 @@ The data path leaves reset at edge 4 and then clears the write and read contexts
 Beats and requests sampled at edge 133 or later are accepted; those sampled before are ignored.
 ``STATUS.READY`` is 1 from then on, after its synchronization into ``pclk``.
 
+Let edge 1 be the first ``pclk`` edge at which ``presetn`` is sampled low.
+An access whose access phase ends at edge 1 is carried out; from edge 2 accesses are ignored, and the APB registers but ``CLK_SEL`` are reset at edge 2.
 After ``presetn`` rises, the first APB access may start at the second ``pclk`` edge at which it is sampled high.
+
+Let edge 1 be the first ``pclk`` edge at which ``es_rst_n`` is sampled low.
+A ``CMD`` write whose access phase ends at edge 1 or earlier is accepted, and if its command is still in flight at edge 2, it is cut off there and ``STATUS.ABORTED`` is set.
+From edge 2 until ``STATUS.READY`` is 1 again, a ``CMD`` write returns ``pslverr`` and starts nothing, because ``BUSY`` is 1.
 A command in flight when either reset is asserted is executed at most once.
 When ``es_rst_n`` cut it off, ``STATUS.ABORTED`` is 1 until the next command is started.

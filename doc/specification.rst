@@ -339,6 +339,7 @@ Alarm set events are registered one cycle before they reach the sticky bits, and
 Counter events are registered in the same way, and ``CLEAR_COUNTERS`` wins over an increment in the same cycle.
 The OR of all alarm bits is synchronized into the APB clock as ``ALARM``.
 ``u_regs`` registers ``irq`` on the APB clock as ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), so a command cut off by the data path reset raises it as an alarm does.
+The cut also enters ``irq`` directly, so ``irq`` rises at the edge that sets ``ABORTED`` and not one later.
 
 Speed grades
 ------------
@@ -450,7 +451,7 @@ Every crossing goes through a synchronizer or through the command handshake, who
    * - reset pins
      - ``es_rst_n`` and ``presetn`` into each clock that they reset
    * - APB clock to ``clk_sys`` and ``clk_otl``
-     - ``CLK_SEL``
+     - ``CLK_SEL``, the power-on register
    * - ``clk_sys`` and ``clk_otl``
      - each side's enable into the other side
    * - mux to APB clock
@@ -471,7 +472,7 @@ A simulation with a 1 ps step gives ``clk_sys`` at 1.1 GHz high and low phases o
 With cell delays a phase of ``clk_es`` differs from its input's by the difference of the rise and fall delays along the path, so glitch-freeness is judged by comparing every phase in a switch window with the steady-state phase of the same clock, not with a fixed figure.
 While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
-The select register, the mux and its synchronizers are reset only while both ``es_rst_n`` and ``presetn`` are asserted, and either reset alone leaves ``clk_es`` running in its mode.
+The select registers, the mux and its synchronizers are reset only by the power-on register (Resets), and either reset alone leaves ``clk_es`` running in its mode.
 The ``clk_sys`` enable is 1 in that reset, so ``clk_es`` runs on ``clk_sys`` during a power-on reset.
 A power-on reset asserted in mode B sets the ``clk_sys`` enable and clears the ``clk_otl`` enable at once, which can cut one ``clk_otl`` phase short; this happens during the reset only and is accepted.
 
@@ -567,8 +568,10 @@ Resets
 ------
 
 ``u_rst`` derives four synchronized resets and the power-on reset from the two reset pins.
-Each synchronized reset is asserted asynchronously at its synchronizer, released on its clock and used as a synchronous reset, so every data path flop can be a scan flop.
-Only the synchronizer flops, the clock-mux flops and the two select registers (``CTRL.CLK_SEL`` and the select passed to the mux) have an asynchronous reset.
+Each pin has a synchronizer of its own in each clock that it resets, which is cleared asynchronously by the pin and released on its clock.
+Plain registers resample the assertion, two in ``clk_es`` and one in the APB clock, so every load takes a reset right after one edge of its clock, the same edge for all, and is reset synchronously, so every data path flop can be a scan flop.
+No gate of the two pins reaches a clear or any logic.
+Only the synchronizer flops, the clock-mux flops and the two select registers (``CTRL.CLK_SEL`` and the select passed to the mux) have an asynchronous reset, and the mux and the select registers are cleared only by the power-on register.
 
 .. list-table::
    :header-rows: 1
@@ -590,12 +593,21 @@ Only the synchronizer flops, the clock-mux flops and the two select registers (`
      - APB clock
      - the APB half of the command handshake, from either pin
    * - ``por_n``
-     - none
-     - the clock mux and ``CLK_SEL``, while both pins are asserted
+     - APB clock
+     - the clock mux, its synchronizers and both select registers, from one register
 
 The output of the ``es_reset`` synchronizer (two flops) passes two more plain ``clk_es`` flops before it reaches the data path, so on release ``es_reset`` falls at edge 4.
 Its assertion is therefore timed like any other path, and every data path register enters reset on the same edge, at most four cycles after the pin falls.
 The pipelines, write queues and tables are all cleared at that edge and need no extra length.
+On the APB side one flop follows each synchronizer, because two would move the release of ``presetn`` past the first access that the interface allows.
+The flop samples a synchronizer that can clear between edges, and it has a whole ``pclk`` period (10 ns) to settle before any register takes its output.
+The APB registers therefore enter reset at the second ``pclk`` edge after the pin falls, and the access phase that ends there is ignored.
+
+The power-on register samples both pins through plain synchronizers of two flops each, with no clear, so the pins are seen low together only for as long as they are.
+It is set when both have been sampled low at two consecutive edges, at the fourth edge from the first such sample, and it clears the synchronizers of both mux halves, which set the ``clk_sys`` enable and clear the ``clk_otl`` enable, and both select registers.
+Two edges 10 ns apart cannot both find the pins low together unless they overlap by nearly a ``pclk`` period, so two single resets that touch for a few ns reach neither the mux nor ``CLK_SEL``.
+From 25 ns of overlap on, two consecutive edges always find both pins low, and the power-on is certain.
+
 Both halves of the handshake are reset whenever either pin is asserted, and ``BUSY`` stays 1 while the data path is in reset or in its initialization sweep, so a command is never lost or repeated.
 
 Each reset, alone, does the following.
@@ -615,14 +627,15 @@ Each reset, alone, does the following.
      - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
    * - both (power-on)
      - 50 ns
-     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running. ``clk_es`` runs on ``clk_sys`` while both are asserted and after.
+     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running. ``clk_es`` runs on ``clk_sys`` from the power-on register on, while both are asserted and after.
 
 The minimum length is counted as if each pin were only sampled by the slowest clock that it must reach, with no credit taken for the asynchronous assertion.
-The slowest is the APB half of the handshake.
-The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synchronizer edges (20 ns) and one edge at which the registers take the reset (10 ns), which is 40 ns.
+The slowest is the APB side.
+The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synchronizer edges (20 ns), the resampling flop (10 ns) and the edge at which the registers take the reset (10 ns), which is 50 ns.
 The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.2 ns in mode B.
-The 50 ns minimum leaves one ``pclk`` period spare, and since each half then stays in reset until two edges of its own clock after the pin rises, the two halves are in reset together for at least one edge of each clock.
-At power-on the mux needs no restart, because its ``clk_sys`` enable is 1 throughout the reset.
+Each half then stays in reset until two edges of its own clock after the pin rises, three for the APB registers, so the two halves are in reset together for at least one edge of each clock.
+A power-on needs the pins low together at two consecutive ``pclk`` edges, which 50 ns always gives, and it takes effect at most 40 ns after the later pin falls, when the ``clk_sys`` enable is set and ``clk_es`` restarts on ``clk_sys``.
+The enable stays 1 through the rest of the reset, so the data path is released on ``clk_sys``.
 
 The first transfer after each reset is as follows, and the Eutin-ES interface, section Resets, is binding for it.
 
@@ -1212,6 +1225,7 @@ The locked testbench runs at 1.0 GHz in sign-off, so every one of its runs is al
 The page allocator and the egress of release 3.0 are proved equal to those of release 2.0 (``make rtl-change-proof``): the allocator register by register, and the egress, whose select registers are new, at its outputs by induction from a reset.
 The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
 A short four-state simulation checks that no control output is unknown after reset.
+A short bench of the RTL (``make resets``) drives two single resets that touch for 0.5 to 5.5 ns in mode B in both orders, which must keep ``CTRL.CLK_SEL`` at 1 and ``clk_es`` on ``clk_otl``, a 50 ns power-on from mode B, which must return ``clk_es`` to ``clk_sys`` at the fourth ``pclk`` edge, and a ``CMD`` write ending at each ``pclk`` edge around the fall of ``es_rst_n``, and it fails on any APB output that changes away from a ``pclk`` edge or an APB input.
 A short simulation of the RTL (``make gate-activity``) binds a probe to every ``es_clock_gate`` and fails unless it finds exactly the 308 register gates, every table and alarm gate passes an edge during reset, and no gate passes one while the block is idle.
 With traffic and commands limited to tributaries 0 to 127, no gate of a table entry or alarm group of tributaries 128 to 255 may pass an edge, and one ``ENABLE`` and one ``DISABLE`` for a tributary with no traffic must pass exactly two edges at its entry.
 A gate enable stuck at 1 changes only power, so the testbench cannot see it, and this check can.

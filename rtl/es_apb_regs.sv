@@ -33,13 +33,13 @@ module es_apb_regs (
   localparam logic [9:0] ADDR_CMD = 10'h003;
   localparam logic [9:0] ADDR_CMD_RESULT = 10'h004;
 
-  logic        apb_por_n;
   logic        clk_sel;
   logic        irq_en;
   logic [8:0]  quota;
   logic [7:0]  trib;
   logic [3:0]  op;
   logic        aborted;
+  logic        cut;
   logic        access;
   logic [9:0]  word;
   logic        known;
@@ -72,16 +72,9 @@ module es_apb_regs (
   assign apb_cmd_trib = pwdata[7:0];
   assign apb_cmd_quota = quota;
 
-  // clock select, reset only at power-on
-  es_sync u_por_sync (
-    .clk(apb_clk),
-    .rst_n(por_n),
-    .d(1'b1),
-    .q(apb_por_n)
-  );
-
-  always_ff @(posedge apb_clk or negedge apb_por_n) begin
-    if (!apb_por_n) begin
+  // clock select, reset only at power-on, by the power-on register that also resets the mux
+  always_ff @(posedge apb_clk or negedge por_n) begin
+    if (!por_n) begin
       clk_sel <= 1'b0;
     end else if (write && word == ADDR_CTRL) begin
       clk_sel <= pwdata[0];
@@ -93,8 +86,8 @@ module es_apb_regs (
   // Changing the select while both sides are handing over could turn both on.
   assign settled = sys_active != otl_active ? otl_active == sel : !sys_active;
 
-  always_ff @(posedge apb_clk or negedge apb_por_n) begin
-    if (!apb_por_n) begin
+  always_ff @(posedge apb_clk or negedge por_n) begin
+    if (!por_n) begin
       sel <= 1'b0;
     end else if (settled) begin
       sel <= clk_sel;
@@ -130,22 +123,25 @@ module es_apb_regs (
     end
   end
 
+  assign cut = p_hs_reset && apb_cmd_pending;
+
   always_ff @(posedge apb_clk) begin
     if (p_reset) begin
       aborted <= 1'b0;
     end else if (apb_cmd_start) begin
       aborted <= 1'b0;
-    end else if (p_hs_reset && apb_cmd_pending) begin
+    end else if (cut) begin
       aborted <= 1'b1;
     end
   end
 
+  // A command cut off by the data-path reset raises irq as an alarm does, at the edge that sets
+  // ABORTED, because the resampled reset already costs the cut one edge.
   always_ff @(posedge apb_clk) begin
     if (p_reset) begin
       irq <= 1'b0;
     end else begin
-      // a command cut off by the data-path reset raises irq as an alarm does
-      irq <= irq_en && (status_alarm || aborted);
+      irq <= irq_en && (status_alarm || aborted || cut);
     end
   end
 

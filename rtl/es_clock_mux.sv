@@ -44,7 +44,7 @@ module es_clock_mux (
     .q(sys_otl_on)
   );
 
-  // on at power-on, so that clk_es runs while both resets are asserted
+  // on at power-on, so that clk_es runs on clk_sys through a power-on reset
   always_ff @(posedge clk_sys or negedge sys_reset_n) begin
     if (!sys_reset_n) begin
       sys_on <= 1'b1;

@@ -37,6 +37,11 @@ modes = ["shift"]
 reason = "In shift mode the reset pins still reach only the reset synchronizers, which are not scanned."
 
 [[crossing]]
+scheme = "reset"
+from = ["u_rst.u_por_sync.por_n"]
+reason = "The power-on register, on the APB clock, clears the reset synchronizers of both mux halves, which release on their own clocks, so the mux and both select registers take one clean power-on."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.request*"]
 to = ["u_cdc.u_request_sync.stage*"]
@@ -256,6 +261,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/irq_alarm_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/irq_cut_dropped.patch"
 fails = "bench"
 
 [[fault]]
