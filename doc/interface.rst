@@ -163,11 +163,12 @@ A request sampled at edge k - 1 or k may therefore not yet have lowered it.
 
 A dropped beat changes no tributary state and takes no page.
 A beat starts a page when the tributary's previous accepted beat was the second beat of its page, or when the tributary holds no page.
-The first beat of a page goes to the pair whose write queue is shortest, with ties taken round-robin from the pair chosen last, and pairs without a prefetched free page skipped.
+The first beat of a page goes to the pair whose write queue is shortest, with ties taken round-robin from the pair of the last page taken, and pairs without a prefetched free page skipped.
 The second beat of a page goes to the pair of its page.
 
 Each pair's write queue holds ``WQ_DEPTH`` = 4 beats and drains one beat into its banks in every cycle in which the pair is not read.
 A run of up to ``WQ_DEPTH`` consecutive reads of one pair is absorbed with no queue-full drop while at most one beat a cycle is written to that pair.
+A request that finds its tributary empty reads no pair.
 A longer run can fill the queue, and the next beat for that pair is then dropped.
 
 Read port
@@ -226,15 +227,22 @@ Meeting requests
    * - an empty read while an ``ENABLE`` or ``DISABLE`` for the tributary is in flight
      - the underflow alarm is set if the enable that the request reads is 1, so either outcome can be seen; counter 3 counts the response in both cases
    * - an APB access while ``presetn`` is asserted
-     - ignored from the second ``pclk`` edge that samples ``presetn`` low (Resets)
+     - ignored, with ``prdata`` and ``pslverr`` 0, from the second ``pclk`` edge that samples ``presetn`` low (Resets)
    * - an APB access while only ``es_rst_n`` is asserted
      - registers are read and written as usual; a write of ``CMD`` whose access phase ends at the second ``pclk`` edge that samples ``es_rst_n`` low or later returns ``pslverr`` and starts nothing, because ``BUSY`` is 1 (Resets)
+   * - a command written while the mux hands over
+     - completes once ``clk_es`` runs on the new clock
+   * - ``es_rst_n`` or ``presetn`` alone while the mux hands over
+     - the switch finishes on ``CTRL.CLK_SEL``
+   * - a power-on reset while the mux hands over
+     - ``clk_es`` returns to ``clk_sys``
 
 Registers
 ---------
 
 Registers are 32 bits wide at the byte addresses below, and bits not listed read 0.
 A read or write of an address not listed returns ``pslverr`` and reads 0.
+A write of a RO register changes nothing and returns no ``pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +262,7 @@ A read or write of an address not listed returns ``pslverr`` and reads 0.
      - ``STATUS``
      - RO
      - see fields
-     - bit 0 ``CLK_ACTIVE``, the input now driving ``clk_es``; bit 1 ``SWITCH_DONE``, 1 when ``CLK_ACTIVE`` equals ``CLK_SEL`` and the mux is not switching; bit 2 ``READY``, data path out of reset and initialized; bit 3 ``BUSY``, a command in flight or ``READY`` 0; bit 4 ``ALARM``, OR of every alarm bit; bit 5 ``ABORTED``, the last command was cut off by ``es_rst_n``, an ``irq`` source
+     - bit 0 ``CLK_ACTIVE``, 1 while ``clk_otl`` drives ``clk_es`` and 0 otherwise, also while the mux hands over; bit 1 ``SWITCH_DONE``, 1 when ``CLK_ACTIVE`` equals ``CLK_SEL`` and the mux is not switching; bit 2 ``READY``, data path out of reset and initialized; bit 3 ``BUSY``, a command in flight or ``READY`` 0; bit 4 ``ALARM``, OR of every alarm bit; bit 5 ``ABORTED``, the last command was cut off by ``es_rst_n``, an ``irq`` source
    * - 0x008
      - ``CMD_ARG``
      - RW
@@ -271,7 +279,7 @@ A read or write of an address not listed returns ``pslverr`` and reads 0.
      - 0
      - result of the last completed command
 
-A write of ``CMD`` while ``BUSY`` is 1, or with an ``OP`` not listed below, returns ``pslverr`` and starts nothing.
+A write of ``CMD`` while ``BUSY`` is 1, or with an ``OP`` not listed below, returns ``pslverr``, starts nothing and leaves ``CMD`` unchanged.
 ``BUSY`` rises in the cycle after the write of ``CMD`` and falls when the command has completed and ``CMD_RESULT`` holds its result.
 Every command is idempotent, so a command cut off by a reset can simply be sent again.
 
@@ -304,6 +312,7 @@ Every command is idempotent, so a command cut off by a reset can simply be sent 
      - ``CLEAR_COUNTERS``
      - set the four counters to 0; result 0
 
+A command takes ``CMD_ARG.QUOTA`` as it stands at the ``CMD`` write, and a later write of ``CMD_ARG`` does not change it.
 A ``QUOTA`` or ``ENABLE`` command completes within 300 ``clk_es`` cycles even under one write every cycle, plus the handshake of about four ``pclk`` and four ``clk_es`` cycles each way.
 The alarm bits are sticky until ``CLEAR``.
 ``irq`` is ``IRQ_EN`` and (``ALARM`` or ``ABORTED``), registered on ``pclk``, so a command cut off by ``es_rst_n`` raises it as an alarm does, at the edge that sets ``ABORTED``.
@@ -342,7 +351,7 @@ Resets
      - the data path and the ``clk_es`` half of the command handshake; every stored beat, page, context, alarm and counter is lost; ``clk_es`` keeps running in its mode
    * - ``presetn`` alone
      - 50 ns
-     - the APB registers but ``CLK_SEL``, and both halves of the command handshake; stored beats, alarms and counters are kept; ``clk_es`` keeps running in its mode
+     - the APB registers but ``CLK_SEL``, ``STATUS.ABORTED`` included, and both halves of the command handshake; stored beats, alarms and counters are kept; ``clk_es`` keeps running in its mode
 
 The two pins together are a power-on once both have been sampled low at two consecutive ``pclk`` edges.
 Let edge 1 be the first ``pclk`` edge at which both are sampled low: if both are still sampled low at edge 2, the power-on takes effect at edge 4, when the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``; until then ``clk_es`` stays in its mode.
@@ -364,5 +373,5 @@ After ``presetn`` rises, the first APB access may start at the second ``pclk`` e
 Let edge 1 be the first ``pclk`` edge at which ``es_rst_n`` is sampled low.
 A ``CMD`` write whose access phase ends at edge 1 or earlier is accepted, and if its command is still in flight at edge 2, it is cut off there and ``STATUS.ABORTED`` is set.
 From edge 2 until ``STATUS.READY`` is 1 again, a ``CMD`` write returns ``pslverr`` and starts nothing, because ``BUSY`` is 1.
-A command in flight when either reset is asserted is executed at most once.
+A command in flight when either reset is asserted is executed at most once, and before any later command takes effect.
 When ``es_rst_n`` cut it off, ``STATUS.ABORTED`` is 1 until the next command is started.

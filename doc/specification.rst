@@ -474,7 +474,10 @@ While the enables hand over, ``clk_es`` stays low for a few periods of the new c
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
 The select registers, the mux and its synchronizers are reset only by the power-on register (Resets), and either reset alone leaves ``clk_es`` running in its mode.
 The ``clk_sys`` enable is 1 in that reset, so ``clk_es`` runs on ``clk_sys`` during a power-on reset.
-A power-on reset asserted in mode B sets the ``clk_sys`` enable and clears the ``clk_otl`` enable at once, which can cut one ``clk_otl`` phase short; this happens during the reset only and is accepted.
+A power-on reset asserted in mode B sets the ``clk_sys`` enable and clears the ``clk_otl`` enable at once.
+A ``clk_otl`` high phase in progress still ends normally, because its ICG holds the old enable.
+``clk_sys`` edges inside it merge into it, so the low phase after it can be short.
+This happens during the reset only and is accepted.
 
 Clock switch
 ~~~~~~~~~~~~
