@@ -1,4 +1,4 @@
-# Release 3.0 at the 1.0 GHz speed grade of the requirements
+# Release 3.1 at the 1.0 GHz speed grade of the requirements
 include = ["signoff/eutin_es.limits.toml", "signoff/eutin_es.common.toml"]
 
 # clk_sys at 1.000 ns in every mode: the constraints read its period from CLK_SYS_PS

@@ -1,4 +1,4 @@
-# Release 3.0 at the 1.1 GHz speed grade, on the same layout
+# Release 3.1 at the 1.1 GHz speed grade, on the same layout
 include = ["signoff/eutin_es_1100.limits.toml", "signoff/eutin_es.common.toml"]
 
 # clk_sys at 0.909 ns in every mode: the constraints read its period from CLK_SYS_PS
