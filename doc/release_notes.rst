@@ -1,10 +1,54 @@
 Eutin-ES release notes
 ======================
 
+Release 3.1
+-----------
+
+Release 3.1 mends the reset pins of release 3.0 in the RTL and rebuilds the layout from release 3.0's scripts, on the same outline, pins, bumps and macro placement.
+In release 3.0 the OR of the two pins was the clear of the power-on synchronizers of the clock mux and of ``CTRL.CLK_SEL``, so two single resets that touched for a few ns reset ``CLK_SEL`` and moved ``clk_es`` to ``clk_sys`` in mode B, and the APB side used its resets straight from synchronizers with an asynchronous clear.
+In release 3.1 a power-on is one register on the APB clock, set once both pins have been sampled low at two consecutive ``pclk`` edges, and it alone clears the mux synchronizers and both select registers. Each pin has its own synchronizer in each clock that it resets, and one flop on the APB clock resamples each APB-side reset (Eutin-ES specification, section Resets).
+At the boundary this moves three things, which the Eutin-ES interface, section Resets, states: pins low together for 25 ns or more are a power-on and for less than 9 ns are not, a power-on takes effect at the fourth ``pclk`` edge from the first that samples both low, and the APB side enters reset at the second ``pclk`` edge that samples its pin low, so a ``CMD`` write whose access phase ends at the first is still accepted, and cut off with ``ABORTED`` set when ``es_rst_n`` follows.
+``irq`` rises at the edge that sets ``ABORTED``.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit f2b333a gave SIGNOFF PASS with the release bars for both configurations, each with 20 of 20 faults caught, ran every own check with its failing cases and both models, and ended with exit status 0 (run r30_release).
+The limit files of the lock now plan 50,000 cells, which the size check holds to 75,000 synthesized cells; release 3.1 has 44,157.
+Release 3.1 is signed off at 1.0 GHz only, for the reason given under Release 3.0: the locked testbench at 0.909 ns still fails ``restart`` and ``neighbour_switch`` in run r30_release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (r26_two_grades)
+     - release 3.1 (r30_release)
+   * - setup, func_a at SS, 1.0 and 1.1 GHz
+     - +141.9 and +59.8 ps
+     - +149.8 and +62.1 ps
+   * - hold at FF, hold buffers
+     - +9.7 ps, 2,218
+     - +9.8 ps, 2,221
+   * - power and logic power at 1.0 GHz
+     - 92.62 and 16.95 mW
+     - 92.16 and 16.56 mW
+   * - power and logic power at 1.1 GHz
+     - 101.47 and 18.46 mW
+     - 101.02 and 18.08 mW
+   * - drop on VSS at 1.0 and 1.1 GHz
+     - 9.83 and 10.80 mV
+     - 9.84 and 10.80 mV
+   * - ``clk_es`` insertion, mode difference, skew
+     - 292.2 to 338.9 ps, 2.7 ps, 46.7 ps
+     - 262.5 to 307.1 ps, 2.1 ps, 42.5 ps
+   * - synthesized and placed cells
+     - 42,346 and 60,588
+     - 44,157 and 60,849
+   * - SLVT share
+     - 6.07 %
+     - 6.26 %
+
 Release 3.0
 -----------
 
-Release 3.0 is a speed grade of release 2.0: one routed layout signed off at 1.0 GHz, the requirements' clock, and at 1.1 GHz for a derivative chip, on release 2.0's outline, signal pins, bumps and macro placement (Eutin-ES specification, section Speed grades).
+Release 3.0 is a speed grade of release 2.0: one routed layout built for 1.0 GHz, the requirements' clock, and for 1.1 GHz for a derivative chip, on release 2.0's outline, signal pins, bumps and macro placement (Eutin-ES specification, section Speed grades).
 The layout is built and repaired at 0.909 ns, and the constraints take the ``clk_sys`` period of each grade from ``CLK_SYS_PS``.
 Two setup paths of release 2.0 that would have failed at 1.1 GHz were cut in the RTL with the function kept cycle for cycle at the ports: the egress registers its data selects one stage early in eight copies, and the page allocator takes its pops from a one-hot pick (Eutin-ES specification, sections Read path and Loops that set the clock).
 Both units are proved equal to release 2.0's RTL.
@@ -13,7 +57,7 @@ The macro stacks of the grid have a row of V5 cuts where the grid builder gave o
 The README gives the figures of both grades (run r26_two_grades).
 One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 11c2212 gave SIGNOFF PASS with the release bars for both configurations and stopped at its first own check, on a settings line that the floorplan check could not read (run r27_release); with that line fixed in commit 2f68262 the layout rebuilt byte for byte and every own check passed (run r28, in the same record).
 The whole ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit b03e47d then gave SIGNOFF PASS with the release bars for both configurations, ran every own check with its failing cases and both models, and ended with exit status 0, on a layout byte for byte that of r26_two_grades (run r29_release).
-The locked testbench, run at 0.909 ns by an own check, fails two of its twelve runs for reasons inside the bench, and these stay listed misses (run r26_two_grades).
+Release 3.0 is signed off at 1.0 GHz only. Its 1.1 GHz grade passed the sign-off command but is not signed off, because the locked testbench, run at 0.909 ns by an own check, fails 2 of its 12 runs: its 1 ps step makes the clock 910 ps, which ``neighbour_switch`` reads as 1.0011 cycles against its 1.001 limit, and ``restart`` logs one full-rate window a cycle late (run r26_two_grades).
 
 Release 2.0
 -----------

@@ -8,7 +8,7 @@ Up to 256 low-order ODUs (ODU0 to ODU2e and ODUflex, at mixed multiplexing level
 The store sustains one 256-bit write and one 256-bit read in every cycle, for any mix of tributaries.
 
 The block is one level, ``eutin_es``, laid out flat in ASAP7 and closed at SS, 0.63 V and 100 C in both functional modes and in scan shift, on one layout.
-From release 3.0 that layout is signed off at two speed grades of ``clk_sys``, the 1.0 GHz of the requirements and 1.1 GHz for a derivative chip, and everything else is the same at both (section Speed grades).
+From release 3.0 that layout is built and judged at two speed grades of ``clk_sys``, the 1.0 GHz of the requirements and 1.1 GHz for a derivative chip, and everything else is the same at both (section Speed grades).
 It was planned for about 50,000 placed cells and twelve SRAM macros.
 At ``WQ_DEPTH`` = 4, the smallest accepted write-queue depth, it places 60,588 cells besides the macros in release 3.0 (taps and fill aside, run r26_two_grades; 57,745 in release 2.0), among them 612 spare and tie cells and 2,218 hold buffers of the final repair, because every ASAP7 flop has only an inverted output, which adds about 13,000 inverters, and the write queues and the tributary table are larger than planned (run record of the first synthesis).
 Everything seen at the ports and registers is specified in the Eutin-ES interface, which this document cites by section.
@@ -344,7 +344,7 @@ The cut also enters ``irq`` directly, so ``irq`` rises at the edge that sets ``A
 Speed grades
 ------------
 
-One layout is signed off at two speed grades of ``clk_sys``, which clocks ``clk_es`` in ``func_a``.
+One layout is judged at two speed grades of ``clk_sys``, which clocks ``clk_es`` in ``func_a``.
 
 .. list-table::
    :header-rows: 1

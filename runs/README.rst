@@ -258,7 +258,7 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0 (routed)
      - 0
      - 38,457 (die)
-     - release 3.0 signed off at both grades; the settings hold plain values
+     - release 3.0 passed the sign-off command at both grades; the settings hold plain values
    * - r29_release
      - one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit b03e47d: release 3.0 rebuilt (DEF and netlist byte for byte r27's), both configurations SIGNOFF PASS (30 checks each, 19 of 19 faults, record within 2 %), then every own check with its failing cases, exit status 0 in 3 h 02 min
      - +141.9 at 1.0 GHz, +59.8 at 1.1 GHz
@@ -267,4 +267,13 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0 (routed)
      - 0
      - 38,457 (die)
-     - release 3.0 signed off at both grades by one ``make signoff`` on one commit
+     - release 3.0 passed the sign-off command at both grades in one ``make signoff`` on one commit; the 1.1 GHz grade stays not signed off while the locked bench at 0.909 ns fails two runs
+   * - r30_release
+     - reset mend (release 3.1): figures recorded by ``--only --record`` runs on a working build of cf89049, then one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f2b333a, both configurations SIGNOFF PASS (30 checks each, 20 of 20 faults, record within 2 %), then every own check with its failing cases, exit status 0 in 1 h 07 min
+     - +149.8 at 1.0 GHz, +62.1 at 1.1 GHz
+     - 0
+     - +9.8 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - release 3.1 signed off at 1.0 GHz; the 1.1 GHz grade is not, while the locked bench at 0.909 ns fails two runs

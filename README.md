@@ -4,46 +4,52 @@ Eutin-ES is the shared tributary elastic store of one 200G high-order group of a
 The demapper writes 256-bit beats of up to 256 tributaries on the west edge, one a cycle and never stalled, and the mapper reads them back by tributary on the east edge six cycles after each request.
 The beats are kept as linked lists of two-beat pages in a pool of 512 pages in four bank pairs (eight 256x128 SRAMs), with four 128x64 two-port macros for the contexts, the page links and the free-page FIFOs.
 The block runs from `clk_sys` (mode A) or at 698.81 MHz from `clk_otl` (mode B) through its own glitch-free clock mux, is configured over APB, and is laid out flat in ASAP7.
-Release 3.0 is one layout signed off at two speed grades of `clk_sys`, the 1.0 GHz of the requirements and 1.1 GHz, on release 2.0's outline, pins, bumps and macro placement, so a top can take it in place of release 2.0.
+Release 3.1 is one layout built for two speed grades of `clk_sys`, the 1.0 GHz of the requirements and 1.1 GHz, on release 2.0's outline, pins, bumps and macro placement, so a top can take it in place of release 2.0 or 3.0.
+It differs from release 3.0 in its reset pins: a power-on is taken from one register once both pins have been sampled low at two consecutive `pclk` edges, and the APB-side resets are resampled on the APB clock (the release notes, Release 3.1).
 
-![routed layout of release 3.0](runs/r26_routed.png)
+![routed layout of release 3.1](runs/r30_routed.png)
 
-The documents are in `doc/`: the Eutin-ES specification, the interface (ports and registers), the design review, the integration notes for the top level, and the release notes with the figures of releases 1.0 to 2.0.
+The documents are in `doc/`: the Eutin-ES specification, the interface (ports and registers), the design review, the integration notes for the top level, and the release notes with the figures of releases 1.0 to 3.0.
 
-**Release 3.0 is signed off by the sign-off command at both grades.** One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit b03e47d, with an empty build folder, rebuilt it, gave SIGNOFF PASS with the release bars for `eutin_es` (1.0 GHz) and `eutin_es_1100` (1.1 GHz), each with 30 checks, 19 of 19 faults caught and the record within 2 %, and then ran every own check with its failing cases and both models, with exit status 0 in 3 h 02 min (run r29_release). The locked testbench at 0.909 ns keeps two listed misses (Status, Open).
+**Release 3.1 is signed off at 1.0 GHz. The 1.1 GHz grade is not signed off.**
+One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit f2b333a, with an empty build folder, rebuilt the layout, gave SIGNOFF PASS with the release bars for `eutin_es` (1.0 GHz) and `eutin_es_1100` (1.1 GHz), each with 30 checks, 20 of 20 faults caught and the record within 2 %, and then ran every own check with its failing cases and both models, with exit status 0 in 1 h 07 min (run r30_release).
+The 1.1 GHz grade fails one own check: the locked testbench run at 0.909 ns passes 10 of its 12 runs, because its 1 ps step makes the clock 910 ps, which `neighbour_switch` reads as 1.0011 cycles against its 1.001 limit, and `restart` logs one full-rate window a cycle late. Both rows stand in `signoff/pending`.
 
-## Targets and results of release 3.0
+## Targets and results of release 3.1
 
 Sign-off figures are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates; the own scripts are named.
-Every figure comes from the layout of run r26_two_grades (sources of commit 7a73da7), which the release runs r27_release (commit 11c2212) and r29_release (commit b03e47d) rebuilt from clean checkouts with a byte-identical DEF and netlist; each row names the run and commit that measured it.
+Every figure comes from run r30_release on commit f2b333a, whose DEF and netlist are byte for byte those of the working build that wrote `runs/signoff.csv` (the run record r30).
 
 | target | limit | 1.0 GHz (`signoff/eutin_es.toml`) | 1.1 GHz (`signoff/eutin_es_1100.toml`) |
 |---|---|---|---|
-| setup slack, all modes, SS | 0 or better | +141.9 ps (func_a), +335.9 ps (func_b), +673.3 ps (shift) (r26 at 7a73da7) | +59.8 ps (func_a), +335.9 ps (func_b), +673.3 ps (shift) (r26 at 7a73da7) |
-| hold slack, all modes, SS and FF | 0 or better | +9.7 ps (FF) (r26 at 7a73da7) | +9.7 ps (FF) (r26 at 7a73da7) |
-| logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW; 20.9 mW at 1.1 GHz | 16.95 mW of 92.62 mW (r26 at 7a73da7) | 18.46 mW of 101.47 mW (r26 at 7a73da7) |
-| static IR drop per rail (bumps as in the integration notes, What the top must provide) | 12.6 mV (2 % of 0.63 V) | VDD 9.06 mV, VSS 9.83 mV (r26 at 7a73da7) | VDD 9.94 mV, VSS 10.80 mV (r26 at 7a73da7) |
-| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r26 at 7a73da7) | the same on the RTL at 0.909 ns (make bench-1100, r26 at 634de4d) |
-| clk_es insertion at every sink, mode difference, skew (own script, routed and extracted) | 350 ps, 25 ps, 80 ps | 292.2 to 338.9 ps, 2.7 ps, 46.7 ps (make insertion, r26 at 7a73da7) | the same tree |
-| shortest clk_es phase in a clock switch (own script) | 500 ps; at 1.1 GHz the steady clk_sys phases; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back; with SDF at SS and FF every window phase equals the steady state (504/496 ps at the mux at SS), 0 timing-check violations (r29 at b03e47d) | 454/455 ps against steady clk_sys phases of 454/455 ps, 432 beats; with SDF 458/451 ps at SS and 456/453 ps at FF in every window as in the steady state, 0 timing-check violations (r29 at b03e47d) |
-| locked testbench, every run | BENCH PASS | 12 of 12 (sign-off bench, r26 at 7a73da7) | 10 of 12 at 0.909 ns on the RTL and the routed netlist; restart and neighbour_switch fail inside the bench and are listed misses (make bench-1100, r26 at 634de4d) |
-| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the judged rules (85 of 425 windows), LVS clean (r26 at 7a73da7) | the same GDS |
-| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit, no supply shape changed (make lef-compare in r29 at b03e47d, against the abstract that r29 rebuilt from d290d74) | the same layout |
-| SLVT share of cells (own script) | at most 25 % | 6.07 % (make vt-share, r26 at 7a73da7) | the same layout |
-| placed cells | about 50,000 planned | 60,588 placed (taps and fill aside), 42,346 synthesized (r26 at 7a73da7) | the same layout |
-| coverage; mutants caught; faults planted by the sign-off command | 90 %; 85 % and 70 %; each caught | 99.4 % and 99.2 %; 93.3 % and 100 %; 19 of 19 (r29 at b03e47d) | the same; 19 of 19 (r29 at b03e47d) |
-| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,404 or 1,405 flops; none (routed netlist, r29 at b03e47d) | the same netlist |
+| setup slack, all modes, SS | 0 or better | +149.8 ps (func_a), +343.8 ps (func_b), +689.9 ps (shift) | +62.1 ps (func_a), +343.8 ps (func_b), +689.9 ps (shift) |
+| hold slack, all modes, SS and FF | 0 or better | +9.8 ps (FF) | +9.8 ps (FF) |
+| logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW; 20.9 mW at 1.1 GHz | 16.56 mW of 92.16 mW | 18.08 mW of 101.02 mW |
+| static IR drop per rail (bumps as in the integration notes, What the top must provide) | 12.6 mV (2 % of 0.63 V) | VDD 9.07 mV, VSS 9.84 mV | VDD 9.95 mV, VSS 10.80 mV |
+| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload) | the same on the RTL at 0.909 ns (make bench-1100) |
+| clk_es insertion at every sink, mode difference, skew (own script, routed and extracted) | 350 ps, 25 ps, 80 ps | 262.5 to 307.1 ps, 2.1 ps, 42.5 ps (make insertion) | the same tree |
+| shortest clk_es phase in a clock switch (own script) | 500 ps; at 1.1 GHz the steady clk_sys phases; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back; with SDF at SS and FF every window phase equals the steady state (507/493 ps at the mux at SS), 0 timing-check violations | 454/455 ps against steady clk_sys phases of 454/455 ps, 432 beats; with SDF 461/448 ps at SS and 457/452 ps at FF in every window as in the steady state, 0 timing-check violations |
+| locked testbench, every run | BENCH PASS | 12 of 12 (sign-off bench) | 10 of 12 at 0.909 ns on the RTL and the routed netlist (make bench-1100); restart and neighbour_switch fail inside the bench, so the 1.1 GHz grade is not signed off while these rows stand |
+| reset pins: two single resets that touch, a 50 ns power-on, a CMD write at each pclk edge around the fall of es_rst_n (own bench) | CLK_SEL and clk_es kept; clk_es back on clk_sys; the outcomes of the interface, section Resets | 52 runs pass on the RTL (make resets); the RTL of release 3.0 fails them with 249 errors | the same RTL |
+| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the judged rules (85 of 425 windows), LVS clean | the same GDS |
+| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit d290d74, no supply shape changed (make lef-compare) | the same layout |
+| SLVT share of cells (own script) | at most 25 % | 6.26 % (make vt-share) | the same layout |
+| placed cells | about 50,000 planned; the size check allows 75,000 synthesized | 60,849 placed (taps and fill aside), 44,157 synthesized | the same layout |
+| coverage; mutants caught; faults planted by the sign-off command | 90 %; 85 % and 70 %; each caught | 99.4 % and 99.2 %; 93.3 % and 100 %; 20 of 20 | the same; 20 of 20 |
+| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,404 or 1,405 flops; none (routed netlist) | the same netlist |
 
 ## Status
 
-Closed: both grades on one layout with the release bars, and the whole `make signoff` on one commit (r29), the 1.1 GHz paths cut in the RTL with a proof against release 2.0, the grid change for the drop at the macros (12.245 to 10.80 mV at 1.1 GHz), release 2.0's outline, pins, bumps and LEF, the clock switch at both grades, power by group at both grades, hand-off views at both grades, runs/signoff.csv recorded for both configurations, and release 2.0's review items (alarm bits, gate activity in `make signoff`, the drop margin in mV, the per-group script).
+Closed: the reset pins (a power-on only when both pins are low together at two consecutive `pclk` edges, from one register, and the APB-side resets resampled on the APB clock, with the own reset bench), sign-off of the new layout at both grades with the limit files that plan 50,000 cells, and, from release 3.0, both grades on one layout, the 1.1 GHz paths cut in the RTL with a proof against release 2.0, the grid change for the drop at the macros, release 2.0's outline, pins, bumps and LEF, the clock switch at both grades, power by group at both grades, hand-off views at both grades, and runs/signoff.csv recorded for both configurations.
 
 Open (the bench's two misses are also the project's own rows in `signoff/pending`, each with its figure):
-- Hold at FF is +9.7 ps at both grades, held by 2,218 hold buffers of the ECO stage (1,353 in release 2.0).
-- At 1.1 GHz the worst setup path is the read hit into the write-queue pointers (`u_rce.resp_hit` to `g_pair[1].u_wq.newest[1]`, +59.8 ps), and the drop on VSS leaves 1.80 mV of the 12.6 mV; both hold only with the bump pattern of the integration notes.
-- The locked testbench runs at 1.0 GHz in sign-off. Run at 0.909 ns by `make bench-1100`, two of its twelve runs fail for reasons inside the bench (run record r26, What failed): its 1 ps step makes the clock 910 ps, which `neighbour_switch` reads as 1.0011 cycles against 1.001, and `restart` logs one full-rate window a cycle late. Both read every beat back and pass at 0.908 ns and at 1.0 ns; they stay in as listed misses.
+- The 1.1 GHz grade is not signed off while the two rows of the locked testbench at 0.909 ns stand (above). Both runs read every beat back and pass at 0.908 ns and at 1.0 ns; they stay in as listed misses.
+- Hold at FF is +9.8 ps at both grades, held by 2,221 hold buffers of the ECO stage.
+- At 1.1 GHz the worst setup path is the read hit into the write-queue pointers (`u_rce.resp_hit` to `g_pair[3].u_wq.newest[2]`, +62.1 ps), and the drop on VSS leaves 1.80 mV of the 12.6 mV; both hold only with the bump pattern of the integration notes.
+- Synthesis of release 3.1 gives 44,157 cells against 42,346 for release 3.0. The reset change adds 9 cells; the rest lies in units that did not change (`u_trib`, `u_alarm`, `u_egress`), where synthesis made other choices, and release 3.0's RTL still gives 42,358 with the same scripts.
 - The VSS drop of releases 1.0 to 1.2 (12.95 mV) misses the 12.6 mV limit by 0.35 mV, which their records gave as a pass (the release notes, Release 1.2 and Release 1.0).
 - The alarm table's rewrite rests on the bench, the mutants and the sign-off RTL check; the RTL change proof covers the egress and the page allocator only.
+- The reset behaviour is judged in zero-delay simulation of the RTL; the window in which two pins 9 to 25 ns apart may or may not count as a power-on rests on the design, not on a timed simulation.
 - Figures through the SRAMs are estimates, because their timing views are typical only.
 - The 576 spares are kept by set_dont_touch in the hand-off constraints; that was not tried in a top-level optimization.
 
@@ -53,15 +59,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the failing case of the neighbour-mux run, the clock-gate activity check with its failing cases, the RTL change proof with its failing case, then synthesis, floorplan and placement with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout at both grades.
+It runs the sign-off command on the lock, design description, testbench, coverage and mutants, the reset bench with its failing cases, the failing case of the neighbour-mux run, the clock-gate activity check with its failing cases, the RTL change proof with its failing case, then synthesis, floorplan and placement with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout at both grades.
 
-`make signoff` builds release 3.0 from an empty build folder to GDS and the hand-off views, runs the whole sign-off at 1.0 GHz and at 1.1 GHz (`SIGNOFF_FLAGS=--release` applies the release bars), and then the project's own checks with their failing cases.
+`make signoff` builds release 3.1 from an empty build folder to GDS and the hand-off views, runs the whole sign-off at 1.0 GHz and at 1.1 GHz (`SIGNOFF_FLAGS=--release` applies the release bars), and then the project's own checks with their failing cases.
 The flow builds at 1.1 GHz; the constraints read the `clk_sys` period from `CLK_SYS_PS` (1000 or 909), which each sign-off configuration and hand-off session sets.
 `make handoff` writes the views into `build/handoff/`: GDS, LEF, a Liberty model for each mode and corner at each grade compared with flat timing, the scan-inserted netlist with its chain order, SPEF, each grade's three constraint files with the spares kept, the insertion figures and the spare listing.
-Other targets: `make place`, `make cts`, `make route`, `make final`, `make gds`, `make insertion`, `make checks`, `make scan-enable`, `make spare-check`, `make power-groups`, `make clock-switch` and `make clock-switch-1100`, `make clock-switch-timed` and `make clock-switch-timed-1100`, `make bench-1100`, `make gate-activity`, `make rtl-change-proof`, `make model` (needs the Debian package rumur), `make picture-final`, `make drc-seeds`, and `make lef-2v0` with `make lef-compare` (release 2.0's LEF built from its commit, and the comparison).
+Other targets: `make place`, `make cts`, `make route`, `make final`, `make gds`, `make insertion`, `make checks`, `make scan-enable`, `make spare-check`, `make power-groups`, `make clock-switch` and `make clock-switch-1100`, `make clock-switch-timed` and `make clock-switch-timed-1100`, `make bench-1100`, `make resets`, `make gate-activity`, `make rtl-change-proof`, `make model` (needs the Debian package rumur), `make picture-final`, `make drc-seeds`, and `make lef-2v0` with `make lef-compare` (release 2.0's LEF built from its commit, and the comparison).
 
+Release 3.0 builds from its commit: `git checkout b03e47d && make signoff SIGNOFF_FLAGS=--release` (3 h 02 min in run r29_release).
 Release 2.0 builds from its commit: `git checkout d290d74 && make signoff SIGNOFF_FLAGS=--release` (1 h 31 min in run r24_release, at commit fe2cc20, whose RTL, constraints and flow d290d74 shares).
 Releases 1.0 to 1.2 build from their release commits: `git checkout 92a7382 && make signoff METAL_SIGNOFF_FLAGS=--release` rebuilds and signs off all three (3 h 8 min in run r20_release), and `git checkout 0bca280 && make signoff` release 1.0 alone.
+The limit files of those commits plan 100,000 cells, so their lock check now fails against the current lock, which plans 50,000; the rest of their sign-off is as recorded.
 
 Required tools: the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator, Yosys, KLayout, Python 3, Tcl (tclsh), GNU patch, the model checker rumur (Debian package `rumur`), and the synthesis, router, simulator and equivalence programs named in `tools/README.rst`, which also gives their versions and the step each one runs.
 ImageMagick is needed only for the pictures.
