@@ -18,38 +18,38 @@ The 1.1 GHz grade fails one own check: the locked testbench run at 0.909 ns pass
 ## Targets and results of release 3.1
 
 Sign-off figures are at SS for setup and at FF for hold, in all three modes, with extracted parasitics and the 5 % derates; the own scripts are named.
-Every figure comes from run r30_release on commit f2b333a, whose DEF and netlist are byte for byte those of the working build that wrote `runs/signoff.csv` (the run record r30).
+Each row names the run and commit that measured it; run r30_release on commit f2b333a rebuilt the layout, with a DEF and netlist byte for byte those of the working build that wrote `runs/signoff.csv` (the run record r30).
 
 | target | limit | 1.0 GHz (`signoff/eutin_es.toml`) | 1.1 GHz (`signoff/eutin_es_1100.toml`) |
 |---|---|---|---|
-| setup slack, all modes, SS | 0 or better | +149.8 ps (func_a), +343.8 ps (func_b), +689.9 ps (shift) | +62.1 ps (func_a), +343.8 ps (func_b), +689.9 ps (shift) |
-| hold slack, all modes, SS and FF | 0 or better | +9.8 ps (FF) | +9.8 ps (FF) |
-| logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW; 20.9 mW at 1.1 GHz | 16.56 mW of 92.16 mW | 18.08 mW of 101.02 mW |
-| static IR drop per rail (bumps as in the integration notes, What the top must provide) | 12.6 mV (2 % of 0.63 V) | VDD 9.07 mV, VSS 9.84 mV | VDD 9.95 mV, VSS 10.80 mV |
-| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload) | the same on the RTL at 0.909 ns (make bench-1100) |
-| clk_es insertion at every sink, mode difference, skew (own script, routed and extracted) | 350 ps, 25 ps, 80 ps | 262.5 to 307.1 ps, 2.1 ps, 42.5 ps (make insertion) | the same tree |
-| shortest clk_es phase in a clock switch (own script) | 500 ps; at 1.1 GHz the steady clk_sys phases; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back; with SDF at SS and FF every window phase equals the steady state (507/493 ps at the mux at SS), 0 timing-check violations | 454/455 ps against steady clk_sys phases of 454/455 ps, 432 beats; with SDF 461/448 ps at SS and 457/452 ps at FF in every window as in the steady state, 0 timing-check violations |
-| locked testbench, every run | BENCH PASS | 12 of 12 (sign-off bench) | 10 of 12 at 0.909 ns on the RTL and the routed netlist (make bench-1100); restart and neighbour_switch fail inside the bench, so the 1.1 GHz grade is not signed off while these rows stand |
-| reset pins: two single resets that touch, a 50 ns power-on, a CMD write at each pclk edge around the fall of es_rst_n (own bench) | CLK_SEL and clk_es kept; clk_es back on clk_sys; the outcomes of the interface, section Resets | 52 runs pass on the RTL (make resets); the RTL of release 3.0 fails them with 249 errors | the same RTL |
-| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the judged rules (85 of 425 windows), LVS clean | the same GDS |
-| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit d290d74, no supply shape changed (make lef-compare) | the same layout |
-| SLVT share of cells (own script) | at most 25 % | 6.26 % (make vt-share) | the same layout |
-| placed cells | about 50,000 planned; the size check allows 75,000 synthesized | 60,849 placed (taps and fill aside), 44,157 synthesized | the same layout |
-| coverage; mutants caught; faults planted by the sign-off command | 90 %; 85 % and 70 %; each caught | 99.4 % and 99.2 %; 93.3 % and 100 %; 20 of 20 | the same; 20 of 20 |
-| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,404 or 1,405 flops; none (routed netlist) | the same netlist |
+| setup slack, all modes, SS | 0 or better | +149.8 ps (func_a), +343.8 ps (func_b), +689.9 ps (shift, r30 at f2b333a) | +62.1 ps (func_a), +343.8 ps (func_b), +689.9 ps (shift, r30 at f2b333a) |
+| hold slack, all modes, SS and FF | 0 or better | +9.8 ps (FF, r30 at f2b333a) | +9.8 ps (FF, r30 at f2b333a) |
+| logic power at the workload, `power_mw - macro_power_mw` | at most 19.0 mW; 20.9 mW at 1.1 GHz | 16.56 mW of 92.16 mW (r30 at f2b333a) | 18.08 mW of 101.02 mW (r30 at f2b333a) |
+| static IR drop per rail (bumps as in the integration notes, What the top must provide) | 12.6 mV (2 % of 0.63 V) | VDD 9.07 mV, VSS 9.84 mV (r30 at f2b333a) | VDD 9.95 mV, VSS 10.80 mV (r30 at f2b333a) |
+| write and read throughput, read latency, queue-full drops | 1 and 1 beat a cycle, 6 cycles, 0 | 1.0 and 1.0, 6, 0 (bench workload, r30 at f2b333a) | the same on the RTL at 0.909 ns (make bench-1100, r30 at f2b333a) |
+| clk_es insertion at every sink, mode difference, skew (own script, routed and extracted) | 350 ps, 25 ps, 80 ps | 262.5 to 307.1 ps, 2.1 ps, 42.5 ps (make insertion, r30 at f2b333a) | the same tree |
+| shortest clk_es phase in a clock switch (own script) | 500 ps; at 1.1 GHz the steady clk_sys phases; with SDF no window phase under the steady state | 500 ps on the RTL and the routed netlist, 432 beats read back; with SDF at SS and FF every window phase equals the steady state (507/493 ps at the mux at SS), 0 timing-check violations (r30 at f2b333a) | 454/455 ps against steady clk_sys phases of 454/455 ps, 432 beats; with SDF 461/448 ps at SS and 457/452 ps at FF in every window as in the steady state, 0 timing-check violations (r30 at f2b333a) |
+| locked testbench, every run | BENCH PASS | 12 of 12 (sign-off bench, r30 at f2b333a) | 10 of 12 at 0.909 ns on the RTL and the routed netlist (make bench-1100); restart and neighbour_switch fail inside the bench, so the 1.1 GHz grade is not signed off while these rows stand (r30 at f2b333a) |
+| reset pins: two single resets that touch, a 50 ns power-on, a CMD write at each pclk edge around the fall of es_rst_n (own bench) | CLK_SEL and clk_es kept; clk_es back on clk_sys; the outcomes of the interface, section Resets | 52 runs pass on the RTL (make resets, r30 at f2b333a); the RTL of release 3.0 fails them with 249 errors (tests/resets/run.sh on the RTL of commit 2a9b20f, run record r30) | the same RTL |
+| signal and supply layers, routing, DRC, LVS | M1 to M7, M8 and M9; no marker | 0 router violations, 0 DRC markers in the judged rules (85 of 425 windows), LVS clean (r30 at f2b333a) | the same GDS |
+| outline, pins, bumps, macro placement | release 2.0's | 240.192 x 160.110 um; LEF equal to release 2.0's rebuilt from its commit d290d74, no supply shape changed (make lef-compare, r30 at f2b333a) | the same layout |
+| SLVT share of cells (own script) | at most 25 % | 6.26 % (make vt-share, r30 at f2b333a) | the same layout |
+| placed cells | about 50,000 planned; the size check allows 75,000 synthesized | 60,849 placed (taps and fill aside), 44,157 synthesized (r30 at f2b333a) | the same layout |
+| coverage; mutants caught; faults planted by the sign-off command | 90 %; 85 % and 70 %; each caught | 99.4 % and 99.2 %; 93.3 % and 100 %; 20 of 20 (r30 at f2b333a) | the same; 20 of 20 (r30 at f2b333a) |
+| scan shift through every chain; no control output unknown after reset (own scripts) | 8 chains; none | 8 chains of 1,404 or 1,405 flops; none (routed netlist, r30 at f2b333a) | the same netlist |
 
 ## Status
 
 Closed: the reset pins (a power-on only when both pins are low together at two consecutive `pclk` edges, from one register, and the APB-side resets resampled on the APB clock, with the own reset bench), sign-off of the new layout at both grades with the limit files that plan 50,000 cells, and, from release 3.0, both grades on one layout, the 1.1 GHz paths cut in the RTL with a proof against release 2.0, the grid change for the drop at the macros, release 2.0's outline, pins, bumps and LEF, the clock switch at both grades, power by group at both grades, hand-off views at both grades, and runs/signoff.csv recorded for both configurations.
 
-Open (the bench's two misses are also the project's own rows in `signoff/pending`, each with its figure):
+Open (the bench's two misses are the project's own rows in `signoff/pending`, each with its figure; under the other items no check fails, so they have no row):
 - The 1.1 GHz grade is not signed off while the two rows of the locked testbench at 0.909 ns stand (above). Both runs read every beat back and pass at 0.908 ns and at 1.0 ns; they stay in as listed misses.
-- Hold at FF is +9.8 ps at both grades, held by 2,221 hold buffers of the ECO stage.
-- At 1.1 GHz the worst setup path is the read hit into the write-queue pointers (`u_rce.resp_hit` to `g_pair[3].u_wq.newest[2]`, +62.1 ps), and the drop on VSS leaves 1.80 mV of the 12.6 mV; both hold only with the bump pattern of the integration notes.
-- Synthesis of release 3.1 gives 44,157 cells against 42,346 for release 3.0. The reset change adds 9 cells; the rest lies in units that did not change (`u_trib`, `u_alarm`, `u_egress`), where synthesis made other choices, and release 3.0's RTL still gives 42,358 with the same scripts.
+- Hold at FF is +9.8 ps at both grades, held by 2,221 hold buffers of the ECO stage (r30 at f2b333a).
+- At 1.1 GHz the worst setup path is the read hit into the write-queue pointers (`u_rce.resp_hit` to `g_pair[3].u_wq.newest[2]`, +62.1 ps), and the drop on VSS leaves 1.80 mV of the 12.6 mV (r30 at f2b333a); both hold only with the bump pattern of the integration notes.
+- Synthesis of release 3.1 gives 44,157 cells (r30 at f2b333a) against 42,346 for release 3.0 (r26 at 7a73da7). The reset change adds 9 cells; the rest lies in units that did not change (`u_trib`, `u_alarm`, `u_egress`), where synthesis made other choices, and release 3.0's RTL still gives 42,358 with the same scripts (synthesis of commit 2a9b20f, run record r30).
 - The VSS drop of releases 1.0 to 1.2 (12.95 mV) misses the 12.6 mV limit by 0.35 mV, which their records gave as a pass (the release notes, Release 1.2 and Release 1.0).
 - The alarm table's rewrite rests on the bench, the mutants and the sign-off RTL check; the RTL change proof covers the egress and the page allocator only.
-- The reset behaviour is judged in zero-delay simulation of the RTL; the window in which two pins 9 to 25 ns apart may or may not count as a power-on rests on the design, not on a timed simulation.
+- The reset behaviour is judged in zero-delay simulation of the RTL; the window in which pins that overlap for 9 to 25 ns may or may not count as a power-on rests on the design, not on a timed simulation.
 - Figures through the SRAMs are estimates, because their timing views are typical only.
 - The 576 spares are kept by set_dont_touch in the hand-off constraints; that was not tried in a top-level optimization.
 
