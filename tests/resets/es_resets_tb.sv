@@ -3,8 +3,6 @@ module es_resets_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real SYS_HIGH_NS = 0.5;
-  localparam real SYS_LOW_NS = 0.5;
   localparam real OTL_HIGH_NS = 0.715;
   localparam real OTL_LOW_NS = 0.716;
   localparam real PCLK_HALF_NS = 5.0;
@@ -92,21 +90,29 @@ module es_resets_tb;
   wire clk_es = dut.clk_es;
 
   // clocks
-  // clk_sys edges sit at a quarter of its period, so that no reset pin moves on one of them.
+  // The clk_sys period is the speed grade, +sys_period_ps in ps (1000 for 1.0 GHz, 909 for
+  // 1.1 GHz); an odd period runs its odd ps in the low phase. clk_sys edges start 0.25 ns into the
+  // run, so that no reset pin of cases 1 to 3 moves on one of them.
+  int sys_period_ps = 1000;
+  real sys_high_ns = 0.5;
+  real sys_low_ns = 0.5;
   realtime sys_change = -1.0;
   realtime otl_change = -1.0;
   realtime pclk_rise_at = -1.0;
   longint pclk_edges = 0;
 
   initial begin
+    void'($value$plusargs("sys_period_ps=%d", sys_period_ps));
+    sys_high_ns = real'(sys_period_ps / 2) / 1000.0;
+    sys_low_ns = real'(sys_period_ps - sys_period_ps / 2) / 1000.0;
     #0.25;
     forever begin
       sys_change = $realtime;
       clk_sys = 1;
-      #(SYS_HIGH_NS);
+      #(sys_high_ns);
       sys_change = $realtime;
       clk_sys = 0;
-      #(SYS_LOW_NS);
+      #(sys_low_ns);
     end
   end
 
@@ -420,7 +426,7 @@ module es_resets_tb;
         end
         if (cut_phases > 1 || late_otl_phases > 2)
           bad_phase({phase, " started by clk_otl after the power-on took effect"});
-      end else if (judge == 2 && $realtime >= phase_from && length < SYS_HIGH_NS - 0.0005)
+      end else if (judge == 2 && $realtime >= phase_from && length < sys_high_ns - 0.0005)
         bad_phase({phase, " after the power-on, shorter than the clk_sys phase"});
     end
     es_change = judge != 0 ? $realtime : -1.0;
@@ -442,25 +448,143 @@ module es_resets_tb;
     es_change = -1.0;
   endtask
 
+  // clk_es phases and cycles that reach registers out of reset
+  // The data path takes es_reset and the clk_es half of the command handshake es_hs_reset. Both
+  // are registers on clk_es, so each holds one value through a phase, and read where the phase
+  // ends, before the edge's own updates, they give the value that the phase saw. A phase or cycle
+  // seen by registers out of reset is judged as the timed clock-switch check judges a switch
+  // window: against the steady phase and period of its clock, here of both clocks when its two
+  // edges come from different clocks, within 0.5 ps. The judge runs from the first power-on to the
+  // end; out_* count what it judged and what failed.
+  localparam real OUT_TOLERANCE_NS = 0.0005;
+  bit out_judging = 0;
+  realtime out_change = -1.0;
+  realtime out_rise = -1.0;
+  int out_change_clock = 0;
+  int out_rise_clock = 0;
+  longint out_phases = 0;
+  longint out_cycles = 0;
+  int out_bad = 0;
+  real out_shortest_phase = 1.0e9;
+  real out_shortest_cycle = 1.0e9;
+
+  // the input clock that moved clk_es: 1 clk_sys, 2 clk_otl, 3 both in one time step
+  function automatic int es_source();
+    return ($realtime == sys_change ? 1 : 0) + ($realtime == otl_change ? 2 : 0);
+  endfunction
+
+  function automatic real steady_phase(int clocks, logic level);
+    real length = 1.0e9;
+    if (clocks[0])
+      length = level ? sys_high_ns : sys_low_ns;
+    if (clocks[1] && (level ? OTL_HIGH_NS : OTL_LOW_NS) < length)
+      length = level ? OTL_HIGH_NS : OTL_LOW_NS;
+    return length;
+  endfunction
+
+  function automatic real steady_period(int clocks);
+    real length = 1.0e9;
+    if (clocks[0])
+      length = sys_high_ns + sys_low_ns;
+    if (clocks[1] && OTL_HIGH_NS + OTL_LOW_NS < length)
+      length = OTL_HIGH_NS + OTL_LOW_NS;
+    return length;
+  endfunction
+
+  task automatic out_fail(string message);
+    out_bad++;
+    if (out_bad <= 10)
+      fail(message);
+  endtask
+
+  always @(clk_es) begin
+    int source;
+    bit out;
+    real length;
+    real limit;
+    source = es_source();
+    out = dut.u_rst.es_reset === 1'b0 || dut.u_rst.es_hs_reset === 1'b0;
+    if (out_judging && (clk_es === 1'b0 || clk_es === 1'b1) && out) begin
+      if (out_change >= 0.0) begin
+        // the phase that ends here, at the level before the edge
+        length = $realtime - out_change;
+        limit = steady_phase(source | out_change_clock, !clk_es);
+        out_phases++;
+        if (length < out_shortest_phase)
+          out_shortest_phase = length;
+        if (source == 0 || out_change_clock == 0)
+          out_fail($sformatf("clk_es moved with no input clock edge, a %s phase of %0d ps out of reset",
+                             clk_es ? "low" : "high", int'(length * 1000.0)));
+        else if (length < limit - OUT_TOLERANCE_NS)
+          out_fail($sformatf("clk_es %s phase of %0d ps out of reset, shorter than the %0d ps of its clock",
+                             clk_es ? "low" : "high", int'(length * 1000.0), int'(limit * 1000.0)));
+      end
+      if (clk_es === 1'b1 && out_rise >= 0.0) begin
+        length = $realtime - out_rise;
+        limit = steady_period(source | out_rise_clock);
+        out_cycles++;
+        if (length < out_shortest_cycle)
+          out_shortest_cycle = length;
+        if (length < limit - OUT_TOLERANCE_NS)
+          out_fail($sformatf("clk_es cycle of %0d ps out of reset, shorter than the %0d ps of its clock",
+                             int'(length * 1000.0), int'(limit * 1000.0)));
+      end
+    end
+    if (clk_es === 1'b0 || clk_es === 1'b1) begin
+      out_change = $realtime;
+      out_change_clock = source;
+      if (clk_es === 1'b1) begin
+        out_rise = $realtime;
+        out_rise_clock = source;
+      end
+    end else begin
+      out_change = -1.0;
+      out_rise = -1.0;
+      if (out_judging && out)
+        out_fail("clk_es unknown out of reset");
+    end
+  end
+
   // power-on edges, counted as the interface counts them
   realtime both_low_first = -1.0;
   realtime power_on_at = -1.0;
   int both_low_edges = 0;
   int both_low_most = 0;
 
+  // A power-on ends at the later of power-on edge 7 and the second edge after the first edge,
+  // from edge 3 on, that samples either pin high. The first APB access may start at the later of
+  // power-on edge 6 and the second edge that samples presetn high.
+  longint power_on_first_edge = -1;
+  longint power_on_end_edge = -1;
+
   always @(posedge pclk) begin
     if (es_rst_n === 1'b0 && presetn === 1'b0) begin
+      if (both_low_edges == 1) begin
+        power_on_first_edge = pclk_edges - 1;
+        power_on_end_edge = -1;
+      end
       both_low_edges++;
       if (both_low_edges > both_low_most)
         both_low_most = both_low_edges;
       if (both_low_edges == 1)
         both_low_first = $realtime;
       if (both_low_edges == 2)
-        power_on_at = both_low_first + 3 * 2 * PCLK_HALF_NS;
+        power_on_at = both_low_first + 5 * 2 * PCLK_HALF_NS;
     end else begin
+      if (both_low_edges >= 2)
+        power_on_end_edge = pclk_edges + 2 > power_on_first_edge + 6 ? pclk_edges + 2 : power_on_first_edge + 6;
       both_low_edges = 0;
     end
   end
+
+  // the first access that the interface allows after a power-on, both pins high
+  task automatic wait_power_on_access();
+    wait (presetn === 1'b1 && es_rst_n === 1'b1);
+    wait (power_on_end_edge >= 0);
+    wait_presetn_high();
+    if (pclk_edges < power_on_first_edge + 4)
+      wait (pclk_edges == power_on_first_edge + 4);
+  endtask
 
   // setup shared by the cases
   task automatic power_on();
@@ -477,6 +601,7 @@ module es_resets_tb;
     presetn = 1;
     wait_presetn_high();
     wait_idle(status);
+    out_judging = 1;
   endtask
 
   task automatic provision();
@@ -724,6 +849,96 @@ module es_resets_tb;
     result(errors_before);
   endtask
 
+  // case 5: two single resets in mode B that overlap by lead ns, es_rst_n first at its 50 ns
+  // minimum, with traffic on four tributaries that stops 20 ns into it
+  // From 25 ns of overlap on the pair is a power-on, between 9 and 25 ns it may be, and the
+  // power-on can then take effect after es_rst_n has risen. The judge of phases out of reset runs
+  // throughout. Afterwards every tributary is provisioned again and traffic is read back.
+  int pairs_power_on = 0;
+  int pairs_late = 0;
+  int pairs_single = 0;
+
+  task automatic two_resets(real lead, real fall_after_edge);
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    realtime rise_at;
+    realtime fall_at;
+    longint rise_edge;
+    int errors_before = errors;
+    int out_bad_before;
+    bit power_on_seen;
+    label = $sformatf("case 5 presetn falls %s ns before es_rst_n rises, es_rst_n falls %s ns after a pclk edge",
+                      ns(lead), ns(fall_after_edge));
+    power_on();
+    provision();
+    switch_to_b();
+    stream_traffic(40);
+
+    checking = 1;
+    streaming = 1;
+    @(posedge pclk);
+    #(fall_after_edge);
+    both_low_most = 0;
+    power_on_first_edge = -1;
+    power_on_end_edge = -1;
+    out_bad_before = out_bad;
+    fall_at = $realtime;
+    fork
+      begin
+        es_rst_n = 0;
+        checking = 0;
+        #(50.0 - lead);
+        presetn = 0;
+        #(lead);
+        es_rst_n = 1;
+        rise_at = $realtime;
+        rise_edge = pclk_edges;
+        #(55.0 - lead);
+        presetn = 1;
+      end
+      begin
+        #20;
+        streaming = 0;
+      end
+    join
+    forget_traffic();
+
+    power_on_seen = both_low_most >= 2;
+    if (power_on_seen) begin
+      pairs_power_on++;
+      // edge 4 of the power-on after the last pclk edge before es_rst_n rose
+      if (power_on_first_edge + 3 > rise_edge)
+        pairs_late++;
+      wait_power_on_access();
+      mode_b = 0;
+    end else begin
+      pairs_single++;
+      wait_presetn_high();
+    end
+    apb_read(CTRL, ctrl);
+    apb_read(STATUS, status);
+    if (ctrl[0] !== !power_on_seen)
+      fail($sformatf("CTRL.CLK_SEL %b after pins sampled low together at %0d pclk edge(s)", ctrl[0], both_low_most));
+    if (status[CLK_ACTIVE] !== !power_on_seen || status[SWITCH_DONE] !== 1'b1)
+      fail($sformatf("STATUS.CLK_ACTIVE %b, SWITCH_DONE %b after pins sampled low together at %0d pclk edge(s)",
+                     status[CLK_ACTIVE], status[SWITCH_DONE], both_low_most));
+    if (ctrl[0] !== 1'b0 && ctrl[0] !== 1'b1)
+      fail("CTRL.CLK_SEL unknown");
+    mode_b = ctrl[0] === 1'b1;
+    repeat (2) @(edge_done);
+
+    wait_idle(status);
+    provision();
+    stream_traffic(200);
+    if (out_bad != out_bad_before)
+      fail($sformatf("%0d clk_es phases or cycles out of reset shorter than those of their clock", out_bad - out_bad_before));
+    $display("%s: %s, pins sampled low together at %0d pclk edge(s), %0d beats read back so far", label,
+             !power_on_seen ? "single resets" : power_on_first_edge + 3 > rise_edge ? "power-on after es_rst_n rose"
+                                                                                      : "power-on before es_rst_n rose",
+             both_low_most, beats_checked);
+    result(errors_before);
+  endtask
+
   // cases
   // Case 1 places t = 50 ns 1, 2.5 or 4 ns into a pclk high phase, and case 2 starts its reset
   // 1 to 8.5 ns after a pclk edge. Case 3 drops es_rst_n 1 or 9 ns after a pclk edge.
@@ -731,6 +946,7 @@ module es_resets_tb;
   real overlap_falls[3] = '{44.5, 47.0, 49.5};
   real power_on_edges[4] = '{1.0, 3.5, 6.5, 8.5};
   real cmd_falls[2] = '{1.0, 9.0};
+  real pair_edges[4] = '{1.3, 3.7, 6.1, 8.9};
   realtime start;
   int only_case = 0;
 
@@ -771,9 +987,25 @@ module es_resets_tb;
       $display("case 3 done in %0.1f us of simulated time", ($realtime - start) / 1000.0);
     end
 
+    if (only_case == 0 || only_case == 5) begin
+      start = $realtime;
+      foreach (pair_edges[i])
+        for (int step = 0; step < 32; step++)
+          two_resets(10.0 + real'(step * 30) / 31.0, pair_edges[i]);
+      $display("case 5 done in %0.1f us of simulated time: %0d pairs, %0d power-ons, %0d of them after es_rst_n rose, %0d single resets",
+               ($realtime - start) / 1000.0, pairs_power_on + pairs_single, pairs_power_on, pairs_late, pairs_single);
+    end
+
     label = "case 4";
     $display("case 4 APB outputs: %0d changes, %0d away from pclk edges and APB input changes: %s", apb_changes,
              apb_stray, apb_stray == 0 ? "pass" : "FAIL");
+    $display("clk_es out of reset: %0d phases and %0d cycles judged, the shortest %0d and %0d ps, %0d too short: %s",
+             out_phases, out_cycles, int'(out_shortest_phase * 1000.0), int'(out_shortest_cycle * 1000.0), out_bad,
+             out_bad == 0 && out_phases > 0 ? "pass" : "FAIL");
+    if (out_phases == 0)
+      fail("no clk_es phase judged out of reset");
+    $display("grade %0.1f GHz, clk_sys period %0d ps, high %0d ps, low %0d ps", 1000.0 / real'(sys_period_ps),
+             sys_period_ps, int'(sys_high_ns * 1000.0), int'(sys_low_ns * 1000.0));
     if (errors == 0)
       $display("RESETS PASS");
     else
