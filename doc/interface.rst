@@ -228,6 +228,8 @@ Meeting requests
      - the underflow alarm is set if the enable that the request reads is 1, so either outcome can be seen; counter 3 counts the response in both cases
    * - an APB access while ``presetn`` is asserted
      - ignored, with ``prdata`` and ``pslverr`` 0, from the second ``pclk`` edge that samples ``presetn`` low (Resets)
+   * - an APB access during a power-on
+     - ignored, with ``prdata`` and ``pslverr`` 0, from the access phase that ends at power-on edge 5 until the first access that Resets allows after it, even where ``presetn`` has already risen
    * - an APB access while only ``es_rst_n`` is asserted
      - registers are read and written as usual; a write of ``CMD`` whose access phase ends at the second ``pclk`` edge that samples ``es_rst_n`` low or later returns ``pslverr`` and starts nothing, because ``BUSY`` is 1 (Resets)
    * - a command written while the mux hands over
@@ -345,7 +347,7 @@ Resets
      - what it does
    * - ``es_rst_n`` and ``presetn`` together (power-on)
      - 50 ns, with ``clk_sys`` and ``pclk`` running
-     - everything, including ``CLK_SEL`` and the clock mux, which restarts on ``clk_sys``
+     - everything, including ``CLK_SEL`` and the clock mux, which restarts on ``clk_sys``; the data path is reset before the mux moves and released on ``clk_sys``, also where ``es_rst_n`` has risen before the power-on takes effect
    * - ``es_rst_n`` alone
      - 50 ns
      - the data path and the ``clk_es`` half of the command handshake; every stored beat, page, context, alarm and counter is lost; ``clk_es`` keeps running in its mode
@@ -354,9 +356,17 @@ Resets
      - the APB registers but ``CLK_SEL``, ``STATUS.ABORTED`` included, and both halves of the command handshake; stored beats, alarms and counters are kept; ``clk_es`` keeps running in its mode
 
 The two pins together are a power-on once both have been sampled low at two consecutive ``pclk`` edges.
-Let edge 1 be the first ``pclk`` edge at which both are sampled low: if both are still sampled low at edge 2, the power-on takes effect at edge 4, when the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``; until then ``clk_es`` stays in its mode.
+Let edge 1 be the first ``pclk`` edge at which both are sampled low.
+If both are still sampled low at edge 2, the power-on takes effect in two steps, whether or not either pin has risen since:
+
+- at edge 4 the data path, both halves of the command handshake and the APB registers are reset; the data path enters reset within three ``clk_es`` edges, on the clock that ``clk_es`` runs on, and APB accesses whose access phase ends at edge 5 or later are ignored;
+- at edge 6 the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``; until then ``clk_es`` stays in its mode.
+
+Let edge R be the first ``pclk`` edge, from edge 3 on, at which either pin is sampled high.
+The power-on ends at edge R + 2 or at edge 7, whichever is later.
 Low together for 25 ns or more, the pins are a power-on; for less than 9 ns they are not, and each does what it does alone, so ``CLK_SEL`` and ``clk_es`` are kept; in between, either can happen.
-In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all.
+In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all, and ``clk_es`` changes its clock only while the data path and the ``clk_es`` half of the command handshake are in reset.
+When ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, the data path enters reset at the third ``clk_sys`` edge after the move, and the phases before it are whole ``clk_sys`` phases.
 
 Assertion of ``es_rst_n`` reaches the data path registers through a synchronizer and two further ``clk_es`` registers, so that every register enters reset on one edge, at most four cycles after the pin falls.
 The outputs ``rd_valid`` and ``rd_underflow`` are 0 from that edge until the first response after the reset.
@@ -365,6 +375,10 @@ After ``es_rst_n`` rises, let edge 1 be the first ``clk_es`` edge at which it is
 The data path leaves reset at edge 4 and then clears the write and read contexts in 128 cycles.
 Beats and requests sampled at edge 133 or later are accepted; those sampled before are ignored.
 ``STATUS.READY`` is 1 from then on, after its synchronization into ``pclk``.
+
+After a power-on the same holds on ``clk_sys``, with edge 1 the later of the first ``clk_es`` edge at which ``es_rst_n`` is sampled high and the first ``clk_es`` edge at which the end of the power-on is sampled, which is one of the first two ``clk_es`` edges after the ``pclk`` edge at which it ends.
+A ``CMD`` write is accepted once ``STATUS.READY`` is 1 and ``STATUS.BUSY`` is 0; until then it returns ``pslverr`` and starts nothing.
+The first APB access may start at the second ``pclk`` edge at which ``presetn`` is sampled high, or at power-on edge 6, whichever is later.
 
 Let edge 1 be the first ``pclk`` edge at which ``presetn`` is sampled low.
 An access whose access phase ends at edge 1 is carried out; from edge 2 accesses are ignored, and the APB registers but ``CLK_SEL`` are reset at edge 2.

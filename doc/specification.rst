@@ -451,7 +451,9 @@ Every crossing goes through a synchronizer or through the command handshake, who
    * - reset pins
      - ``es_rst_n`` and ``presetn`` into each clock that they reset
    * - APB clock to ``clk_sys`` and ``clk_otl``
-     - ``CLK_SEL``, the power-on register
+     - ``CLK_SEL``, the power-on's mux register
+   * - APB clock to ``clk_es``
+     - the power-on's data path register
    * - ``clk_sys`` and ``clk_otl``
      - each side's enable into the other side
    * - mux to APB clock
@@ -472,12 +474,12 @@ A simulation with a 1 ps step gives ``clk_sys`` at 1.1 GHz high and low phases o
 With cell delays a phase of ``clk_es`` differs from its input's by the difference of the rise and fall delays along the path, so glitch-freeness is judged by comparing every phase in a switch window with the steady-state phase of the same clock, not with a fixed figure.
 While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
-The select registers, the mux and its synchronizers are reset only by the power-on register (Resets), and either reset alone leaves ``clk_es`` running in its mode.
+The select registers, the mux and its synchronizers are reset only by the power-on's mux register (Resets), and either reset alone leaves ``clk_es`` running in its mode.
 The ``clk_sys`` enable is 1 in that reset, so ``clk_es`` runs on ``clk_sys`` during a power-on reset.
 A power-on reset asserted in mode B sets the ``clk_sys`` enable and clears the ``clk_otl`` enable at once.
 A ``clk_otl`` high phase in progress still ends normally, because its ICG holds the old enable.
 ``clk_sys`` edges inside it merge into it, so the low phase after it can be short.
-This happens during the reset only and is accepted.
+The power-on has reset the data path and the ``clk_es`` half of the command handshake two ``pclk`` edges earlier, on the clock that ``clk_es`` ran on (Resets), so this happens during the reset only, and is accepted.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -570,11 +572,11 @@ Either reset alone leaves ``clk_es`` running, and ``es_reset`` opens every gate 
 Resets
 ------
 
-``u_rst`` derives four synchronized resets and the power-on reset from the two reset pins.
+``u_rst`` derives four synchronized resets and the two power-on registers from the two reset pins.
 Each pin has a synchronizer of its own in each clock that it resets, which is cleared asynchronously by the pin and released on its clock.
 Plain registers resample the assertion, two in ``clk_es`` and one in the APB clock, so every load takes a reset right after one edge of its clock, the same edge for all, and is reset synchronously, so every data path flop can be a scan flop.
 No gate of the two pins reaches a clear or any logic.
-Only the synchronizer flops, the clock-mux flops and the two select registers (``CTRL.CLK_SEL`` and the select passed to the mux) have an asynchronous reset, and the mux and the select registers are cleared only by the power-on register.
+Only the synchronizer flops, the clock-mux flops and the two select registers (``CTRL.CLK_SEL`` and the select passed to the mux) have an asynchronous reset, and the mux and the select registers are cleared only by the power-on's mux register.
 
 .. list-table::
    :header-rows: 1
@@ -585,19 +587,22 @@ Only the synchronizer flops, the clock-mux flops and the two select registers (`
      - resets
    * - ``es_reset``
      - ``clk_es``
-     - the data path, from ``es_rst_n``
+     - the data path, from ``es_rst_n`` and from ``por_dp_n``
    * - ``es_hs_reset``
      - ``clk_es``
-     - the ``clk_es`` half of the command handshake, from either pin
+     - the ``clk_es`` half of the command handshake, from either pin and from ``por_dp_n``
    * - ``p_reset``
      - APB clock
-     - the APB registers except ``CLK_SEL``, from ``presetn``
+     - the APB registers except ``CLK_SEL``, from ``presetn`` and from ``por_dp_n``
    * - ``p_hs_reset``
      - APB clock
-     - the APB half of the command handshake, from either pin
+     - the APB half of the command handshake, from either pin and from ``por_dp_n``
+   * - ``por_dp_n``
+     - APB clock
+     - the power-on's data path register, from power-on edge 4: a ``clk_es`` synchronizer of its own that joins ``es_reset`` and ``es_hs_reset``, and ``p_reset`` and ``p_hs_reset``
    * - ``por_n``
      - APB clock
-     - the clock mux, its synchronizers and both select registers, from one register
+     - the power-on's mux register, from power-on edge 6: the clock mux, its synchronizers and both select registers
 
 The output of the ``es_reset`` synchronizer (two flops) passes two more plain ``clk_es`` flops before it reaches the data path, so on release ``es_reset`` falls at edge 4.
 Its assertion is therefore timed like any other path, and every data path register enters reset on the same edge, at most four cycles after the pin falls.
@@ -606,9 +611,16 @@ On the APB side one flop follows each synchronizer, because two would move the r
 The flop samples a synchronizer that can clear between edges, and it has a whole ``pclk`` period (10 ns) to settle before any register takes its output.
 The APB registers therefore enter reset at the second ``pclk`` edge after the pin falls, and the access phase that ends there is ignored.
 
-The power-on register samples both pins through plain synchronizers of two flops each, with no clear, so the pins are seen low together only for as long as they are.
-It is set when both have been sampled low at two consecutive edges, at the fourth edge from the first such sample, and it clears the synchronizers of both mux halves, which set the ``clk_sys`` enable and clear the ``clk_otl`` enable, and both select registers.
-Two edges 10 ns apart cannot both find the pins low together unless they overlap by nearly a ``pclk`` period, so two single resets that touch for a few ns reach neither the mux nor ``CLK_SEL``.
+The power-on registers sample both pins through plain synchronizers of two flops each, with no clear, so the pins are seen low together only for as long as they are.
+Let edge 1 be the first ``pclk`` edge that samples both low; a power-on needs both still sampled low at edge 2, and it then resets in two steps, each from one register, whether or not a pin has risen since.
+At edge 4 ``por_dp_n`` clears a ``clk_es`` synchronizer of its own, whose output reaches ``es_reset`` and ``es_hs_reset`` through the two resampling flops, so the data path and the ``clk_es`` half of the handshake take the reset at the third ``clk_es`` edge after the clear arrives, on the clock that ``clk_es`` runs on.
+The clear crosses from the APB clock within one ``clk_sys`` period (constraints), and three edges take at most 4.3 ns in mode B, so the data path is in reset about 5 ns after edge 4.
+Should the mux be handing over at edge 4, ``clk_es`` resumes on its new clock within four ``clk_otl`` cycles (5.7 ns), and the data path is in reset within about 11 ns.
+At edge 6, 20 ns after edge 4, ``por_n`` clears the synchronizers of both mux halves, which set the ``clk_sys`` enable and clear the ``clk_otl`` enable, and both select registers, so ``clk_es`` changes its clock only under registers in reset.
+Only when ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, does the data path take the reset after the move, at the third ``clk_sys`` edge; no clock was running to cut a phase short, so the phases before it are whole ``clk_sys`` phases.
+Let edge R be the first edge, from edge 3 on, that samples either pin high: both registers end at edge R + 2, the edge at which the power-on is no longer seen, or at edge 7, whichever is later, so the mux is reset for at least one edge and the data path is released on ``clk_sys``.
+``por_dp_n`` is a register of the APB clock, so it joins ``p_reset`` and ``p_hs_reset`` with no further flop, and APB accesses whose access phase ends from edge 5 until the end of the power-on are ignored, which covers every edge at which ``por_n`` holds ``CLK_SEL``.
+Two edges 10 ns apart cannot both find the pins low together unless they overlap by nearly a ``pclk`` period, so two single resets that touch for a few ns set neither power-on register, and reach neither the mux nor ``CLK_SEL``.
 From 25 ns of overlap on, two consecutive edges always find both pins low, and the power-on is certain.
 
 Both halves of the handshake are reset whenever either pin is asserted, and ``BUSY`` stays 1 while the data path is in reset or in its initialization sweep, so a command is never lost or repeated.
@@ -630,15 +642,16 @@ Each reset, alone, does the following.
      - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
    * - both (power-on)
      - 50 ns
-     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running. ``clk_es`` runs on ``clk_sys`` from the power-on register on, while both are asserted and after.
+     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running, also where one pin has risen before the power-on takes effect. The data path is in reset before the mux moves. ``clk_es`` runs on ``clk_sys`` from the mux register on, while both are asserted and after.
 
 The minimum length is counted as if each pin were only sampled by the slowest clock that it must reach, with no credit taken for the asynchronous assertion.
 The slowest is the APB side.
 The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synchronizer edges (20 ns), the resampling flop (10 ns) and the edge at which the registers take the reset (10 ns), which is 50 ns.
 The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.2 ns in mode B.
 Each half then stays in reset until two edges of its own clock after the pin rises, three for the APB registers, so the two halves are in reset together for at least one edge of each clock.
-A power-on needs the pins low together at two consecutive ``pclk`` edges, which 50 ns always gives, and it takes effect at most 40 ns after the later pin falls, when the ``clk_sys`` enable is set and ``clk_es`` restarts on ``clk_sys``.
-The enable stays 1 through the rest of the reset, so the data path is released on ``clk_sys``.
+A power-on needs the pins low together at two consecutive ``pclk`` edges, which 50 ns always gives.
+It resets the data path at most 40 ns after the later pin falls (edge 4), and at most 60 ns after it (edge 6) it sets the ``clk_sys`` enable and ``clk_es`` restarts on ``clk_sys``.
+The enable stays 1 through the rest of the reset, and both power-on registers end at the same edge, so the data path is released on ``clk_sys``.
 
 The first transfer after each reset is as follows, and the Eutin-ES interface, section Resets, is binding for it.
 
@@ -653,7 +666,7 @@ The first transfer after each reset is as follows, and the Eutin-ES interface, s
    * - ``presetn``
      - The first APB access may start at the second ``pclk`` edge at which the pin is sampled high. The data ports are not interrupted, and the ``clk_es`` half of the handshake is out of reset by then.
    * - both
-     - As for ``es_rst_n`` on the data ports, with edges of ``clk_es`` on ``clk_sys``, and as for ``presetn`` on APB.
+     - On the data ports as for ``es_rst_n``, with edges of ``clk_es`` on ``clk_sys``, and with edge 1 no earlier than the first ``clk_es`` edge that samples the end of the power-on. On APB as for ``presetn``, and no earlier than power-on edge 6.
 
 Scan
 ----
@@ -1228,7 +1241,9 @@ The locked testbench runs at 1.0 GHz in sign-off, so every one of its runs is al
 The page allocator and the egress of release 3.0 are proved equal to those of release 2.0 (``make rtl-change-proof``): the allocator register by register, and the egress, whose select registers are new, at its outputs by induction from a reset.
 The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
 A short four-state simulation checks that no control output is unknown after reset.
-A short bench of the RTL (``make resets``) drives two single resets that touch for 0.5 to 5.5 ns in mode B in both orders, which must keep ``CTRL.CLK_SEL`` at 1 and ``clk_es`` on ``clk_otl``, a 50 ns power-on from mode B, which must return ``clk_es`` to ``clk_sys`` at the fourth ``pclk`` edge, and a ``CMD`` write ending at each ``pclk`` edge around the fall of ``es_rst_n``, and it fails on any APB output that changes away from a ``pclk`` edge or an APB input.
+A short bench of the RTL (``make resets``) drives two single resets that touch for 0.5 to 5.5 ns in mode B in both orders, which must keep ``CTRL.CLK_SEL`` at 1 and ``clk_es`` on ``clk_otl``, a 50 ns power-on from mode B, which must return ``clk_es`` to ``clk_sys`` at the sixth ``pclk`` edge, a ``CMD`` write ending at each ``pclk`` edge around the fall of ``es_rst_n``, and 128 pairs of single resets in mode B, ``es_rst_n`` first for 50 ns with traffic on four tributaries and ``presetn`` falling 10 to 40 ns before it rises, after which ``CTRL``, ``STATUS`` and the clock must show whether the pins made a power-on and traffic on four tributaries must read back; the pairs run again at 1.1 GHz.
+It fails on any APB output that changes away from a ``pclk`` edge or an APB input.
+Throughout the bench, every ``clk_es`` phase and cycle seen by registers out of reset (``es_reset`` or ``es_hs_reset`` 0) must be as long as the steady phase and period of its clock, within 0.5 ps, the measure of the timed clock-switch check.
 A short simulation of the RTL (``make gate-activity``) binds a probe to every ``es_clock_gate`` and fails unless it finds exactly the 308 register gates, every table and alarm gate passes an edge during reset, and no gate passes one while the block is idle.
 With traffic and commands limited to tributaries 0 to 127, no gate of a table entry or alarm group of tributaries 128 to 255 may pass an edge, and one ``ENABLE`` and one ``DISABLE`` for a tributary with no traffic must pass exactly two edges at its entry.
 A gate enable stuck at 1 changes only power, so the testbench cannot see it, and this check can.
