@@ -47,12 +47,13 @@ module es_power_on (
 
   // The power-on resets in two steps, each from one register, so that every load of a step takes
   // it together. por_dp_n resets the data path, both halves of the command handshake and the APB
-  // registers from edge 4. por_n resets the clock mux, its synchronizers and both select
-  // registers from edge 6, when the data path has taken its reset on the clock that it runs on.
-  // Both end at the edge at which power_on falls, and never before edge 7, so the mux is reset
-  // for at least one edge and the data path is released on clk_sys.
+  // registers at edges 4, 5 and 6; the pins hold their own resets after that. por_n resets the
+  // clock mux, its synchronizers and both select registers from edge 6, when the data path has
+  // taken its reset on the clock that it runs on, for as long as both pins are seen low and at
+  // least that one edge. The mux is held still on clk_sys from edge 6, so the data path is
+  // released on clk_sys, and neither end changes the clock.
   always_ff @(posedge clk) begin
-    por_dp_n <= !(on_now || (power_on && !power_on_d1) || (power_on_d1 && !power_on_d2));
+    por_dp_n <= !((on_now || power_on || power_on_d1) && !power_on_d2);
     por_n <= !(power_on_d1 && (on_now || !power_on_d2));
   end
 

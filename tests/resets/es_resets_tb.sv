@@ -551,9 +551,9 @@ module es_resets_tb;
   int both_low_edges = 0;
   int both_low_most = 0;
 
-  // A power-on ends at the later of power-on edge 7 and the second edge after the first edge,
-  // from edge 3 on, that samples either pin high. The first APB access may start at the later of
-  // power-on edge 6 and the second edge that samples presetn high.
+  // The mux reset of a power-on ends at the later of power-on edge 7 and edge R + 2, R the first
+  // edge from edge 3 on that samples either pin high. The first APB access may start at the later
+  // of power-on edge 6 and the second edge that samples presetn high.
   longint power_on_first_edge = -1;
   longint power_on_end_edge = -1;
 
