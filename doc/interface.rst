@@ -229,7 +229,7 @@ Meeting requests
    * - an APB access while ``presetn`` is asserted
      - ignored, with ``prdata`` and ``pslverr`` 0, from the second ``pclk`` edge that samples ``presetn`` low (Resets)
    * - an APB access during a power-on
-     - ignored, with ``prdata`` and ``pslverr`` 0, from the access phase that ends at power-on edge 5 until the first access that Resets allows after it, even where ``presetn`` has already risen
+     - ignored, with ``prdata`` and ``pslverr`` 0, if its access phase ends at power-on edge 5, 6 or 7, even where ``presetn`` has already risen (Resets)
    * - an APB access while only ``es_rst_n`` is asserted
      - registers are read and written as usual; a write of ``CMD`` whose access phase ends at the second ``pclk`` edge that samples ``es_rst_n`` low or later returns ``pslverr`` and starts nothing, because ``BUSY`` is 1 (Resets)
    * - a command written while the mux hands over
@@ -359,11 +359,11 @@ The two pins together are a power-on once both have been sampled low at two cons
 Let edge 1 be the first ``pclk`` edge at which both are sampled low.
 If both are still sampled low at edge 2, the power-on takes effect in two steps, whether or not either pin has risen since:
 
-- at edge 4 the data path, both halves of the command handshake and the APB registers are reset; the data path enters reset within three ``clk_es`` edges, on the clock that ``clk_es`` runs on, and APB accesses whose access phase ends at edge 5 or later are ignored;
-- at edge 6 the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``; until then ``clk_es`` stays in its mode.
+- at edges 4 to 6 the data path, both halves of the command handshake and the APB registers are reset; the data path enters reset within three ``clk_es`` edges of edge 4, on the clock that ``clk_es`` runs on, and APB accesses whose access phase ends at edges 5 to 7 are ignored; from edge 7 on each pin holds what it resets alone;
+- from edge 6 the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``; until then ``clk_es`` stays in its mode.
 
 Let edge R be the first ``pclk`` edge, from edge 3 on, at which either pin is sampled high.
-The power-on ends at edge R + 2 or at edge 7, whichever is later.
+The mux and ``CLK_SEL`` stay reset until edge R + 2 or edge 7, whichever is later, and ``clk_es`` stays on ``clk_sys``.
 Low together for 25 ns or more, the pins are a power-on; for less than 9 ns they are not, and each does what it does alone, so ``CLK_SEL`` and ``clk_es`` are kept; in between, either can happen.
 In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all, and ``clk_es`` changes its clock only while the data path and the ``clk_es`` half of the command handshake are in reset.
 When ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, the data path enters reset at the third ``clk_sys`` edge after the move, and the phases before it are whole ``clk_sys`` phases.
@@ -376,7 +376,7 @@ The data path leaves reset at edge 4 and then clears the write and read contexts
 Beats and requests sampled at edge 133 or later are accepted; those sampled before are ignored.
 ``STATUS.READY`` is 1 from then on, after its synchronization into ``pclk``.
 
-After a power-on the same holds on ``clk_sys``, with edge 1 the later of the first ``clk_es`` edge at which ``es_rst_n`` is sampled high and the first ``clk_es`` edge at which the end of the power-on is sampled, which is one of the first two ``clk_es`` edges after the ``pclk`` edge at which it ends.
+After a power-on the same holds on ``clk_sys``, with edge 1 the later of the first ``clk_es`` edge at which ``es_rst_n`` is sampled high and the first ``clk_es`` edge at which the end of the power-on's data path reset at ``pclk`` edge 7 is sampled, which is one of the first two ``clk_es`` edges after that ``pclk`` edge.
 A ``CMD`` write is accepted once ``STATUS.READY`` is 1 and ``STATUS.BUSY`` is 0; until then it returns ``pslverr`` and starts nothing.
 The first APB access may start at the second ``pclk`` edge at which ``presetn`` is sampled high, or at power-on edge 6, whichever is later.
 

@@ -599,7 +599,7 @@ Only the synchronizer flops, the clock-mux flops and the two select registers (`
      - the APB half of the command handshake, from either pin and from ``por_dp_n``
    * - ``por_dp_n``
      - APB clock
-     - the power-on's data path register, from power-on edge 4: a ``clk_es`` synchronizer of its own that joins ``es_reset`` and ``es_hs_reset``, and ``p_reset`` and ``p_hs_reset``
+     - the power-on's data path register, at power-on edges 4 to 6: a ``clk_es`` synchronizer of its own that joins ``es_reset`` and ``es_hs_reset``, and ``p_reset`` and ``p_hs_reset``
    * - ``por_n``
      - APB clock
      - the power-on's mux register, from power-on edge 6: the clock mux, its synchronizers and both select registers
@@ -618,8 +618,10 @@ The clear crosses from the APB clock within one ``clk_sys`` period (constraints)
 Should the mux be handing over at edge 4, ``clk_es`` resumes on its new clock within four ``clk_otl`` cycles (5.7 ns), and the data path is in reset within about 11 ns.
 At edge 6, 20 ns after edge 4, ``por_n`` clears the synchronizers of both mux halves, which set the ``clk_sys`` enable and clear the ``clk_otl`` enable, and both select registers, so ``clk_es`` changes its clock only under registers in reset.
 Only when ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, does the data path take the reset after the move, at the third ``clk_sys`` edge; no clock was running to cut a phase short, so the phases before it are whole ``clk_sys`` phases.
-Let edge R be the first edge, from edge 3 on, that samples either pin high: both registers end at edge R + 2, the edge at which the power-on is no longer seen, or at edge 7, whichever is later, so the mux is reset for at least one edge and the data path is released on ``clk_sys``.
-``por_dp_n`` is a register of the APB clock, so it joins ``p_reset`` and ``p_hs_reset`` with no further flop, and APB accesses whose access phase ends from edge 5 until the end of the power-on are ignored, which covers every edge at which ``por_n`` holds ``CLK_SEL``.
+``por_dp_n`` ends at edge 7, 10 ns after the mux has moved, and from then on each pin holds what it resets alone, so the data path is released on ``clk_sys``, through the release of ``es_rst_n`` where that pin is still low.
+Let edge R be the first edge, from edge 3 on, that samples either pin high: ``por_n`` holds the mux, still on ``clk_sys``, until edge R + 2, the edge at which the power-on is no longer seen, or edge 7, whichever is later, so the mux is reset for at least one edge, and its release changes no clock, because both select registers are 0.
+``por_dp_n`` is a register of the APB clock, so it joins ``p_reset`` and ``p_hs_reset`` with no further flop, and APB accesses whose access phase ends at edges 5 to 7 are ignored.
+The first access that the interface allows after a power-on starts at the second edge that samples ``presetn`` high, which is edge R + 1 or later, and not before edge 6, so it ends after every edge at which ``por_n`` holds ``CLK_SEL``.
 Two edges 10 ns apart cannot both find the pins low together unless they overlap by nearly a ``pclk`` period, so two single resets that touch for a few ns set neither power-on register, and reach neither the mux nor ``CLK_SEL``.
 From 25 ns of overlap on, two consecutive edges always find both pins low, and the power-on is certain.
 
@@ -651,7 +653,7 @@ The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.
 Each half then stays in reset until two edges of its own clock after the pin rises, three for the APB registers, so the two halves are in reset together for at least one edge of each clock.
 A power-on needs the pins low together at two consecutive ``pclk`` edges, which 50 ns always gives.
 It resets the data path at most 40 ns after the later pin falls (edge 4), and at most 60 ns after it (edge 6) it sets the ``clk_sys`` enable and ``clk_es`` restarts on ``clk_sys``.
-The enable stays 1 through the rest of the reset, and both power-on registers end at the same edge, so the data path is released on ``clk_sys``.
+The enable stays 1 through the rest of the reset, and the power-on's data path reset ends at edge 7, after the mux has moved, so the data path is released on ``clk_sys``.
 
 The first transfer after each reset is as follows, and the Eutin-ES interface, section Resets, is binding for it.
 
@@ -666,7 +668,7 @@ The first transfer after each reset is as follows, and the Eutin-ES interface, s
    * - ``presetn``
      - The first APB access may start at the second ``pclk`` edge at which the pin is sampled high. The data ports are not interrupted, and the ``clk_es`` half of the handshake is out of reset by then.
    * - both
-     - On the data ports as for ``es_rst_n``, with edges of ``clk_es`` on ``clk_sys``, and with edge 1 no earlier than the first ``clk_es`` edge that samples the end of the power-on. On APB as for ``presetn``, and no earlier than power-on edge 6.
+     - On the data ports as for ``es_rst_n``, with edges of ``clk_es`` on ``clk_sys``, and with edge 1 no earlier than the first ``clk_es`` edge that samples the end of the power-on's data path reset at ``pclk`` edge 7. On APB as for ``presetn``, and no earlier than power-on edge 6.
 
 Scan
 ----
