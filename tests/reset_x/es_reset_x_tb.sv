@@ -5,8 +5,12 @@ module es_reset_x_tb;
 
   localparam real SYS_HALF_NS = 0.5;
   localparam real PCLK_HALF_NS = 5.0;
-  localparam real RESET_NS = 50.0;
   localparam int SYS_CYCLES = 500;
+
+  // Both pins are held low together for reset_ns from the start, whose state is unknown: 70 ns,
+  // the minimum of a power-on from an unknown state in the Eutin-ES specification, section
+  // Resets, unless +reset_ns=N sets another length.
+  int reset_ns = 70;
 
   logic clk_sys = 0;
   logic clk_otl = 0;
@@ -131,12 +135,15 @@ module es_reset_x_tb;
   initial begin
     int failures;
 
+    void'($value$plusargs("reset_ns=%d", reset_ns));
+    $display("power-on of %0d ns from an unknown state", reset_ns);
+
     for (int index = 0; index < 9; index++) begin
       unknown[index] = 0;
       last_unknown[index] = -1.0;
     end
 
-    #(RESET_NS);
+    #(real'(reset_ns));
     es_rst_n = 1;
     presetn = 1;
     checking = 1;
@@ -167,7 +174,7 @@ module es_reset_x_tb;
     end
 
     if (failures == 0) begin
-      $display("RESET X PASS: %0d outputs known from %.1f ns to %.1f ns", 9, RESET_NS, $realtime);
+      $display("RESET X PASS: %0d outputs known from %.1f ns to %.1f ns", 9, real'(reset_ns), $realtime);
     end else begin
       $display("RESET X FAIL: %0d outputs unknown after the reset", failures);
     end

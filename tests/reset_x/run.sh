@@ -2,7 +2,7 @@
 set -eu
 : "${SIM:?SIM must hold the simulator command line}"
 : "${CELL_MODELS:?CELL_MODELS must name the folder of the kit cell models}"
-usage="usage: $0 rtl WORK_FOLDER [SED_SCRIPT] | $0 netlist WORK_FOLDER NETLIST"
+usage="usage: $0 rtl WORK_FOLDER [SED_SCRIPT] [PLUSARG...] | $0 netlist WORK_FOLDER NETLIST [PLUSARG...]"
 if [ $# -lt 2 ]; then
   echo "$usage" >&2
   exit 2
@@ -17,7 +17,14 @@ mkdir -p "$work"
 # design sources
 case $kind in
   rtl)
-    edit=${3:-}
+    edit=""
+    if [ $# -ge 3 ] && [ "${3#+}" = "$3" ]; then
+      edit=$3
+    fi
+    shift 2
+    if [ -n "$edit" ]; then
+      shift
+    fi
     sources=""
     changed=0
     mkdir -p "$work/rtl"
@@ -40,13 +47,14 @@ case $kind in
     fi
     ;;
   netlist)
-    if [ $# -ne 3 ]; then
+    if [ $# -lt 3 ] || [ "${3#+}" != "$3" ]; then
       echo "$usage" >&2
       exit 2
     fi
     # The placement stage can rewrite its netlist at any time, so the check reads a copy.
     cp "$3" "$work/netlist.v"
     sources=$work/netlist.v
+    shift 3
     ;;
   *)
     echo "$usage" >&2
@@ -60,7 +68,7 @@ python3 "$root/tests/scan/cell_shim.py" --kit "$CELL_MODELS" --out "$work/cells.
 log=$work/sim.log
 status=0
 timeout 600 $SIM "$root/sim/fakeram_256x128.v" "$root/sim/fakeregfile_128x64.v" "$work/cells.v" $sources \
-  "$here/es_reset_x_tb.sv" > "$log" 2>&1 || status=$?
+  "$here/es_reset_x_tb.sv" "$@" > "$log" 2>&1 || status=$?
 grep -Ei "^[a-z_]+:? (known|last|at)|^reset x|error" "$log" || true
 if [ "$status" -ne 0 ] || ! grep -q "^RESET X PASS" "$log"; then
   echo "reset X simulation failed (status $status), see $log" >&2
