@@ -346,7 +346,7 @@ Resets
      - minimum length
      - what it does
    * - ``es_rst_n`` and ``presetn`` together (power-on)
-     - 50 ns, with ``clk_sys`` and ``pclk`` running
+     - 50 ns, with ``clk_sys`` and ``pclk`` running; 70 ns from an unknown state, as after the supply comes up, or while ``clk_es`` is stopped
      - everything, including ``CLK_SEL`` and the clock mux, which restarts on ``clk_sys``; the data path is reset before the mux moves and released on ``clk_sys``, also where ``es_rst_n`` has risen before the power-on takes effect
    * - ``es_rst_n`` alone
      - 50 ns
@@ -367,6 +367,7 @@ The mux and ``CLK_SEL`` stay reset until edge R + 2 or edge 7, whichever is late
 Low together for 25 ns or more, the pins are a power-on; for less than 9 ns they are not, and each does what it does alone, so ``CLK_SEL`` and ``clk_es`` are kept; in between, either can happen.
 In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all, and ``clk_es`` changes its clock only while the data path and the ``clk_es`` half of the command handshake are in reset.
 When ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, the data path enters reset at the third ``clk_sys`` edge after the move, and the phases before it are whole ``clk_sys`` phases.
+So from an unknown state, or while ``clk_es`` is stopped, a power-on must last 70 ns for ``rd_valid``, ``rd_underflow``, ``rd_trib`` and ``rd_data`` to be known when the pins rise.
 
 Assertion of ``es_rst_n`` reaches the data path registers through a synchronizer and two further ``clk_es`` registers, so that every register enters reset on one edge, at most four cycles after the pin falls.
 The outputs ``rd_valid`` and ``rd_underflow`` are 0 from that edge until the first response after the reset.

@@ -643,7 +643,7 @@ Each reset, alone, does the following.
      - 50 ns
      - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
    * - both (power-on)
-     - 50 ns
+     - 50 ns; 70 ns from an unknown state
      - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running, also where one pin has risen before the power-on takes effect. The data path is in reset before the mux moves. ``clk_es`` runs on ``clk_sys`` from the mux register on, while both are asserted and after.
 
 The minimum length is counted as if each pin were only sampled by the slowest clock that it must reach, with no credit taken for the asynchronous assertion.
@@ -652,6 +652,7 @@ The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synch
 The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.2 ns in mode B.
 Each half then stays in reset until two edges of its own clock after the pin rises, three for the APB registers, so the two halves are in reset together for at least one edge of each clock.
 A power-on needs the pins low together at two consecutive ``pclk`` edges, which 50 ns always gives.
+From an unknown state, as after the supply comes up, or while ``clk_es`` is stopped, the data path can take its reset only once the mux runs it on ``clk_sys`` from edge 6, at most 60 ns after the later pin falls, and the four-state simulation of the netlist (``make reset-x``) finds the data outputs known 6.9 ns after that edge, so such a power-on needs 70 ns.
 It resets the data path at most 40 ns after the later pin falls (edge 4), and at most 60 ns after it (edge 6) it sets the ``clk_sys`` enable and ``clk_es`` restarts on ``clk_sys``.
 The enable stays 1 through the rest of the reset, and the power-on's data path reset ends at edge 7, after the mux has moved, so the data path is released on ``clk_sys``.
 
@@ -1242,7 +1243,7 @@ On the routed netlist with SDF delays at SS and FF (``make clock-switch-timed``,
 The locked testbench runs at 1.0 GHz in sign-off, so every one of its runs is also made with ``clk_sys`` at 0.909 ns on the RTL and on the routed netlist (``make bench-1100``, ``make bench-1100-netlist``), and each run measures its own clock period.
 The page allocator and the egress of release 3.0 are proved equal to those of release 2.0 (``make rtl-change-proof``): the allocator register by register, and the egress, whose select registers are new, at its outputs by induction from a reset.
 The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
-A short four-state simulation checks that no control output is unknown after reset.
+A short four-state simulation (``make reset-x``) checks that no control output is unknown after a 70 ns power-on from an unknown state, on the RTL and on the routed netlist; the same run at 50 ns, the minimum of release 3.1, stays in as a listed miss, whose data outputs are unknown until some ns after the pins rise.
 A short bench of the RTL (``make resets``) drives two single resets that touch for 0.5 to 5.5 ns in mode B in both orders, which must keep ``CTRL.CLK_SEL`` at 1 and ``clk_es`` on ``clk_otl``, a 50 ns power-on from mode B, which must return ``clk_es`` to ``clk_sys`` at the sixth ``pclk`` edge, a ``CMD`` write ending at each ``pclk`` edge around the fall of ``es_rst_n``, and 128 pairs of single resets in mode B, ``es_rst_n`` first for 50 ns with traffic on four tributaries and ``presetn`` falling 10 to 40 ns before it rises, after which ``CTRL``, ``STATUS`` and the clock must show whether the pins made a power-on and traffic on four tributaries must read back; the pairs run again at 1.1 GHz.
 It fails on any APB output that changes away from a ``pclk`` edge or an APB input.
 Throughout the bench, every ``clk_es`` phase and cycle seen by registers out of reset (``es_reset`` or ``es_hs_reset`` 0) must be as long as the steady phase and period of its clock, within 0.5 ps, the measure of the timed clock-switch check.
