@@ -365,7 +365,7 @@ If both are still sampled low at edge 2, the power-on takes effect in two steps,
 Let edge R be the first ``pclk`` edge, from edge 3 on, at which either pin is sampled high.
 The mux and ``CLK_SEL`` stay reset until edge R + 2 or edge 7, whichever is later, and ``clk_es`` stays on ``clk_sys``.
 Low together for 25 ns or more, the pins are a power-on; for less than 9 ns they are not, and each does what it does alone, so ``CLK_SEL`` and ``clk_es`` are kept; in between, either can happen.
-In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all, and ``clk_es`` changes its clock only while the data path and the ``clk_es`` half of the command handshake are in reset.
+In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all, and a running ``clk_es`` changes its clock only while the data path and the ``clk_es`` half of the command handshake are in reset.
 When ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, the data path enters reset at the third ``clk_sys`` edge after the move, and the phases before it are whole ``clk_sys`` phases.
 So from an unknown state, or while ``clk_es`` is stopped, a power-on must last 70 ns for ``rd_valid``, ``rd_underflow``, ``rd_trib`` and ``rd_data`` to be known when the pins rise.
 

@@ -20,6 +20,34 @@ read_constraints $::env(SDC)
 source flow/gate_place.tcl
 source flow/spares.tcl
 
+# clock mux at its pins
+# Left to global placement, the ICGs of the clock mux landed up to 54 um west
+# of the clk_sys and clk_otl pins, and the wire out to them and back to the
+# AO222 put 34 ps on every clk_es sink. The ICGs and the clk_es AO222 are moved
+# to the middle of the two pins, at the core's south edge, and legalization
+# finds them free sites there.
+set block [ord::get_db_block]
+set port_x {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $mux_ports} {
+    set box [$bterm getBBox]
+    lappend port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+if {[llength $port_x] != [llength $mux_ports]} {
+  error "found [llength $port_x] of the mux clock pins $mux_ports"
+}
+set mux_x [expr {round([tcl::mathop::+ {*}$port_x] / double([llength $port_x]))}]
+set mux_y [[$block getCoreArea] yMin]
+foreach name $mux_port_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no clock-mux cell $name"
+  }
+  $inst setLocation $mux_x $mux_y
+}
+puts "clock mux: [llength $mux_port_cells] cells moved to the clk_sys and clk_otl pins"
+
 # port buffers
 # Every port that meets logic gets a buffer of its own. The resizer leaves
 # out clocks and inputs under case analysis, which get theirs here, but for
