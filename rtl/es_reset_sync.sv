@@ -84,7 +84,7 @@ module es_reset_sync (
   end
 
   // The power-on's data path register is a register of this clock already, so it joins without
-  // a further flop, and it covers every edge at which the mux reset holds CLK_SEL.
+  // a further flop; with presetn it covers every access that the mux reset would cut.
   assign p_reset = p_pin_reset || !por_dp_n;
   assign p_hs_reset = p_hs_pin_reset || !por_dp_n;
 
