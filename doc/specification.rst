@@ -475,7 +475,7 @@ With cell delays a phase of ``clk_es`` differs from its input's by the differenc
 While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
 The select registers, the mux and its synchronizers are reset only by the power-on's mux register (Resets), and either reset alone leaves ``clk_es`` running in its mode.
-The ``clk_sys`` enable is 1 in that reset, so ``clk_es`` runs on ``clk_sys`` during a power-on reset.
+The ``clk_sys`` enable is 1 in that reset, so ``clk_es`` runs on ``clk_sys`` from edge 6 of a power-on to its end and after.
 A power-on reset asserted in mode B sets the ``clk_sys`` enable and clears the ``clk_otl`` enable at once.
 A ``clk_otl`` high phase in progress still ends normally, because its ICG holds the old enable.
 ``clk_sys`` edges inside it merge into it, so the low phase after it can be short.
@@ -652,7 +652,7 @@ The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synch
 The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.2 ns in mode B.
 Each half then stays in reset until two edges of its own clock after the pin rises, three for the APB registers, so the two halves are in reset together for at least one edge of each clock.
 A power-on needs the pins low together at two consecutive ``pclk`` edges, which 50 ns always gives.
-From an unknown state, as after the supply comes up, or while ``clk_es`` is stopped, the data path can take its reset only once the mux runs it on ``clk_sys`` from edge 6, at most 60 ns after the later pin falls, and the four-state simulation of the netlist (``make reset-x``) finds the data outputs known 6.9 ns after that edge, so such a power-on needs 70 ns.
+From an unknown state, as after the supply comes up, or while ``clk_es`` is stopped, the data path can take its reset only once the mux runs it on ``clk_sys`` from edge 6, at most 60 ns after the later pin falls, so such a power-on needs 70 ns: in the four-state simulation of the routed netlist (``make reset-x``, run r31_release) a 50 ns one, whose edge 6 falls at 55.3 ns, leaves the data outputs unknown until 61.2 ns.
 It resets the data path at most 40 ns after the later pin falls (edge 4), and at most 60 ns after it (edge 6) it sets the ``clk_sys`` enable and ``clk_es`` restarts on ``clk_sys``.
 The enable stays 1 through the rest of the reset, and the power-on's data path reset ends at edge 7, after the mux has moved, so the data path is released on ``clk_sys``.
 
@@ -1038,8 +1038,15 @@ The pdn stage puts one V5 cut under each V6 cut (6,157 stacks), which keeps ever
    * - release 3.0, 1.1 GHz
      - 9.94 mV
      - 10.80 mV
+   * - release 3.2, 1.0 GHz
+     - 9.04 mV
+     - 11.08 mV
+   * - release 3.2, 1.1 GHz
+     - 9.92 mV
+     - 12.01 mV
 
-The release 3.0 figures are sign-off's, on the layout of run r26_two_grades, at each grade's own power (92.6 mW and 101.5 mW); the VSS margin at 1.1 GHz is 1.80 mV.
+The release 3.0 figures are sign-off's, on the layout of run r26_two_grades, at each grade's own power (92.6 mW and 101.5 mW); the VSS margin at 1.1 GHz was 1.80 mV.
+The release 3.2 figures are sign-off's, on the working layout recorded for run r31_release, at 92.3 mW and 101.1 mW; the worst VSS drop lies beside the macro clock buffers of ``u_link`` at (152.3, 28.1) um, and the margin at 1.1 GHz is 0.59 mV.
 
 
 Power
