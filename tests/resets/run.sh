@@ -67,7 +67,7 @@ log=$work/sim.log
 status=0
 timeout 900 $SIM "$root/sim/fakeram_256x128.v" "$root/sim/fakeregfile_128x64.v" "$work/cells.v" $sources \
   "$here/es_resets_tb.sv" --top es_resets_tb "$@" > "$log" 2>&1 || status=$?
-grep -E "^case [0-9].*: (pass|FAIL)|^RESETS|ERROR|[Ee]rror" "$log" | head -80 || true
+grep -E "^case [0-9].*: FAIL|^case [0-9] (done|APB)|^clk_es out of reset|^grade|^RESETS|ERROR|[Ee]rror" "$log" | head -80 || true
 if [ "$status" -ne 0 ] || ! grep -q "^RESETS PASS" "$log"; then
   echo "resets simulation failed (status $status), see $log" >&2
   exit 1
