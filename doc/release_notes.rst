@@ -1,6 +1,50 @@
 Eutin-ES release notes
 ======================
 
+Release 3.2
+-----------
+
+Release 3.2 mends the power-on of release 3.1 in the RTL and rebuilds the layout from release 3.1's scripts, on the same outline, pins, bumps and macro placement, with the clock-mux cells now placed at the clock pins.
+In release 3.1 a power-on cleared only the clock mux and the select registers, at the fourth ``pclk`` edge from the first that sampled both pins low, so where ``es_rst_n`` had risen before that edge the mux moved ``clk_es`` to ``clk_sys`` under a data path that was out of reset.
+In release 3.2 the power-on resets in two steps, each from one register: at edges 4 to 6 the data path, both halves of the command handshake and the APB registers, and from edge 6 the clock mux and ``CLK_SEL``, so a running ``clk_es`` changes its clock only under registers in reset, and the data path is released on ``clk_sys`` (Eutin-ES specification, section Resets).
+At the boundary (Eutin-ES interface, section Resets): ``clk_es`` moves to ``clk_sys`` at power-on edge 6, at most 60 ns after the later pin falls, where release 3.1 moved it at edge 4; a power-on resets the data path also where ``es_rst_n`` rose before it took effect; APB accesses whose access phase ends at power-on edges 5 to 7 are ignored, and the first access after a power-on starts no earlier than its edge 6; and a power-on from an unknown state, or while ``clk_es`` is stopped, needs 70 ns where release 3.1 needed 50 ns.
+The placer had put the clock-mux ICGs 54 um from the clock pins in the first layout of the new RTL, which took every ``clk_es`` sink 34 ps later and the latest to 354.7 ps, over the 350 ps limit; they and the ``clk_es`` AO222 are now placed at the pins.
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 22aded4 gave SIGNOFF PASS with the release bars for both configurations, each with 20 of 20 faults caught, ran every own check with its failing cases and both models, and ended with exit status 0 (run r31_release).
+The four-state reset check keeps a 50 ns power-on from an unknown state as a listed miss (Eutin-ES specification, section Resets).
+Release 3.2 is signed off at 1.0 GHz only, for the reason given under Release 3.0: the locked testbench at 0.909 ns still fails ``restart`` and ``neighbour_switch`` in run r31_release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1 (r30_release)
+     - release 3.2 (r31_release)
+   * - setup, func_a at SS, 1.0 and 1.1 GHz
+     - +149.8 and +62.1 ps
+     - +137.0 and +76.8 ps
+   * - hold at FF, hold buffers
+     - +9.8 ps, 2,221
+     - +10.4 ps, 2,215
+   * - power and logic power at 1.0 GHz
+     - 92.16 and 16.56 mW
+     - 92.27 and 16.65 mW
+   * - power and logic power at 1.1 GHz
+     - 101.02 and 18.08 mW
+     - 101.10 and 18.15 mW
+   * - drop on VSS at 1.0 and 1.1 GHz
+     - 9.84 and 10.80 mV
+     - 11.08 and 12.01 mV
+   * - ``clk_es`` insertion, mode difference, skew
+     - 262.5 to 307.1 ps, 2.1 ps, 42.5 ps
+     - 275.3 to 317.9 ps, 2.1 ps, 42.5 ps
+   * - synthesized and placed cells
+     - 44,157 and 60,849
+     - 42,638 and 60,065
+   * - SLVT share
+     - 6.26 %
+     - 5.13 %
+
 Release 3.1
 -----------
 

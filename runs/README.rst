@@ -277,3 +277,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - release 3.1 signed off at 1.0 GHz; the 1.1 GHz grade is not, while the locked bench at 0.909 ns fails two runs
+   * - r31_release
+     - power-on mend (release 3.2): a first layout of the new RTL missed the 350 ps insertion limit (354.7 ps) with the mux ICGs placed 54 um from the clock pins; with them at the pins, figures recorded by ``--only --record`` runs on a working build of 20f9932, then one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 22aded4, both configurations SIGNOFF PASS (30 checks each, 20 of 20 faults, record within 2 %), then every own check with its failing cases, exit status 0 in 1 h 24 min
+     - +137.0 at 1.0 GHz, +76.8 at 1.1 GHz
+     - 0
+     - +10.4 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - release 3.2 signed off at 1.0 GHz; the 1.1 GHz grade is not, while the locked bench at 0.909 ns fails two runs
