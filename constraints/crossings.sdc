@@ -24,11 +24,9 @@ set_false_path -hold -from [get_clocks {clk_sys clk_otl}] -to [get_clocks apb_cl
 
 # command handshake and status, asynchronous unless scan_clk drives both sides
 if {$es_source ne $apb_source} {
-  # request, held command word and the power-on's data path reset into clk_es, bounded by one
-  # clk_es period
+  # request and held command word into clk_es, bounded by one clk_es period
   set_max_delay $es_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk_es]
-  # the request synchronizer, the command registers it enables and the power-on synchronizer of
-  # clk_es take the APB side at any time
+  # the request synchronizer and the command registers it enables take the APB side at any time
   set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk_es]
   # acknowledge, result, READY and ALARM into the APB clock, bounded by one clk_es period
   set_max_delay $es_period -ignore_clock_latency -from [get_clocks clk_es] -to [get_clocks apb_clk]

@@ -161,8 +161,9 @@ detailed_placement
 
 # mux register branches
 # The flops of the clock mux are clocked by clk_sys and clk_otl ahead of the
-# AO222s, seven on each port, and get a buffer of their own so that each lies
-# behind a tree, while the ICGs stay on the direct branch of the port.
+# AO222s, five on clk_sys and seven on clk_otl, and get a buffer of their own
+# so that each lies behind a tree, while the ICGs stay on the direct branch of
+# the port.
 set mux_registers {}
 foreach inst [$block getInsts] {
   if {[string match u_clk.* [$inst getName]] && [[$inst getMaster] isSequential]

@@ -12,7 +12,6 @@ module es_clock_mux (
   output logic otl_on
 );
 
-  logic sys_reset_n;
   logic sys_sel;
   logic sys_otl_on;
   logic sys_gated;
@@ -23,34 +22,27 @@ module es_clock_mux (
   logic functional;
 
   // clk_sys side
-  es_sync u_sys_por (
-    .clk(clk_sys),
-    .rst_n(por_n),
-    .d(1'b1),
-    .q(sys_reset_n)
-  );
-
+  // This half has no power-on reset. A power-on clears the select and the clk_otl half at once;
+  // the clk_otl gate then closes at the end of the clk_otl high phase in progress, and this half
+  // turns on only once its synchronizers have seen both, as in a clock switch, so the move to
+  // clk_sys cuts no phase. From an unknown state the synchronizers settle on those known values
+  // within three clk_sys edges.
   es_sync u_sys_sel (
     .clk(clk_sys),
-    .rst_n(sys_reset_n),
+    .rst_n(1'b1),
     .d(sel),
     .q(sys_sel)
   );
 
   es_sync u_sys_peer (
     .clk(clk_sys),
-    .rst_n(sys_reset_n),
+    .rst_n(1'b1),
     .d(otl_on),
     .q(sys_otl_on)
   );
 
-  // on at power-on, so that clk_es runs on clk_sys through a power-on reset
-  always_ff @(posedge clk_sys or negedge sys_reset_n) begin
-    if (!sys_reset_n) begin
-      sys_on <= 1'b1;
-    end else begin
-      sys_on <= !sys_sel && !sys_otl_on;
-    end
+  always_ff @(posedge clk_sys) begin
+    sys_on <= !sys_sel && !sys_otl_on;
   end
 
   es_clock_gate u_sys_gate (

@@ -12,18 +12,13 @@ module es_reset_sync (
 
   logic es_released;
   logic es_p_released;
-  logic es_por_released;
-  logic por_dp_n;
   logic es_pending;
   logic es_hs_pending;
   logic p_released;
   logic p_es_released;
-  logic p_pin_reset;
-  logic p_hs_pin_reset;
 
   // Each pin has a synchronizer of its own in each clock that it resets, so no gate of the two
-  // pins reaches a clear, and every reset is taken from a register. The power-on's data path
-  // register, on the APB clock, has a synchronizer of its own in clk_es.
+  // pins reaches a clear, and every reset is taken from a register.
 
   // clk_es domain
   es_sync u_es (
@@ -40,21 +35,12 @@ module es_reset_sync (
     .q(es_p_released)
   );
 
-  // Cleared by the power-on's data path register. The mux has moved to clk_sys before that
-  // register ends, so this synchronizer always releases on clk_sys.
-  es_sync u_es_por (
-    .clk(clk_es),
-    .rst_n(por_dp_n),
-    .d(1'b1),
-    .q(es_por_released)
-  );
-
   // The synchronizers assert asynchronously. Two plain flops resample the assertion so that every
   // synchronous reset in the domain changes right after a clk_es edge, on the same edge for all.
   always_ff @(posedge clk_es) begin
-    es_pending <= !es_released || !es_por_released;
+    es_pending <= !es_released;
     es_reset <= es_pending;
-    es_hs_pending <= !es_released || !es_p_released || !es_por_released;
+    es_hs_pending <= !es_released || !es_p_released;
     es_hs_reset <= es_hs_pending;
   end
 
@@ -79,21 +65,15 @@ module es_reset_sync (
   // edge, so an access that starts at the second edge that samples the pin high finds the
   // registers out of reset in its access phase.
   always_ff @(posedge apb_clk) begin
-    p_pin_reset <= !p_released;
-    p_hs_pin_reset <= !p_released || !p_es_released;
+    p_reset <= !p_released;
+    p_hs_reset <= !p_released || !p_es_released;
   end
-
-  // The power-on's data path register is a register of this clock already, so it joins without
-  // a further flop; with presetn it covers every access that the mux reset would cut.
-  assign p_reset = p_pin_reset || !por_dp_n;
-  assign p_hs_reset = p_hs_pin_reset || !por_dp_n;
 
   // power-on, from both pins sampled low together
   es_power_on u_por_sync (
     .clk(apb_clk),
     .es_rst_n(es_rst_n),
     .presetn(presetn),
-    .por_dp_n(por_dp_n),
     .por_n(por_n)
   );
 

@@ -38,8 +38,8 @@ reason = "In shift mode the reset pins still reach only the reset synchronizers,
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst.u_por_sync.por_dp_n", "u_rst.u_por_sync.por_n"]
-reason = "The power-on's two registers, on the APB clock, clear reset synchronizers that release on their own clocks: por_dp_n the clk_es synchronizer that resets the data path and the command handshake, por_n those of both mux halves, so the mux and both select registers take one clean power-on."
+from = ["u_rst.u_por_sync.por_n"]
+reason = "The power-on register, on the APB clock, clears the reset synchronizer of the clk_otl mux half, which releases on clk_otl, and both select registers on its own clock. The clk_sys half has no reset and follows the cleared select and clk_otl enable through its synchronizers."
 
 [[crossing]]
 scheme = "synchroniser"
