@@ -116,6 +116,11 @@ module es_resets_tb;
     end
   end
 
+  // otl_stop holds clk_otl low from the end of its high phase; a restart begins with a whole low
+  // phase
+  bit otl_stop = 0;
+  realtime otl_stopped_at = -1.0;
+
   initial forever begin
     #(OTL_LOW_NS);
     otl_change = $realtime;
@@ -123,6 +128,10 @@ module es_resets_tb;
     #(OTL_HIGH_NS);
     otl_change = $realtime;
     clk_otl = 0;
+    if (otl_stop) begin
+      otl_stopped_at = $realtime;
+      wait (!otl_stop);
+    end
   end
 
   initial forever begin
@@ -255,6 +264,12 @@ module es_resets_tb;
   int expect_seq[$];
   longint expect_at[$];
   longint beats_checked = 0;
+  longint underflows_checked = 0;
+  longint request_first = -1;
+  longint request_last = -1;
+  longint edge_base = 0;
+  bit reads_empty = 0;
+  bit stop_on_valid = 0;
   event edge_done;
 
   function automatic logic [255:0] beat(int trib, int seq);
@@ -267,6 +282,9 @@ module es_resets_tb;
   task automatic forget_traffic();
     streaming = 0;
     checking = 0;
+    reads_empty = 0;
+    stop_on_valid = 0;
+    edge_base = 0;
     planned_w.delete();
     planned_r.delete();
     expect_trib.delete();
@@ -279,12 +297,45 @@ module es_resets_tb;
     epoch++;
   endtask
 
+  task automatic pop_request();
+    void'(expect_trib.pop_front());
+    void'(expect_seq.pop_front());
+    void'(expect_at.pop_front());
+  endtask
+
+  function automatic bit empty_read();
+    return expect_seq.size() != 0 && expect_seq[0] < 0;
+  endfunction
+
   task automatic check_outputs();
     if (!checking)
       return;
-    if (rd_underflow === 1'b1)
+
+    // An underflow carries nothing that tells one request from the next, so an overdue empty read
+    // is missed before the response is matched.
+    while (empty_read() && edge_count - expect_at[0] > LATENCY) begin
+      fail($sformatf("no response for tributary %0d to the request sampled at edge %0d", expect_trib[0],
+                     expect_at[0] - edge_base));
+      pop_request();
+    end
+
+    if (rd_underflow === 1'b1 && !empty_read())
       fail($sformatf("underflow for tributary %0d", rd_trib));
-    if (rd_valid === 1'b1) begin
+    if (rd_valid === 1'b1 && empty_read()) begin
+      fail($sformatf("beat returned for tributary %0d to the request sampled at edge %0d, which must find it empty",
+                     rd_trib, expect_at[0] - edge_base));
+      pop_request();
+    end else if (rd_underflow === 1'b1 && empty_read()) begin
+      if (edge_count - expect_at[0] != LATENCY)
+        fail($sformatf("read latency %0d for the request sampled at edge %0d", edge_count - expect_at[0],
+                       expect_at[0] - edge_base));
+      else if (rd_valid !== 1'b0 || rd_trib !== 8'(expect_trib[0]))
+        fail($sformatf("rd_valid %b, rd_trib %0d on the underflow for the request sampled at edge %0d", rd_valid,
+                       rd_trib, expect_at[0] - edge_base));
+      else
+        underflows_checked++;
+      pop_request();
+    end else if (rd_valid === 1'b1) begin
       if (expect_trib.size() == 0) begin
         fail("response with no request");
       end else begin
@@ -293,25 +344,29 @@ module es_resets_tb;
         if (rd_trib !== 8'(expect_trib[0]) || rd_data !== beat(expect_trib[0], expect_seq[0]))
           fail($sformatf("tributary %0d beat %0d read back wrong", expect_trib[0], expect_seq[0]));
         beats_checked++;
-        void'(expect_trib.pop_front());
-        void'(expect_seq.pop_front());
-        void'(expect_at.pop_front());
+        pop_request();
       end
     end else if (expect_at.size() != 0 && edge_count - expect_at[0] > LATENCY) begin
       fail($sformatf("no response for tributary %0d beat %0d", expect_trib[0], expect_seq[0]));
-      void'(expect_trib.pop_front());
-      void'(expect_seq.pop_front());
-      void'(expect_at.pop_front());
+      pop_request();
     end
   endtask
 
+  // reads_empty marks the requests that must find their tributary empty (sequence -1)
   task automatic read_request(int trib);
     rq_valid = 1;
     rq_trib = 8'(trib);
     expect_trib.push_back(trib);
-    expect_seq.push_back(read_seq[trib]);
     expect_at.push_back(edge_count + 1);
-    read_seq[trib]++;
+    if (request_first < 0)
+      request_first = edge_count + 1;
+    request_last = edge_count + 1;
+    if (reads_empty) begin
+      expect_seq.push_back(-1);
+    end else begin
+      expect_seq.push_back(read_seq[trib]);
+      read_seq[trib]++;
+    end
   endtask
 
   task automatic write_beat(int trib);
@@ -355,6 +410,10 @@ module es_resets_tb;
     edge_count++;
     #0.1;
     check_outputs();
+    if (stop_on_valid && rd_valid === 1'b1) begin
+      otl_stop = 1;
+      stop_on_valid = 0;
+    end
     drive_inputs();
     ->edge_done;
   end
@@ -379,24 +438,27 @@ module es_resets_tb;
   endtask
 
   // clk_es phases
-  // Judge 1 allows only clk_otl phases. Judge 2 allows only clk_otl phases up to phase_from, and
-  // phases of 500 ps or longer after it, but for the clk_otl phases that end after it. The
-  // power-on moves both enables at once, so the last of these (the handover phase) can be cut
-  // short by the first edge of clk_sys, which is accepted during the reset. More than two clk_otl
-  // phases after phase_from would mean that clk_es stayed on clk_otl.
+  // Judge 1 allows only clk_otl phases. Judge 2 allows only clk_otl phases up to phase_from. A
+  // phase that clk_otl started and that ends after it must be a whole clk_otl phase, and the
+  // handover phase, which clk_sys ends, at least as long as the phases of both clocks. Every other
+  // phase after phase_from must be at least the clk_sys phase. More than two phases started by
+  // clk_otl after phase_from would mean that clk_es stayed on clk_otl.
   int judge = 0;
   realtime phase_from = 0.0;
   realtime es_change = -1.0;
   bit started_by_otl = 0;
   int bad_phases = 0;
   int late_otl_phases = 0;
-  int cut_phases = 0;
-  real cut_length = 0.0;
+  real handover_length = 0.0;
   longint phases = 0;
 
   function automatic bit otl_phase(logic level, real length);
     real expected = level ? OTL_HIGH_NS : OTL_LOW_NS;
     return length > expected - PHASE_TOLERANCE_NS && length < expected + PHASE_TOLERANCE_NS;
+  endfunction
+
+  function automatic real sys_phase(logic level);
+    return level ? sys_high_ns : sys_low_ns;
   endfunction
 
   task automatic bad_phase(string message);
@@ -408,8 +470,10 @@ module es_resets_tb;
   always @(clk_es) begin
     real length;
     string phase;
+    bit ended_by_otl;
     length = $realtime - es_change;
     phase = $sformatf("clk_es %s phase of %0d ps", clk_es ? "low" : "high", int'(length * 1000.0));
+    ended_by_otl = $realtime == otl_change && $realtime != sys_change;
     if (judge != 0 && es_change >= 0.0) begin
       phases++;
       if (clk_es !== 1'b0 && clk_es !== 1'b1)
@@ -420,24 +484,27 @@ module es_resets_tb;
         bad_phase({phase, " before the power-on took effect, not a clk_otl phase"});
       else if (judge == 2 && $realtime >= phase_from && started_by_otl) begin
         late_otl_phases++;
-        if (!otl_phase(!clk_es, length)) begin
-          cut_phases++;
-          cut_length = length;
+        if (late_otl_phases > 2)
+          bad_phase({phase, " started by clk_otl, more than two such after the power-on took effect"});
+        else if (ended_by_otl && !otl_phase(!clk_es, length))
+          bad_phase({phase, " after the power-on took effect, not a whole clk_otl phase"});
+        else if (!ended_by_otl) begin
+          handover_length = length;
+          if (length < (clk_es ? OTL_LOW_NS : OTL_HIGH_NS) - PHASE_TOLERANCE_NS
+              || length < sys_phase(!clk_es) - 0.0005)
+            bad_phase({phase, " started by clk_otl and cut short after the power-on took effect"});
         end
-        if (cut_phases > 1 || late_otl_phases > 2)
-          bad_phase({phase, " started by clk_otl after the power-on took effect"});
-      end else if (judge == 2 && $realtime >= phase_from && length < sys_high_ns - 0.0005)
+      end else if (judge == 2 && $realtime >= phase_from && length < sys_phase(!clk_es) - 0.0005)
         bad_phase({phase, " after the power-on, shorter than the clk_sys phase"});
     end
     es_change = judge != 0 ? $realtime : -1.0;
-    started_by_otl = $realtime == otl_change && $realtime != sys_change;
+    started_by_otl = ended_by_otl;
   end
 
   task automatic start_judge(int kind);
     bad_phases = 0;
     late_otl_phases = 0;
-    cut_phases = 0;
-    cut_length = 0.0;
+    handover_length = 0.0;
     phases = 0;
     es_change = -1.0;
     judge = kind;
@@ -551,9 +618,8 @@ module es_resets_tb;
   int both_low_edges = 0;
   int both_low_most = 0;
 
-  // The mux reset of a power-on ends at the later of power-on edge 7 and edge R + 2, R the first
-  // edge from edge 3 on that samples either pin high. The first APB access may start at the later
-  // of power-on edge 6 and the second edge that samples presetn high.
+  // The mux reset of a power-on ends at edge R + 2, R the first edge from edge 3 on that samples
+  // either pin high.
   longint power_on_first_edge = -1;
   longint power_on_end_edge = -1;
 
@@ -569,10 +635,10 @@ module es_resets_tb;
       if (both_low_edges == 1)
         both_low_first = $realtime;
       if (both_low_edges == 2)
-        power_on_at = both_low_first + 5 * 2 * PCLK_HALF_NS;
+        power_on_at = both_low_first + 3 * 2 * PCLK_HALF_NS;
     end else begin
       if (both_low_edges >= 2)
-        power_on_end_edge = pclk_edges + 2 > power_on_first_edge + 6 ? pclk_edges + 2 : power_on_first_edge + 6;
+        power_on_end_edge = pclk_edges + 2;
       both_low_edges = 0;
     end
   end
@@ -582,8 +648,6 @@ module es_resets_tb;
     wait (presetn === 1'b1 && es_rst_n === 1'b1);
     wait (power_on_end_edge >= 0);
     wait_presetn_high();
-    if (pclk_edges < power_on_first_edge + 4)
-      wait (pclk_edges == power_on_first_edge + 4);
   endtask
 
   // setup shared by the cases
@@ -757,7 +821,7 @@ module es_resets_tb;
     if (bad_phases > 5)
       fail($sformatf("%0d phases of clk_es out of limits", bad_phases));
     $display("%s: power-on took effect at %0.3f ns, %0d clk_es phases judged, %s", label, phase_from, phases,
-             cut_phases == 0 ? "no handover phase" : $sformatf("handover phase %0d ps", int'(cut_length * 1000.0)));
+             handover_length == 0.0 ? "no handover phase" : $sformatf("handover phase %0d ps", int'(handover_length * 1000.0)));
     result(errors_before);
   endtask
 
@@ -939,14 +1003,207 @@ module es_resets_tb;
     result(errors_before);
   endtask
 
+  // case 6: power-on of 50 ns in mode B while clk_otl is stopped
+  // Sixteen beats go into a tributary and then a request every cycle. clk_otl stops at the end of
+  // the high phase in which rd_valid rose, so clk_es stops with rd_valid 1. The traffic starts at
+  // the clk_otl edge that places the stop delay ns before a pin fall 3.5 ns ahead of a pclk edge.
+  localparam real OTL_PERIOD_NS = OTL_HIGH_NS + OTL_LOW_NS;
+  localparam int STOPPED_TRIB = 2;
+  localparam int STOPPED_QUOTA = 8;
+  localparam int STOPPED_BEATS = 16;
+  localparam real STOPPED_EDGE_NS = 3.5;
+  bit quiet_watch = 0;
+  realtime valid_fell_at = -1.0;
+
+  always @(negedge rd_valid)
+    if (valid_fell_at < 0.0)
+      valid_fell_at = $realtime;
+
+  always @(rd_valid or rd_underflow)
+    if (quiet_watch && (rd_valid !== 1'b0 || rd_underflow !== 1'b0))
+      fail($sformatf("rd_valid %b, rd_underflow %b after the power-on, before any request", rd_valid, rd_underflow));
+
+  function automatic longint to_ps(real value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // time from t to the next fall that lies STOPPED_EDGE_NS ahead of a pclk edge
+  function automatic real to_fall(real t);
+    longint period = to_ps(4 * PCLK_HALF_NS);
+    longint phase = (to_ps(t) + to_ps(STOPPED_EDGE_NS) - to_ps(PCLK_HALF_NS)) % period;
+    return real'((period - phase) % period) / 1000.0;
+  endfunction
+
+  task automatic stopped_clock(real delay);
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    real stop_due;
+    real fall_after;
+    realtime fall_at;
+    int searched = 0;
+    int errors_before = errors;
+    label = $sformatf("case 6 pins fall %s ns after clk_otl stops", ns(delay));
+    power_on();
+    command(OP_ENABLE, STOPPED_TRIB, STOPPED_QUOTA);
+    switch_to_b();
+
+    // writes are sampled from the second edge after this one, the first request after them
+    do begin
+      @(edge_done);
+      stop_due = $realtime - 0.1 + real'(STOPPED_BEATS + 2 + LATENCY) * OTL_PERIOD_NS + OTL_HIGH_NS;
+      fall_after = to_fall(stop_due + 5.0) + 5.0;
+      searched++;
+    end while ((fall_after < delay || fall_after >= delay + 0.15) && searched < 2000);
+    if (searched >= 2000)
+      fail("no clk_otl edge places the stop");
+
+    otl_stopped_at = -1.0;
+    checking = 1;
+    stop_on_valid = 1;
+    repeat (STOPPED_BEATS) begin
+      planned_w.push_back(STOPPED_TRIB);
+      planned_r.push_back(-1);
+    end
+    repeat (2 * LATENCY) planned_r.push_back(STOPPED_TRIB);
+    repeat (STOPPED_BEATS + 2 * LATENCY + 10)
+      if (otl_stopped_at < 0.0)
+        #(OTL_PERIOD_NS);
+    if (otl_stopped_at < 0.0) begin
+      fail("rd_valid never rose, clk_otl not stopped");
+      otl_stop = 1;
+      wait (otl_stopped_at >= 0.0);
+    end
+
+    // the fall lies 5 to 15 ns after the stop
+    fall_after = to_fall(otl_stopped_at + 5.0) + 5.0;
+    #(fall_after - ($realtime - otl_stopped_at));
+    forget_traffic();
+    wr_valid = 0;
+    rq_valid = 0;
+    power_on_first_edge = -1;
+    power_on_end_edge = -1;
+    fall_at = $realtime;
+    valid_fell_at = -1.0;
+    es_rst_n = 0;
+    presetn = 0;
+    #50;
+    if (rd_valid !== 1'b0 || rd_underflow !== 1'b0)
+      fail($sformatf("rd_valid %b, rd_underflow %b when the pins rise", rd_valid, rd_underflow));
+    es_rst_n = 1;
+    presetn = 1;
+    quiet_watch = 1;
+
+    mode_b = 0;
+    #10;
+    otl_stop = 0;
+    wait_power_on_access();
+    apb_read(CTRL, ctrl);
+    apb_read(STATUS, status);
+    if (ctrl[0] !== 1'b0)
+      fail($sformatf("CTRL.CLK_SEL %b after the power-on, CTRL %h", ctrl[0], ctrl));
+    if (status[CLK_ACTIVE] !== 1'b0 || status[SWITCH_DONE] !== 1'b1)
+      fail($sformatf("STATUS.CLK_ACTIVE %b, SWITCH_DONE %b after the power-on", status[CLK_ACTIVE], status[SWITCH_DONE]));
+    wait_idle(status);
+    quiet_watch = 0;
+    provision();
+    beat_round_trip(0);
+    $display("%s: clk_otl stopped at %0.3f ns, pins fell %0.3f ns later, pclk edge 1 at %0.3f ns, %s, %0d beats read back so far",
+             label, otl_stopped_at, fall_at - otl_stopped_at, fall_at + STOPPED_EDGE_NS,
+             valid_fell_at < fall_at ? "rd_valid never 0" : $sformatf("rd_valid 0 at %0.3f ns after the fall", valid_fell_at - fall_at),
+             beats_checked);
+    result(errors_before);
+  endtask
+
+  // case 7: first requests accepted after a power-on of 50 ns in mode A
+  // Edge n counts clk_es edges from the first one that samples es_rst_n high. Requests for a
+  // tributary that was never enabled are sampled at edges 133 to 172 and must each get an
+  // underflow at the read latency.
+  localparam int FIRST_ACCEPTED = 133;
+  localparam int ACCEPTED_REQUESTS = 40;
+  localparam int EMPTY_TRIB = 200;
+  longint es_edges = 0;
+
+  always @(posedge clk_es)
+    es_edges++;
+
+  longint released_at = -1;
+
+  always @(negedge dut.u_rst.es_reset)
+    released_at = es_edges;
+
+  // ps from t to the next clk_sys rising edge; the edges lie at 0.25 ns plus whole periods
+  function automatic longint to_sys_edge(real t);
+    return (longint'(sys_period_ps) - (to_ps(t) - 250) % sys_period_ps) % sys_period_ps;
+  endfunction
+
+  task automatic first_accepted(real edge_one);
+    longint rise_edge;
+    longint rise_es_edges;
+    longint answered_before;
+    realtime fall_at;
+    int searched = 0;
+    int errors_before = errors;
+    label = $sformatf("case 7 pclk edge 1 %s ns after the fall", ns(edge_one));
+    power_on();
+
+    // The rise must miss the clk_sys edges and the input moves 0.1 ns after them, or edge 1 is
+    // counted off by one. At 909 ps each pclk period moves the rise 1 ps against clk_sys.
+    @(posedge pclk);
+    while ((to_sys_edge($realtime + 2 * PCLK_HALF_NS - edge_one + 50.0) < 20
+            || to_sys_edge($realtime + 2 * PCLK_HALF_NS - edge_one + 50.0) > sys_period_ps - 150)
+           && searched < 1000) begin
+      @(posedge pclk);
+      searched++;
+    end
+    if (searched >= 1000)
+      fail("no pclk edge keeps the rise off the clk_sys edges");
+    #(2 * PCLK_HALF_NS - edge_one);
+    fall_at = $realtime;
+    es_rst_n = 0;
+    presetn = 0;
+    #50;
+    rise_edge = edge_count;
+    rise_es_edges = es_edges;
+    es_rst_n = 1;
+    presetn = 1;
+
+    // the request popped after edge n - 1 is sampled at edge n
+    forget_traffic();
+    edge_base = rise_edge;
+    checking = 1;
+    reads_empty = 1;
+    request_first = -1;
+    released_at = -1;
+    repeat (FIRST_ACCEPTED - 2) planned_r.push_back(-1);
+    repeat (ACCEPTED_REQUESTS) planned_r.push_back(EMPTY_TRIB);
+    answered_before = underflows_checked;
+    drain();
+    if (es_edges - rise_es_edges != edge_count - rise_edge)
+      fail($sformatf("%0d clk_es edges and %0d clk_sys edges since the rise", es_edges - rise_es_edges,
+                     edge_count - rise_edge));
+    if (underflows_checked - answered_before != ACCEPTED_REQUESTS)
+      fail($sformatf("%0d of %0d requests from edge %0d answered", underflows_checked - answered_before,
+                     ACCEPTED_REQUESTS, FIRST_ACCEPTED));
+    forget_traffic();
+    $display("%s: edge 1 at %0.3f ns, data path out of reset at edge %0d, %0d of %0d requests sampled at edges %0d to %0d answered with an underflow",
+             label, fall_at + 50.0 + real'(to_sys_edge(fall_at + 50.0)) / 1000.0, released_at - rise_es_edges,
+             underflows_checked - answered_before, ACCEPTED_REQUESTS, request_first - rise_edge,
+             request_last - rise_edge);
+    result(errors_before);
+  endtask
+
   // cases
   // Case 1 places t = 50 ns 1, 2.5 or 4 ns into a pclk high phase, and case 2 starts its reset
-  // 1 to 8.5 ns after a pclk edge. Case 3 drops es_rst_n 1 or 9 ns after a pclk edge.
+  // 1 to 8.5 ns after a pclk edge. Case 3 drops es_rst_n 1 or 9 ns after a pclk edge. Case 6
+  // drops both pins 5 to 14.95 ns after clk_otl stops, and case 7 places pclk edge 1 1.3 to 8.8 ns
+  // after their fall.
   real overlap_edges[3] = '{1.0, 2.5, 4.0};
   real overlap_falls[3] = '{44.5, 47.0, 49.5};
   real power_on_edges[4] = '{1.0, 3.5, 6.5, 8.5};
   real cmd_falls[2] = '{1.0, 9.0};
   real pair_edges[4] = '{1.3, 3.7, 6.1, 8.9};
+  real stop_delays[8] = '{5.0, 6.4, 7.8, 9.2, 10.6, 12.0, 13.4, 14.8};
+  real first_edges[4] = '{1.3, 3.3, 6.3, 8.8};
   realtime start;
   int only_case = 0;
 
@@ -994,6 +1251,20 @@ module es_resets_tb;
           two_resets(10.0 + real'(step * 30) / 31.0, pair_edges[i]);
       $display("case 5 done in %0.1f us of simulated time: %0d pairs, %0d power-ons, %0d of them after es_rst_n rose, %0d single resets",
                ($realtime - start) / 1000.0, pairs_power_on + pairs_single, pairs_power_on, pairs_late, pairs_single);
+    end
+
+    if (only_case == 0 || only_case == 6) begin
+      start = $realtime;
+      foreach (stop_delays[i])
+        stopped_clock(stop_delays[i]);
+      $display("case 6 done in %0.1f us of simulated time", ($realtime - start) / 1000.0);
+    end
+
+    if (only_case == 0 || only_case == 7) begin
+      start = $realtime;
+      foreach (first_edges[i])
+        first_accepted(first_edges[i]);
+      $display("case 7 done in %0.1f us of simulated time", ($realtime - start) / 1000.0);
     end
 
     label = "case 4";
