@@ -31,39 +31,11 @@ scan-shift-bad:
 	@echo "the scan shift check failed on the cut chain, as it must"
 
 # four-state reset, on the RTL and on the placed netlist
-# A power-on from an unknown state at the specification's 70 ns, on the RTL and on the netlist.
-# At 50 ns, the length of release 3.1, the mux moves only at power-on edge 6, after es_rst_n has
-# risen, while the power-on's own registers are still unknown in the simulation: the data
-# outputs stay unknown for some ns after the pins rise, and flops that take that unknown reset and
-# hold it leave scan_out bits unknown to the end of the run. That run stays in as a listed miss,
-# which must fail on those five outputs alone, each data output known again before 70 ns, and
-# fails the target if it passes.
-RESET_X_MISSES = rd_valid rd_underflow rd_trib rd_data
-RESET_X_MISSES_LASTING = scan_out
+# A power-on of 50 ns, the specification's minimum, from an unknown state. Every output must be
+# known from the rise of the pins to the end of the run.
 reset-x:
 	$(check_sim) sh tests/reset_x/run.sh rtl $(CHECKS_DIR)/reset_x_rtl
 	$(check_sim) sh tests/reset_x/run.sh netlist $(CHECKS_DIR)/reset_x_netlist $(CHECK_NETLIST)
-	@if $(check_sim) sh tests/reset_x/run.sh netlist $(CHECKS_DIR)/reset_x_netlist_50 $(CHECK_NETLIST) +reset_ns=50 \
-	  > $(CHECKS_DIR)/reset_x_netlist_50.log 2>&1; then \
-	  cat $(CHECKS_DIR)/reset_x_netlist_50.log; echo "the listed miss, a 50 ns power-on from an unknown state, passed"; exit 1; \
-	fi
-	@log=$(CHECKS_DIR)/reset_x_netlist_50/sim.log; \
-	grep -qx "power-on of 50 ns from an unknown state" $$log \
-	  && grep -q "^RESET X FAIL: 5 outputs unknown after the reset" $$log || { \
-	  cat $(CHECKS_DIR)/reset_x_netlist_50.log; echo "the 50 ns power-on failed otherwise than as listed"; exit 1; }; \
-	for name in $(RESET_X_MISSES) $(RESET_X_MISSES_LASTING); do \
-	  line=$$(grep "ERROR: .*: $$name unknown at [0-9]* samples after the reset, first at [0-9.]* ns, last at [0-9.]* ns" $$log) || { \
-	    echo "no listed line for $$name in $$log"; exit 1; }; \
-	  last=$$(echo "$$line" | sed 's/.*last at \([0-9.]*\) ns.*/\1/'); \
-	  case " $(RESET_X_MISSES) " in \
-	    *" $$name "*) awk -v t="$$last" 'BEGIN { exit !(t < 70) }' || { \
-	      echo "$$name unknown at $$last ns, not known again before 70 ns"; exit 1; }; \
-	      echo "listed miss: $$name unknown until $$last ns after a 50 ns power-on";; \
-	    *) echo "listed miss: $$name unknown until $$last ns, the end of the run, after a 50 ns power-on";; \
-	  esac; \
-	done; \
-	test $$(grep -c "^ERROR: " $$log) -eq 5 || { grep "^ERROR: " $$log; echo "other errors than the listed five"; exit 1; }
-	@echo "reset X at 50 ns: the listed miss failed as listed"
 
 reset-x-bad:
 	@mkdir -p $(CHECKS_DIR)

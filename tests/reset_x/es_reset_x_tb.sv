@@ -7,10 +7,10 @@ module es_reset_x_tb;
   localparam real PCLK_HALF_NS = 5.0;
   localparam int SYS_CYCLES = 500;
 
-  // Both pins are held low together for reset_ns from the start, whose state is unknown: 70 ns,
-  // the minimum of a power-on from an unknown state in the Eutin-ES specification, section
-  // Resets, unless +reset_ns=N sets another length.
-  int reset_ns = 70;
+  // Both pins are held low together for reset_ns from the start, whose state is unknown: 50 ns,
+  // the minimum power-on of the Eutin-ES specification, section Resets, unless +reset_ns=N sets
+  // another length.
+  int reset_ns = 50;
 
   logic clk_sys = 0;
   logic clk_otl = 0;
