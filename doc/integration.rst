@@ -69,7 +69,7 @@ What the top must provide
    * - test mode
      - ``test_mode`` changes only while ``clk_sys``, ``clk_otl``, ``pclk`` and ``scan_clk`` are stopped, because it selects the clock and no mode times it.
    * - resets
-     - ``es_rst_n`` and ``presetn`` are each held low for at least 50 ns, both together at power-on with ``clk_sys`` and ``pclk`` running. The pins count as a power-on when they are low together for 25 ns or more, and never when for less than 9 ns, so two single resets that touch for less than that keep ``CTRL.CLK_SEL`` and ``clk_es`` in their mode, as each reset alone does. A power-on resets the data path from its fourth ``pclk`` edge and moves ``clk_es`` to ``clk_sys`` at its sixth, also where ``es_rst_n`` has already risen. Beats and requests are accepted from the 133rd ``clk_es`` edge after ``es_rst_n`` is sampled high, on ``clk_sys`` after a power-on and no earlier than the 133rd after its seventh ``pclk`` edge, and APB from the second ``pclk`` edge after ``presetn``, after a power-on no earlier than its sixth edge (Eutin-ES interface, section Resets).
+     - ``es_rst_n`` and ``presetn`` are each held low for at least 50 ns, both together at power-on with ``clk_sys`` and ``pclk`` running, from any state. The pins count as a power-on when they are low together for 25 ns or more, and never when for less than 9 ns, so two single resets that touch for less than that keep ``CTRL.CLK_SEL`` and ``clk_es`` in their mode, as each reset alone does. A power-on moves ``clk_es`` to ``clk_sys`` from its fourth ``pclk`` edge, with no phase cut short, also where ``es_rst_n`` has already risen. Beats and requests are accepted from the 133rd ``clk_es`` edge after ``es_rst_n`` is sampled high, and APB from the second ``pclk`` edge after ``presetn`` (Eutin-ES interface, section Resets).
    * - pins
      - West and east pins are on M4 and south pins on M5, on the die edge. The abstract blocks M1 to M9 over the whole outline, so no top-level wire crosses the block, and no keep-out beyond the outline is needed.
    * - port timing

@@ -346,8 +346,8 @@ Resets
      - minimum length
      - what it does
    * - ``es_rst_n`` and ``presetn`` together (power-on)
-     - 50 ns, with ``clk_sys`` and ``pclk`` running; 70 ns from an unknown state, as after the supply comes up, or while ``clk_es`` is stopped
-     - everything, including ``CLK_SEL`` and the clock mux, which restarts on ``clk_sys``; the data path is reset before the mux moves and released on ``clk_sys``, also where ``es_rst_n`` has risen before the power-on takes effect
+     - 50 ns, with ``clk_sys`` and ``pclk`` running, from any state
+     - everything, including ``CLK_SEL`` and the clock mux, which restarts on ``clk_sys``
    * - ``es_rst_n`` alone
      - 50 ns
      - the data path and the ``clk_es`` half of the command handshake; every stored beat, page, context, alarm and counter is lost; ``clk_es`` keeps running in its mode
@@ -357,17 +357,17 @@ Resets
 
 The two pins together are a power-on once both have been sampled low at two consecutive ``pclk`` edges.
 Let edge 1 be the first ``pclk`` edge at which both are sampled low.
-If both are still sampled low at edge 2, the power-on takes effect in two steps, whether or not either pin has risen since:
-
-- at edges 4 to 6 the data path, both halves of the command handshake and the APB registers are reset; the data path enters reset within three ``clk_es`` edges of edge 4, on the clock that ``clk_es`` runs on, and APB accesses whose access phase ends at edges 5 to 7 are ignored; from edge 7 on each pin holds what it resets alone;
-- from edge 6 the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``; until then ``clk_es`` stays in its mode.
-
+If both are still sampled low at edge 2, the power-on takes effect at edge 4, whether or not either pin has risen since: the clock mux and ``CLK_SEL`` are reset and ``clk_es`` moves to ``clk_sys``.
+Until then ``clk_es`` stays in its mode.
 Let edge R be the first ``pclk`` edge, from edge 3 on, at which either pin is sampled high.
-The mux and ``CLK_SEL`` stay reset until edge R + 2 or edge 7, whichever is later, and ``clk_es`` stays on ``clk_sys``.
+The mux and ``CLK_SEL`` stay reset until edge R + 2, and ``clk_es`` stays on ``clk_sys``.
 Low together for 25 ns or more, the pins are a power-on; for less than 9 ns they are not, and each does what it does alone, so ``CLK_SEL`` and ``clk_es`` are kept; in between, either can happen.
-In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all, and a running ``clk_es`` changes its clock only while the data path and the ``clk_es`` half of the command handshake are in reset.
-When ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, the data path enters reset at the third ``clk_sys`` edge after the move, and the phases before it are whole ``clk_sys`` phases.
-So from an unknown state, or while ``clk_es`` is stopped, a power-on must last 70 ns for ``rd_valid``, ``rd_underflow``, ``rd_trib`` and ``rd_data`` to be known when the pins rise.
+In every case the clock mux, its synchronizers and ``CLK_SEL`` are reset together or not at all.
+
+The move cuts no phase, as in a clock switch.
+A ``clk_otl`` high phase in progress at edge 4 ends whole, ``clk_es`` then stays low, and from the fourth or fifth ``clk_sys`` edge after edge 4 it carries ``clk_sys``, at most 45 ns after the later pin falls.
+The data path takes the assertion of ``es_rst_n`` on the clock that ``clk_es`` runs on.
+Where ``clk_es`` has no edge before the move, as with ``clk_otl`` stopped in mode B, the data path enters reset at the third ``clk_es`` edge on ``clk_sys``, within 48 ns of the later pin falling, so before the pins of a 50 ns power-on rise.
 
 Assertion of ``es_rst_n`` reaches the data path registers through a synchronizer and two further ``clk_es`` registers, so that every register enters reset on one edge, at most four cycles after the pin falls.
 The outputs ``rd_valid`` and ``rd_underflow`` are 0 from that edge until the first response after the reset.
@@ -377,9 +377,8 @@ The data path leaves reset at edge 4 and then clears the write and read contexts
 Beats and requests sampled at edge 133 or later are accepted; those sampled before are ignored.
 ``STATUS.READY`` is 1 from then on, after its synchronization into ``pclk``.
 
-After a power-on the same holds on ``clk_sys``, with edge 1 the later of the first ``clk_es`` edge at which ``es_rst_n`` is sampled high and the first ``clk_es`` edge at which the end of the power-on's data path reset at ``pclk`` edge 7 is sampled, which is one of the first two ``clk_es`` edges after that ``pclk`` edge.
+After a power-on the same holds, with edges of ``clk_es`` on ``clk_sys`` from the move on.
 A ``CMD`` write is accepted once ``STATUS.READY`` is 1 and ``STATUS.BUSY`` is 0; until then it returns ``pslverr`` and starts nothing.
-The first APB access may start at the second ``pclk`` edge at which ``presetn`` is sampled high, or at power-on edge 6, whichever is later.
 
 Let edge 1 be the first ``pclk`` edge at which ``presetn`` is sampled low.
 An access whose access phase ends at edge 1 is carried out; from edge 2 accesses are ignored, and the APB registers but ``CLK_SEL`` are reset at edge 2.

@@ -1,18 +1,29 @@
 Eutin-ES release notes
 ======================
 
+Release 3.3
+-----------
+
+Release 3.3 mends the power-on of release 3.2 in the RTL and rebuilds the layout from release 3.2's scripts, on the same outline, pins, bumps and macro placement.
+Release 3.2 reset the data path at power-on edges 4 to 6 and moved the clock mux only at edge 6, because its mux reset set the ``clk_sys`` enable and cleared the ``clk_otl`` enable at once, which could cut a ``clk_otl`` phase.
+A 50 ns power-on with ``clk_es`` stopped, or from an unknown state, then ended before the data path was reset, and the data path was held until edge 7, so beats and requests were accepted up to 20 ``clk_sys`` edges later than in release 3.1.
+In release 3.3 the power-on is again one register, set at edge 4, which clears ``CLK_SEL``, the select and the ``clk_otl`` half of the mux.
+The ``clk_sys`` half has no reset and turns on through its synchronizers once it sees the select and the ``clk_otl`` enable low, as in a clock switch, so the move cuts no phase and needs no data path reset ahead of it (Eutin-ES specification, sections Clock mux and Resets).
+At the boundary the figures of release 3.1 hold again (Eutin-ES interface, section Resets): a power-on needs 50 ns from any state, ``clk_es`` runs on ``clk_sys`` from the fourth or fifth ``clk_sys`` edge after power-on edge 4, the data path takes the reset of ``es_rst_n`` before the pins of a 50 ns power-on rise even where ``clk_es`` was stopped, beats and requests are accepted from the 133rd ``clk_es`` edge after ``es_rst_n`` is sampled high, and APB from the second ``pclk`` edge after ``presetn``.
+
 Release 3.2
 -----------
 
 Release 3.2 mends the power-on of release 3.1 in the RTL and rebuilds the layout from release 3.1's scripts, on the same outline, pins, bumps and macro placement, with the clock-mux cells now placed at the clock pins.
 In release 3.1 a power-on cleared only the clock mux and the select registers, at the fourth ``pclk`` edge from the first that sampled both pins low, so where ``es_rst_n`` had risen before that edge the mux moved ``clk_es`` to ``clk_sys`` under a data path that was out of reset.
-In release 3.2 the power-on resets in two steps, each from one register: at edges 4 to 6 the data path, both halves of the command handshake and the APB registers, and from edge 6 the clock mux and ``CLK_SEL``, so a running ``clk_es`` changes its clock only under registers in reset, and the data path is released on ``clk_sys`` (Eutin-ES specification, section Resets).
+In release 3.2 the power-on resets in two steps, each from one register: at edges 4 to 6 the data path, both halves of the command handshake and the APB registers, and from edge 6 the clock mux and ``CLK_SEL``, so a running ``clk_es`` changes its clock only under registers in reset, and the data path is released on ``clk_sys``.
 At the boundary (Eutin-ES interface, section Resets): ``clk_es`` moves to ``clk_sys`` at power-on edge 6, at most 60 ns after the later pin falls, where release 3.1 moved it at edge 4; a power-on resets the data path also where ``es_rst_n`` rose before it took effect; APB accesses whose access phase ends at power-on edges 5 to 7 are ignored, and the first access after a power-on starts no earlier than its edge 6; and a power-on from an unknown state, or while ``clk_es`` is stopped, needs 70 ns where release 3.1 needed 50 ns.
 The placer had put the clock-mux ICGs 54 um from the clock pins in the first layout of the new RTL, which took every ``clk_es`` sink 34 ps later and the latest to 354.7 ps, over the 350 ps limit; they and the ``clk_es`` AO222 are now placed at the pins.
 
 One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 22aded4 gave SIGNOFF PASS with the release bars for both configurations, each with 20 of 20 faults caught, ran every own check with its failing cases and both models, and ended with exit status 0 (run r31_release).
-The four-state reset check keeps a 50 ns power-on from an unknown state as a listed miss (Eutin-ES specification, section Resets).
-Release 3.2 is signed off at 1.0 GHz only, for the reason given under Release 3.0: the locked testbench at 0.909 ns still fails ``restart`` and ``neighbour_switch`` in run r31_release.
+Release 3.2 is not signed off at either grade.
+Its four-state reset check fails a 50 ns power-on from an unknown state on the one netlist of both grades, with the data outputs unknown until 61.2 ns and five ``scan_out`` bits unknown to the end of the run, and that run stood as a listed miss in ``signoff/pending`` (run r31_release).
+The locked testbench at 0.909 ns also still fails ``restart`` and ``neighbour_switch`` at 1.1 GHz, for the reason given under Release 3.0.
 
 .. list-table::
    :header-rows: 1

@@ -451,9 +451,7 @@ Every crossing goes through a synchronizer or through the command handshake, who
    * - reset pins
      - ``es_rst_n`` and ``presetn`` into each clock that they reset
    * - APB clock to ``clk_sys`` and ``clk_otl``
-     - ``CLK_SEL``, the power-on's mux register
-   * - APB clock to ``clk_es``
-     - the power-on's data path register
+     - ``CLK_SEL``, the power-on register
    * - ``clk_sys`` and ``clk_otl``
      - each side's enable into the other side
    * - mux to APB clock
@@ -474,12 +472,12 @@ A simulation with a 1 ps step gives ``clk_sys`` at 1.1 GHz high and low phases o
 With cell delays a phase of ``clk_es`` differs from its input's by the difference of the rise and fall delays along the path, so glitch-freeness is judged by comparing every phase in a switch window with the steady-state phase of the same clock, not with a fixed figure.
 While the enables hand over, ``clk_es`` stays low for a few periods of the new clock.
 The two ICG outputs and ``scan_clk`` meet in one AO222, so ``test_mode`` selects ``scan_clk`` with no further cell level.
-The select registers, the mux and its synchronizers are reset only by the power-on's mux register (Resets), and either reset alone leaves ``clk_es`` running in its mode.
-The ``clk_sys`` enable is 1 in that reset, so ``clk_es`` runs on ``clk_sys`` from edge 6 of a power-on to its end and after.
-A power-on reset asserted in mode B sets the ``clk_sys`` enable and clears the ``clk_otl`` enable at once.
-A ``clk_otl`` high phase in progress still ends normally, because its ICG holds the old enable.
-``clk_sys`` edges inside it merge into it, so the low phase after it can be short.
-The power-on has reset the data path and the ``clk_es`` half of the command handshake two ``pclk`` edges earlier, on the clock that ``clk_es`` ran on (Resets), so this happens during the reset only, and is accepted.
+The select registers and the ``clk_otl`` half of the mux are reset only by the power-on register (Resets), and either reset alone leaves ``clk_es`` running in its mode.
+The power-on clears both select registers and the ``clk_otl`` enable at once, asynchronously.
+A ``clk_otl`` high phase in progress still ends whole, because its ICG holds the old enable until ``clk_otl`` falls.
+The ``clk_sys`` half has no reset, and it turns on as in a switch, once its synchronizers show the select and the ``clk_otl`` enable low.
+That takes three ``clk_sys`` edges, 1.8 ns or more, against at most 0.72 ns for the ``clk_otl`` high phase to end, so the move cuts no phase and ``clk_es`` runs on ``clk_sys`` from the fourth or fifth ``clk_sys`` edge after the power-on register is set, for the rest of the power-on and after.
+From an unknown state the ``clk_sys`` half settles on those known inputs within the same three edges.
 
 Clock switch
 ~~~~~~~~~~~~
@@ -572,11 +570,11 @@ Either reset alone leaves ``clk_es`` running, and ``es_reset`` opens every gate 
 Resets
 ------
 
-``u_rst`` derives four synchronized resets and the two power-on registers from the two reset pins.
+``u_rst`` derives four synchronized resets and the power-on reset from the two reset pins.
 Each pin has a synchronizer of its own in each clock that it resets, which is cleared asynchronously by the pin and released on its clock.
 Plain registers resample the assertion, two in ``clk_es`` and one in the APB clock, so every load takes a reset right after one edge of its clock, the same edge for all, and is reset synchronously, so every data path flop can be a scan flop.
 No gate of the two pins reaches a clear or any logic.
-Only the synchronizer flops, the clock-mux flops and the two select registers (``CTRL.CLK_SEL`` and the select passed to the mux) have an asynchronous reset, and the mux and the select registers are cleared only by the power-on's mux register.
+Only the synchronizer flops, the flops of the ``clk_otl`` half of the clock mux and the two select registers (``CTRL.CLK_SEL`` and the select passed to the mux) have an asynchronous reset, and the mux and the select registers are cleared only by the power-on register.
 
 .. list-table::
    :header-rows: 1
@@ -587,22 +585,19 @@ Only the synchronizer flops, the clock-mux flops and the two select registers (`
      - resets
    * - ``es_reset``
      - ``clk_es``
-     - the data path, from ``es_rst_n`` and from ``por_dp_n``
+     - the data path, from ``es_rst_n``
    * - ``es_hs_reset``
      - ``clk_es``
-     - the ``clk_es`` half of the command handshake, from either pin and from ``por_dp_n``
+     - the ``clk_es`` half of the command handshake, from either pin
    * - ``p_reset``
      - APB clock
-     - the APB registers except ``CLK_SEL``, from ``presetn`` and from ``por_dp_n``
+     - the APB registers except ``CLK_SEL``, from ``presetn``
    * - ``p_hs_reset``
      - APB clock
-     - the APB half of the command handshake, from either pin and from ``por_dp_n``
-   * - ``por_dp_n``
-     - APB clock
-     - the power-on's data path register, at power-on edges 4 to 6: a ``clk_es`` synchronizer of its own that joins ``es_reset`` and ``es_hs_reset``, and ``p_reset`` and ``p_hs_reset``
+     - the APB half of the command handshake, from either pin
    * - ``por_n``
      - APB clock
-     - the power-on's mux register, from power-on edge 6: the clock mux, its synchronizers and both select registers
+     - the ``clk_otl`` half of the clock mux and both select registers, from one register
 
 The output of the ``es_reset`` synchronizer (two flops) passes two more plain ``clk_es`` flops before it reaches the data path, so on release ``es_reset`` falls at edge 4.
 Its assertion is therefore timed like any other path, and every data path register enters reset on the same edge, at most four cycles after the pin falls.
@@ -611,18 +606,12 @@ On the APB side one flop follows each synchronizer, because two would move the r
 The flop samples a synchronizer that can clear between edges, and it has a whole ``pclk`` period (10 ns) to settle before any register takes its output.
 The APB registers therefore enter reset at the second ``pclk`` edge after the pin falls, and the access phase that ends there is ignored.
 
-The power-on registers sample both pins through plain synchronizers of two flops each, with no clear, so the pins are seen low together only for as long as they are.
-Let edge 1 be the first ``pclk`` edge that samples both low; a power-on needs both still sampled low at edge 2, and it then resets in two steps, each from one register, whether or not a pin has risen since.
-At edge 4 ``por_dp_n`` clears a ``clk_es`` synchronizer of its own, whose output reaches ``es_reset`` and ``es_hs_reset`` through the two resampling flops, so the data path and the ``clk_es`` half of the handshake take the reset at the third ``clk_es`` edge after the clear arrives, on the clock that ``clk_es`` runs on.
-The clear crosses from the APB clock within one ``clk_sys`` period (constraints), and three edges take at most 4.3 ns in mode B, so the data path is in reset about 5 ns after edge 4.
-Should the mux be handing over at edge 4, ``clk_es`` resumes on its new clock within four ``clk_otl`` cycles (5.7 ns), and the data path is in reset within about 11 ns.
-At edge 6, 20 ns after edge 4, ``por_n`` clears the synchronizers of both mux halves, which set the ``clk_sys`` enable and clear the ``clk_otl`` enable, and both select registers, so ``clk_es`` changes its clock only under registers in reset.
-Only when ``clk_es`` has no edge at all between edges 4 and 6, as with ``clk_otl`` stopped in mode B, does the data path take the reset after the move, at the third ``clk_sys`` edge; no clock was running to cut a phase short, so the phases before it are whole ``clk_sys`` phases.
-``por_dp_n`` ends at edge 7, 10 ns after the mux has moved, and from then on each pin holds what it resets alone, so the data path is released on ``clk_sys``, through the release of ``es_rst_n`` where that pin is still low.
-Let edge R be the first edge, from edge 3 on, that samples either pin high: ``por_n`` holds the mux, still on ``clk_sys``, until edge R + 2, the edge at which the power-on is no longer seen, or edge 7, whichever is later, so the mux is reset for at least one edge, and its release changes no clock, because both select registers are 0.
-``por_dp_n`` is a register of the APB clock, so it joins ``p_reset`` and ``p_hs_reset`` with no further flop, and APB accesses whose access phase ends at edges 5 to 7 are ignored.
-The first access that the interface allows after a power-on starts at the second edge that samples ``presetn`` high, which is edge R + 1 or later, and not before edge 6, so it ends after every edge at which ``por_n`` holds ``CLK_SEL``.
-Two edges 10 ns apart cannot both find the pins low together unless they overlap by nearly a ``pclk`` period, so two single resets that touch for a few ns set neither power-on register, and reach neither the mux nor ``CLK_SEL``.
+The power-on register samples both pins through plain synchronizers of two flops each, with no clear, so the pins are seen low together only for as long as they are.
+Let edge 1 be the first ``pclk`` edge that samples both low.
+The register is set at edge 4 when both are still sampled low at edge 2, whether or not a pin has risen since, and it clears the synchronizers of the ``clk_otl`` mux half, which clear the ``clk_otl`` enable, and both select registers, so the ``clk_sys`` half turns on (Clock mux).
+Let edge R be the first edge, from edge 3 on, that samples either pin high: the register holds the mux, on ``clk_sys``, until edge R + 2, the edge at which the power-on is no longer seen, and its release changes no clock, because both select registers are 0.
+The first access that the interface allows after a power-on starts at the second edge that samples ``presetn`` high, which is edge R + 1 or later, so it ends after every edge at which the register holds ``CLK_SEL``.
+Two edges 10 ns apart cannot both find the pins low together unless they overlap by nearly a ``pclk`` period, so two single resets that touch for a few ns reach neither the mux nor ``CLK_SEL``.
 From 25 ns of overlap on, two consecutive edges always find both pins low, and the power-on is certain.
 
 Both halves of the handshake are reset whenever either pin is asserted, and ``BUSY`` stays 1 while the data path is in reset or in its initialization sweep, so a command is never lost or repeated.
@@ -643,8 +632,8 @@ Each reset, alone, does the following.
      - 50 ns
      - Clears the APB registers except ``CLK_SEL`` and both halves of the handshake. Stored beats, alarms and counters are kept and traffic continues. ``clk_es`` keeps running in its mode.
    * - both (power-on)
-     - 50 ns; 70 ns from an unknown state
-     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running, also where one pin has risen before the power-on takes effect. The data path is in reset before the mux moves. ``clk_es`` runs on ``clk_sys`` from the mux register on, while both are asserted and after.
+     - 50 ns
+     - Clears everything, including ``CLK_SEL`` and the mux, with ``clk_sys`` and ``pclk`` running, from any state. ``clk_es`` runs on ``clk_sys`` from the power-on register on, while both are asserted and after.
 
 The minimum length is counted as if each pin were only sampled by the slowest clock that it must reach, with no credit taken for the asynchronous assertion.
 The slowest is the APB side.
@@ -652,9 +641,10 @@ The pin may fall just after a ``pclk`` edge (up to 10 ns), then passes two synch
 The ``clk_es`` side needs at most five cycles for the same steps, 5 x 1.431 = 7.2 ns in mode B.
 Each half then stays in reset until two edges of its own clock after the pin rises, three for the APB registers, so the two halves are in reset together for at least one edge of each clock.
 A power-on needs the pins low together at two consecutive ``pclk`` edges, which 50 ns always gives.
-From an unknown state, as after the supply comes up, or while ``clk_es`` is stopped, the data path can take its reset only once the mux runs it on ``clk_sys`` from edge 6, at most 60 ns after the later pin falls, so such a power-on needs 70 ns: in the four-state simulation of the routed netlist (``make reset-x``, run r31_release) a 50 ns one, whose edge 6 falls at 55.3 ns, leaves the data outputs unknown until 61.2 ns.
-It resets the data path at most 40 ns after the later pin falls (edge 4), and at most 60 ns after it (edge 6) it sets the ``clk_sys`` enable and ``clk_es`` restarts on ``clk_sys``.
-The enable stays 1 through the rest of the reset, and the power-on's data path reset ends at edge 7, after the mux has moved, so the data path is released on ``clk_sys``.
+It takes effect at most 40 ns after the later pin falls (edge 4), and ``clk_es`` runs on ``clk_sys`` at most five ``clk_sys`` cycles later, by 45 ns.
+Where ``clk_es`` had no edge before, as with ``clk_otl`` stopped in mode B or from an unknown state, the data path then takes the reset of ``es_rst_n`` at the third ``clk_es`` edge, within 48 ns, so ``rd_valid`` and ``rd_underflow`` are 0 before the pins of a 50 ns power-on rise.
+Where ``es_rst_n`` is still low at the move, the data path is released on ``clk_sys``.
+Where it has risen before, in a power-on whose pins were low together for less than about 45 ns, the data path may leave reset on ``clk_otl``, and the move then changes its clock as a switch does, with whole phases.
 
 The first transfer after each reset is as follows, and the Eutin-ES interface, section Resets, is binding for it.
 
@@ -669,7 +659,7 @@ The first transfer after each reset is as follows, and the Eutin-ES interface, s
    * - ``presetn``
      - The first APB access may start at the second ``pclk`` edge at which the pin is sampled high. The data ports are not interrupted, and the ``clk_es`` half of the handshake is out of reset by then.
    * - both
-     - On the data ports as for ``es_rst_n``, with edges of ``clk_es`` on ``clk_sys``, and with edge 1 no earlier than the first ``clk_es`` edge that samples the end of the power-on's data path reset at ``pclk`` edge 7. On APB as for ``presetn``, and no earlier than power-on edge 6.
+     - As for ``es_rst_n`` on the data ports, with edges of ``clk_es`` on ``clk_sys`` from the move on, and as for ``presetn`` on APB.
 
 Scan
 ----
@@ -1250,8 +1240,10 @@ On the routed netlist with SDF delays at SS and FF (``make clock-switch-timed``,
 The locked testbench runs at 1.0 GHz in sign-off, so every one of its runs is also made with ``clk_sys`` at 0.909 ns on the RTL and on the routed netlist (``make bench-1100``, ``make bench-1100-netlist``), and each run measures its own clock period.
 The page allocator and the egress of release 3.0 are proved equal to those of release 2.0 (``make rtl-change-proof``): the allocator register by register, and the egress, whose select registers are new, at its outputs by induction from a reset.
 The project's own insertion script reports, from the routed and extracted database at SS, the insertion delay of every ``clk_es`` sink in ``func_a`` and ``func_b``, the difference between them at each sink, and the skew.
-A short four-state simulation (``make reset-x``) checks that no control output is unknown after a 70 ns power-on from an unknown state, on the RTL and on the routed netlist; the same run at 50 ns, the minimum of release 3.1, stays in as a listed miss, whose data outputs are unknown until some ns after the pins rise.
-A short bench of the RTL (``make resets``) drives two single resets that touch for 0.5 to 5.5 ns in mode B in both orders, which must keep ``CTRL.CLK_SEL`` at 1 and ``clk_es`` on ``clk_otl``, a 50 ns power-on from mode B, which must return ``clk_es`` to ``clk_sys`` at the sixth ``pclk`` edge, a ``CMD`` write ending at each ``pclk`` edge around the fall of ``es_rst_n``, and 128 pairs of single resets in mode B, ``es_rst_n`` first for 50 ns with traffic on four tributaries and ``presetn`` falling 10 to 40 ns before it rises, after which ``CTRL``, ``STATUS`` and the clock must show whether the pins made a power-on and traffic on four tributaries must read back; the pairs run again at 1.1 GHz.
+A short four-state simulation (``make reset-x``) checks that no control output is unknown after a 50 ns power-on from an unknown state, on the RTL and on the routed netlist.
+A short bench of the RTL (``make resets``) drives two single resets that touch for 0.5 to 5.5 ns in mode B in both orders, which must keep ``CTRL.CLK_SEL`` at 1 and ``clk_es`` on ``clk_otl``, a 50 ns power-on from mode B, which must return ``clk_es`` to ``clk_sys`` from the fourth ``pclk`` edge with no cut phase, a ``CMD`` write ending at each ``pclk`` edge around the fall of ``es_rst_n``, and 128 pairs of single resets in mode B, ``es_rst_n`` first for 50 ns with traffic on four tributaries and ``presetn`` falling 10 to 40 ns before it rises, after which ``CTRL``, ``STATUS`` and the clock must show whether the pins made a power-on and traffic on four tributaries must read back.
+It also drives a 50 ns power-on in mode B with ``clk_otl`` stopped while ``rd_valid`` is 1, which must leave ``rd_valid`` and ``rd_underflow`` at 0 when the pins rise, and a 50 ns power-on in mode A followed by requests for a tributary that was never enabled at ``clk_es`` edges 133 to 172 after ``es_rst_n`` is sampled high, each of which must be answered with an underflow.
+The pairs and both power-on cases run again at 1.1 GHz.
 It fails on any APB output that changes away from a ``pclk`` edge or an APB input.
 Throughout the bench, every ``clk_es`` phase and cycle seen by registers out of reset (``es_reset`` or ``es_hs_reset`` 0) must be as long as the steady phase and period of its clock, within 0.5 ps, the measure of the timed clock-switch check.
 A short simulation of the RTL (``make gate-activity``) binds a probe to every ``es_clock_gate`` and fails unless it finds exactly the 308 register gates, every table and alarm gate passes an edge during reset, and no gate passes one while the block is idle.

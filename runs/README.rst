@@ -285,4 +285,4 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0 (routed)
      - 0
      - 38,457 (die)
-     - release 3.2 signed off at 1.0 GHz; the 1.1 GHz grade is not, while the locked bench at 0.909 ns fails two runs
+     - release 3.2 not signed off at either grade: the four-state reset check's 50 ns power-on stood as a listed miss in ``signoff/pending``, and the locked bench at 0.909 ns fails two runs
