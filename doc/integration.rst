@@ -4,9 +4,9 @@ Eutin-ES integration notes
 Eutin-ES is delivered as one hardened block, ``eutin_es``, with its own clock mux, so the chip sees a block clocked from ``clk_sys`` or ``clk_otl`` at its south edge.
 These notes give what the top level needs to place, time, power and test it, and what it must provide.
 Ports and registers are specified in the Eutin-ES interface, and the sizes and budgets in the Eutin-ES specification.
-Release 3.2 is one layout built for two speed grades of ``clk_sys``, 1.0 GHz and 1.1 GHz, and the top takes the views of the grade that it runs.
+Release 3.3 is one layout built for two speed grades of ``clk_sys``, 1.0 GHz and 1.1 GHz, and the top takes the views of the grade that it runs.
 The 1.0 GHz grade is signed off and the 1.1 GHz grade is not: its views (``eutin_es_1100_*``) pass the sign-off command, but the locked testbench run at 0.909 ns passes only 10 of its 12 runs, because its 1 ps step makes the clock 910 ps, which ``neighbour_switch`` reads as 1.0011 cycles against its 1.001 limit, and ``restart`` logs one full-rate window a cycle late.
-The measured figures below are release 3.2's, from run r31_release.
+The measured figures below are release 3.3's, from run r32_release.
 The Eutin-ES release notes give the figures of the earlier releases.
 
 Views
@@ -57,9 +57,9 @@ What the top must provide
    * - bumps
      - VDD bumps centred at x = 20.1 + 50 i um (i = 0 to 4) and y = 17.55 + 50 j um (j = 0 to 2), VSS bumps at the same x and y = 42.55 + 50 j um, each with a footprint of at least 16 um square landing on the block's M9 straps. The drop figure below holds only with this pattern or a denser one.
    * - drop in the chip grid
-     - The limit is 2 % of the 0.63 V slow supply, 12.6 mV, counted from the bump footprints. The block's worst drop is 11.08 mV (VSS) at 1.0 GHz and 12.01 mV (VSS) at 1.1 GHz, so 1.52 mV and 0.59 mV are left for anything between the bumps and the block. Release 2.0's notes gave 0.25 % (1.6 mV) left, which mixed the 0.70 V of sign-off with the 0.63 V of the limit; its 12.245 mV left 0.36 mV. With bumps landing on the block, the chip grid carries none of its current.
+     - The limit is 2 % of the 0.63 V slow supply, 12.6 mV, counted from the bump footprints. The block's worst drop is 9.85 mV (VSS) at 1.0 GHz and 10.80 mV (VSS) at 1.1 GHz, so 2.75 mV and 1.80 mV are left for anything between the bumps and the block. Release 2.0's notes gave 0.25 % (1.6 mV) left, which mixed the 0.70 V of sign-off with the 0.63 V of the limit; its 12.245 mV left 0.36 mV. With bumps landing on the block, the chip grid carries none of its current.
    * - clock balance point
-     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 275.3 to 317.9 ps after those pins.
+     - The top balances its tree at the block's ``clk_sys`` and ``clk_otl`` pins, which stand on adjacent tracks at the middle of the south edge. Every ``clk_es`` sink lies 261.1 to 303.8 ps after those pins.
    * - clock switch
      - Every block on the same ``CTRL.CLK_SEL`` is switched together with the procedure of the Eutin-ES interface, section Clock switch: traffic stopped, reads drained, and ``STATUS.SWITCH_DONE`` read as 1 in every block before traffic resumes.
    * - deprovisioning
@@ -88,12 +88,12 @@ Clearing ``CTRL.IRQ_EN`` drops ``irq`` whatever ``STATUS`` holds.
 Clocks
 ------
 
-Measured on the routed, extracted layout at SS (``make insertion``, run r31_release), every ``clk_es`` sink, the flops behind the register clock gates included, lies 275.3 to 317.9 ps after its clock pin, the modes differ by 2.1 ps at every sink, and the skew is 42.5 ps, at both grades.
+Measured on the routed, extracted layout at SS (``make insertion``, run r32_release), every ``clk_es`` sink, the flops behind the register clock gates included, lies 261.1 to 303.8 ps after its clock pin, the modes differ by 1.2 ps at every sink, and the skew is 41.5 ps, at both grades.
 The limits are 350 ps, 25 ps between modes at a sink, and 80 ps of skew.
-Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF, at both grades (run r31_release).
+Through a clock switch the mux passes no phase shorter than the steady-state phase of the same clock, with cell and wire delays at SS and FF, at both grades (run r32_release).
 
 In ``shift`` (``test_mode`` = 1) ``scan_clk`` clocks ``clk_es`` and the APB clock alike, and ``scan_in[i]`` reaches ``scan_out[i]`` after 1,404 or 1,405 shifts.
-``scan_en`` is timed in ``shift`` with its 4.0 ns budget, and its tree reaches the last scan-enable pin 983.0 ps after the port at SS (run r31_release).
+``scan_en`` is timed in ``shift`` with its 4.0 ns budget, and its tree reaches the last scan-enable pin 798.7 ps after the port at SS (run r32_release).
 The scan outputs end on registers with a synchronous reset, so they are known after reset in functional mode.
 
 Power
@@ -110,15 +110,15 @@ Power
    * - 1.0 GHz
      - 92.3 mW
      - 16.7 mW
-     - 9.04 mV
-     - 11.08 mV
+     - 9.03 mV
+     - 9.85 mV
    * - 1.1 GHz
      - 101.1 mW
      - 18.2 mW
-     - 9.92 mV
-     - 12.01 mV
+     - 9.91 mV
+     - 10.80 mV
 
-The power is the workload's as sign-off counts it, and the drop is fed from the bump pattern above, against 12.6 mV (2 % of 0.63 V); the rest of the power is the macros' as sign-off counts it (run r31_release).
+The power is the workload's as sign-off counts it, and the drop is fed from the bump pattern above, against 12.6 mV (2 % of 0.63 V); the rest of the power is the macros' as sign-off counts it (run r32_release).
 The 2 % limit is the block's alone because it is flat.
 Supplies are VDD and VSS on M9 straps 1.6 um wide, each net every 5.4 um, and the block has no other supply.
 
@@ -127,15 +127,14 @@ Estimates
 
 The SRAM macros have typical views only, so these figures are estimates: the timing of every path that starts or ends at a macro pin at SS and FF (carried with a 10 % macro derate), the macro share of the power (75.6 mW of 92.3 mW at 1.0 GHz, 82.9 mW of 101.1 mW at 1.1 GHz), and the drop that follows from that power.
 
-Changes at the boundary from release 3.1
-----------------------------------------
+Changes at the boundary from releases 3.1 and 3.2
+-------------------------------------------------
 
-Release 3.2 keeps the outline, signal pins, bump pattern and macro placement of releases 2.0 to 3.1, and its abstract compares equal to release 2.0's (``make lef-compare``, run r31_release).
-A power-on now resets the data path, both halves of the command handshake and the APB registers at its edges 4 to 6, also where ``es_rst_n`` has risen before, and moves ``clk_es`` to ``clk_sys`` at its edge 6, at most 60 ns after the later pin falls, where release 3.1 moved it at edge 4, at most 40 ns after (Eutin-ES interface, section Resets).
-APB accesses whose access phase ends at power-on edges 5 to 7 are ignored even where ``presetn`` has already risen, and the first access after a power-on starts no earlier than its edge 6.
-A power-on from an unknown state, as after the supply comes up, or while ``clk_es`` is stopped, must last 70 ns, where release 3.1 asked 50 ns, for ``rd_valid``, ``rd_underflow``, ``rd_trib`` and ``rd_data`` to be known when the pins rise.
-The layout was rebuilt from the same scripts, with the clock-mux cells placed at the clock pins, so the timing models, the SPEF and the spare places change: every sink lies 275.3 to 317.9 ps after the clock pins, against 262.5 to 307.1 ps, and the worst clock-to-output of ``rd_data`` in the slow ``func_a`` model is 535.2 ps (view comparison of run r31_release), so the top's port budgets and balance must be taken from the new models.
-The block's worst drop rose from 9.84 to 11.08 mV at 1.0 GHz and from 10.80 to 12.01 mV at 1.1 GHz, so less is left for the chip grid (What the top must provide).
+Release 3.3 keeps the outline, signal pins, bump pattern and macro placement of releases 2.0 to 3.2, and its abstract compares equal to release 2.0's (``make lef-compare``, run r32_release).
+A power-on takes effect at its fourth ``pclk`` edge, as in release 3.1, and ``clk_es`` runs on ``clk_sys`` from the fourth or fifth ``clk_sys`` edge after it, with no phase cut short (Eutin-ES interface, section Resets).
+Against release 3.2, a power-on needs 50 ns again from any state, it no longer resets the data path or the APB registers where a pin has risen before it takes effect, and beats, requests and APB accesses are accepted as after ``es_rst_n`` and ``presetn`` alone.
+The layout was rebuilt from the same scripts, so the timing models, the SPEF and the spare places change: every sink lies 261.1 to 303.8 ps after the clock pins, against 275.3 to 317.9 ps in release 3.2, and the worst clock-to-output of ``rd_data`` in the slow ``func_a`` model is 516.5 ps (view comparison of run r32_release), so the top's port budgets and balance must be taken from the new models.
+The block's worst drop is 9.85 mV at 1.0 GHz and 10.80 mV at 1.1 GHz, against 11.08 and 12.01 mV in release 3.2, so more is left for the chip grid (What the top must provide).
 The scan chains keep their lengths of 1,404 or 1,405 flops, in the order of the new placement.
 
 Changes at the boundary from release 3.0

@@ -11,6 +11,40 @@ In release 3.3 the power-on is again one register, set at edge 4, which clears `
 The ``clk_sys`` half has no reset and turns on through its synchronizers once it sees the select and the ``clk_otl`` enable low, as in a clock switch, so the move cuts no phase and needs no data path reset ahead of it (Eutin-ES specification, sections Clock mux and Resets).
 At the boundary the figures of release 3.1 hold again (Eutin-ES interface, section Resets): a power-on needs 50 ns from any state, ``clk_es`` runs on ``clk_sys`` from the fourth or fifth ``clk_sys`` edge after power-on edge 4, the data path takes the reset of ``es_rst_n`` before the pins of a 50 ns power-on rise even where ``clk_es`` was stopped, beats and requests are accepted from the 133rd ``clk_es`` edge after ``es_rst_n`` is sampled high, and APB from the second ``pclk`` edge after ``presetn``.
 
+One ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 8ae9752 gave SIGNOFF PASS with the release bars for both configurations, each with 20 of 20 faults caught, ran every own check with its failing cases and both models, the four-state power-on at 50 ns included, and ended with exit status 0 (run r32_release).
+Release 3.3 is signed off at 1.0 GHz only, for the reason given under Release 3.0: the locked testbench at 0.909 ns still fails ``restart`` and ``neighbour_switch`` in run r32_release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.2 (r31_release)
+     - release 3.3 (r32_release)
+   * - setup, func_a at SS, 1.0 and 1.1 GHz
+     - +137.0 and +76.8 ps
+     - +168.7 and +81.0 ps
+   * - hold at FF, hold buffers
+     - +10.4 ps, 2,215
+     - +10.7 ps, 2,227
+   * - power and logic power at 1.0 GHz
+     - 92.27 and 16.65 mW
+     - 92.30 and 16.70 mW
+   * - power and logic power at 1.1 GHz
+     - 101.10 and 18.15 mW
+     - 101.13 and 18.19 mW
+   * - drop on VSS at 1.0 and 1.1 GHz
+     - 11.08 and 12.01 mV
+     - 9.85 and 10.80 mV
+   * - ``clk_es`` insertion, mode difference, skew
+     - 275.3 to 317.9 ps, 2.1 ps, 42.5 ps
+     - 261.1 to 303.8 ps, 1.2 ps, 41.5 ps
+   * - synthesized and placed cells
+     - 42,638 and 60,065
+     - 44,262 and 62,000
+   * - SLVT share
+     - 5.13 %
+     - 4.25 %
+
 Release 3.2
 -----------
 

@@ -1028,15 +1028,15 @@ The pdn stage puts one V5 cut under each V6 cut (6,157 stacks), which keeps ever
    * - release 3.0, 1.1 GHz
      - 9.94 mV
      - 10.80 mV
-   * - release 3.2, 1.0 GHz
-     - 9.04 mV
-     - 11.08 mV
-   * - release 3.2, 1.1 GHz
-     - 9.92 mV
-     - 12.01 mV
+   * - release 3.3, 1.0 GHz
+     - 9.03 mV
+     - 9.85 mV
+   * - release 3.3, 1.1 GHz
+     - 9.91 mV
+     - 10.80 mV
 
 The release 3.0 figures are sign-off's, on the layout of run r26_two_grades, at each grade's own power (92.6 mW and 101.5 mW); the VSS margin at 1.1 GHz was 1.80 mV.
-The release 3.2 figures are sign-off's, on the working layout recorded for run r31_release, at 92.3 mW and 101.1 mW; the worst VSS drop lies beside the macro clock buffers of ``u_link`` at (152.3, 28.1) um, and the margin at 1.1 GHz is 0.59 mV.
+The release 3.3 figures are sign-off's, on the working layout recorded for run r32_release, at 92.3 mW and 101.1 mW; the worst VSS drop lies at the pins of ``u_rctx`` at (204.2, 18.7) um, and the margin at 1.1 GHz is 1.80 mV.
 
 
 Power

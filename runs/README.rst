@@ -286,3 +286,12 @@ Slacks are in ps, in func_a at SS unless stated, and are estimates before extrac
      - 0
      - 38,457 (die)
      - release 3.2 not signed off at either grade: the four-state reset check's 50 ns power-on stood as a listed miss in ``signoff/pending``, and the locked bench at 0.909 ns fails two runs
+   * - r32_release
+     - power-on mend (release 3.3): figures recorded by ``--only --record`` runs on a working build of ecfe1e9, then one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 8ae9752, both configurations SIGNOFF PASS (30 checks each, 20 of 20 faults, record within 2 %), then every own check with its failing cases, exit status 0 in 1 h 31 min
+     - +168.7 at 1.0 GHz, +81.0 at 1.1 GHz
+     - 0
+     - +10.7 (FF)
+     - 0 (routed)
+     - 0
+     - 38,457 (die)
+     - release 3.3 signed off at 1.0 GHz; the 1.1 GHz grade is not, while the locked bench at 0.909 ns fails two runs
